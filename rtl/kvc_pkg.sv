@@ -25,7 +25,7 @@ package kvc_pkg;
   localparam int WB_COUNT_W = 4;
 
   // Top-level queues
-  localparam int RSP_DEPTH = 16;
+  localparam int RSP_DEPTH = 12;
   localparam int PRM_DEPTH = 8;
   localparam int RECENT_DEPTH = 8;
 
@@ -41,8 +41,8 @@ package kvc_pkg;
   localparam int BANK_WAIT_LIMIT = 16;
 
   // Scan chains
-  localparam int SLICE_SCAN_CHAINS = 12;
-  localparam int TOP_OWN_SCAN_CHAINS = 16;
+  localparam int SLICE_SCAN_CHAINS = 16;
+  localparam int TOP_OWN_SCAN_CHAINS = 32;
   localparam int TOP_SCAN_CHAINS = SLICES * SLICE_SCAN_CHAINS + TOP_OWN_SCAN_CHAINS;
 
 endpackage
