@@ -142,8 +142,8 @@ Second review
      - The write-buffer depth was sized from a credit loop of about nine cycles, which leaves out the wait for
        a drain slot. With a SET every second request to one slice, a depth of four to six entries stalls.
      - medium
-     - A kept entry asks for a bubble as soon as it is not covered by one, and the depth floor is taken from
-       the whole loop: 13 cycles at a SET spacing of two gives 7 entries, with 8 planned.
+     - A kept entry asks for a bubble as soon as it is not covered by one (changed in P1), and the depth floor
+       is taken from the whole credit loop, which at a SET spacing of two gives 7 entries. The depth is 8.
      - case c5_set_every_second (no stall)
 
 Checked and found sound in the first review: the read-hit latency of 10 cycles against 13, the response-credit
@@ -166,7 +166,21 @@ Faults found in the project's own work, from the model check onward, are listed 
      - fix
      - covered by
    * - P1
-     - (none recorded yet)
-     -
-     -
-     -
+     - The bubble rule of C5 asked for a bubble for nearly every kept SET, even where a free SRAM edge came one
+       cycle later. A slice run in scratch gave 4,307 ``wb_urgent`` pulses for 4,448 kept SETs, and the top took
+       268 cycles for 200 requests with a SET every second request to one slice and GETs to the others.
+     - medium
+     - The slice asks for bubbles only once its drain candidate has met two busy SRAM edges in a row.
+     - the slice pipeline model, and cases c5_set_every_second and r9_set_every_third
+   * - P2
+     - The top's first synthesis counted 12,645 flip-flops, about 4,720 of them in a response buffer of 16
+       entries.
+     - medium
+     - The response buffer is sized from its credit loop and holds 12 entries.
+     - the flip-flop count of the next synthesis of the top
+   * - P3
+     - A broken copy of the slice without the pending-key miss at S0 passes a bench whose GET check accepts
+       either a miss or a hit inside the 64-request window.
+     - medium
+     - The bench checks that a GET accepted right behind a SET of the same key, with no gap, misses.
+     - that bench check

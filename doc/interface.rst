@@ -28,7 +28,9 @@ scan_out       out   TOP_SCAN_CHAINS       shift     one output per chain, drive
                                                      chains are stitched after placement
 ============== ===== ===================== ========= ===========================================================
 
-The scan ports marked shift are timed against both clocks in mode shift.
+The scan ports marked shift are timed against both clocks in mode shift. ``TOP_SCAN_CHAINS`` is 96. Chains 0
+to 63 are the slices' chains, 16 for each slice in the order NW, NE, SW, SE, and chains 64 to 95 are the top's
+own.
 
 Request stream, west
 --------------------
@@ -96,13 +98,15 @@ There are no AWPROT and ARPROT inputs, and a master may leave its protection out
 Ports of kvc_slice
 ==================
 
-Every input is registered at the pin and every output comes straight from a register.
+Every input is registered at the pin and every output comes straight from a register. ``SLICE_SCAN_CHAINS``
+is 16.
 
 ============== ===== ===================== ========= ==========================================================
 name           dir   width                 clock     meaning
 ============== ===== ===================== ========= ==========================================================
 core_clk       in    1                               core clock
-core_rst_n     in    1                     core_clk  the top's registered core reset, registered again at the pin
+core_rst_n     in    1                     core_clk  the top's registered core reset, registered again in the
+                                                     slice's own two-stage reset pipe
 scan_en        in    1                               scan enable
 scan_in        in    SLICE_SCAN_CHAINS     shift     one input per chain
 scan_out       out   SLICE_SCAN_CHAINS     shift     one output per chain, driven low by the RTL until stitching
@@ -135,11 +139,11 @@ A request is taken in each cycle in which ``req_valid`` and ``req_ready`` are bo
 sampled in that cycle only. ``req_ready`` does not depend on ``req_valid`` in the same cycle. A GET ignores
 ``req_version``, ``req_way``, ``req_len`` and ``req_wdata``.
 
-The block takes one request per cycle (900 M requests per second) while ``rsp_ready`` stays high. A bubble
-costs one request slot when a slice needs a cycle to drain a kept SET (at most one per kept SET) and when a
-sketch bank operation has waited 16 cycles. A SET waits only when its slice has no write-buffer credit, which
-never happens to SETs to one slice at a spacing of two requests or more. ``req_ready`` is also low while the
-response buffer has no free entry.
+The block takes one request per cycle (900 M requests per second) while ``rsp_ready`` stays high. A bubble costs
+one request slot when a slice's oldest kept SET has found no free SRAM cycle twice in a row (at most one bubble per
+kept SET) and when a sketch bank operation has waited 16 cycles. A SET waits only when its slice has no
+write-buffer credit, which never happens to SETs to one slice at a spacing of two requests or more. ``req_ready``
+is also low while the response buffer has no free entry.
 
 Op encoding
 -----------
@@ -153,7 +157,8 @@ op  meaning
 3   SET, not counted
 === =============================================================================
 
-Bit 0 selects SET and bit 1 turns counting off.
+Bit 0 selects SET and bit 1 turns counting off. Every request with bit 1 clear is counted in the sketch,
+whether it is a GET or a SET and whether it hits, misses, is kept or is rejected.
 
 Responses
 ---------
@@ -182,13 +187,15 @@ Promotion reports
 -----------------
 
 A report is sent for a counted GET (op 0) that misses, when its estimate is at least ``PROMOTE_THRESHOLD`` and
-its key is not among the last eight keys reported since core reset or the start of the last aging sweep. The
+its key is not among the last eight keys reported since core reset or the start of the last aging sweep. A
+GET misses here when its ``rsp_hit`` is 0 at the port, a miss on a pending write-buffer entry included. The
 estimate is the minimum of the key's four sketch counters (rows and indices as in the Specification, section
-Hash), including this GET's own increment. A GET that misses only because its key has a pending write counts
-as a miss. Reports leave in the order of their GETs,
+Hash) after this GET's own increment, and the report carries it. Reports leave in the order of their GETs,
 and ``prm_valid`` stays high with stable fields until ``prm_ready`` is high. The queue holds eight reports.
-When it is full a report is dropped, ``REPORT_DROPS`` counts it, and the key is not recorded, so a later miss of
-the key is reported. The order between a report and the response to its GET is free.
+It counts as full on the reports it holds at the start of the cycle, so a report is dropped even when the head
+leaves in the same cycle. A dropped report is counted in ``REPORT_DROPS`` and its key is not recorded, so a
+later miss of the key is reported. When a sweep starts in the cycle in which a key is recorded, the table
+keeps that key. The order between a report and the response to its GET is free.
 
 Slice protocol
 --------------
@@ -205,16 +212,17 @@ backpressure. The top must keep three rules:
 * It adds the ``wb_release`` count to its credit counter in every cycle. The count covers rejected SETs, freed
   at S2, and drained entries, one cycle after their drain.
 
-A result, a ``wb_release`` count and a ``wb_urgent`` pulse sent in the last cycle before a slice enters reset
-are ignored by the top, whose return register is still in reset.
+The slice's reset follows the top's by two cycles. A result, a ``wb_release`` count or a ``wb_urgent`` pulse
+sent in those cycles is ignored by the top, whose return register is then in reset.
 
 AXI4-Lite registers
 ===================
 
-The slave handles one write and one read at a time. AW and W may come in either order, and B follows both. An
-unmapped address returns SLVERR, and a read of it returns zero. A write to a read-only register returns SLVERR
-and has no effect. ``axil_wstrb`` applies per byte, and bits above a register's width read as zero and are not
-written.
+The slave handles one write and one read at a time. AW and W may come in either order, and B follows both.
+Read data is valid two ``axil_aclk`` cycles after the read address is accepted, except for SKETCH_VALUE. A read
+of an unmapped address returns SLVERR and zero. A write to a read-only or unmapped address returns SLVERR and
+has no effect, whatever its strobes. ``axil_wstrb`` applies per byte, and a write with ``axil_wstrb`` = 0 to a
+writable register returns OKAY and changes nothing. Reserved bits read as zero and ignore writes.
 
 ====== ================== ======== ============ =========================================================
 addr   name               access   reset        meaning
@@ -223,13 +231,12 @@ addr   name               access   reset        meaning
 0x004  STATUS             RO       0            bit 0 init_done (post-reset clears done), bit 1
                                                 sweep_active
 0x008  PROMOTE_THRESHOLD  RW 16    0x0040       minimum estimate for a report, 0 turns reports off
-0x00C  AGING_INTERVAL     RW 24    0            core cycles from the end of a sweep to the next, 0 turns
-                                                aging off
+0x00C  AGING_INTERVAL     RW 24    0            core cycles between sweeps, 0 turns aging off
 0x020  REQUESTS           RO       0            requests accepted
-0x024  GETS               RO       0            GETs answered
-0x028  GET_HITS           RO       0            GET hits
-0x02C  SETS               RO       0            SETs answered
-0x030  SETS_KEPT          RO       0            SETs kept
+0x024  GETS               RO       0            responses to ops 0 and 2
+0x028  GET_HITS           RO       0            of those, responses with ``rsp_hit`` 1
+0x02C  SETS               RO       0            responses to ops 1 and 3
+0x030  SETS_KEPT          RO       0            of those, responses with ``rsp_hit`` 1
 0x034  REPORTS            RO       0            reports queued
 0x038  REPORT_DROPS       RO       0            reports dropped on a full queue
 0x03C  STALL_CYCLES       RO       0            cycles with ``req_valid`` high and ``req_ready`` low
@@ -249,11 +256,11 @@ Where requests meet
 ===================
 
 Same key, SET then GET
-   A GET sees every SET of its key that was accepted before it, with one exception. A GET accepted within 64
-   requests after a SET of its key may miss while the SET's write-buffer entry is undrained, even when the key
-   is held. The GET then returns the miss fields. When it hits, its fields equal the held state. Outside that
-   window the outcome is exact. A kept entry asks for its drain slot as soon as it is kept and drains within a
-   few cycles, so the window of 64 requests has a wide margin.
+   A GET sees every SET of its key that was accepted before it, with one exception. A GET that is one of the
+   64 requests accepted after the most recent SET of its key (op 1 or 3, kept or rejected) may miss while the
+   SET's write-buffer entry is undrained, even when the key is held. The GET then returns the miss fields.
+   When it hits, its fields equal the held state. A GET of a key that is not held always misses, and outside
+   the window the outcome is exact. A kept entry drains within a few cycles, so the window has a wide margin.
 
 Same key, two SETs
    SETs of one key are decided in request order, and each is compared with the version left by the SETs
@@ -284,24 +291,26 @@ Increment against a SKETCH_VALUE read
    written back are not included. The order against traffic is free.
 
 Aging sweep
-   A sweep starts ``AGING_INTERVAL`` core cycles after the previous one ended and halves every counter once.
+   A sweep starts ``AGING_INTERVAL`` core cycles after the last halving read of the previous one and halves
+   every counter once.
    During the sweep a request's estimate may combine rows that are halved and rows that are not. The
    recently-reported keys are forgotten at the start of each sweep, so a key can be reported again. STATUS
    bit 1 is high during a sweep. Changing ``AGING_INTERVAL`` applies to the interval being counted.
 
 AXI4-Lite access during traffic
    A write to PROMOTE_THRESHOLD or AGING_INTERVAL takes effect no later than the cycle in which its B response
-   is valid. Requests in flight at that time may use either value. A SKETCH_VALUE read uses SKETCH_INDEX as it stood
-   before the cycle in which the read address was accepted, and a write of SKETCH_INDEX accepted in that cycle or
-   later applies to the next read. A write and a read of the same register at the same time are in free order.
+   is valid. Requests in flight at that time may use either value. A SKETCH_VALUE read uses SKETCH_INDEX as it
+   stands in the cycle after the one in which its read address is accepted. A write of SKETCH_INDEX whose B
+   response is valid in that cycle or earlier therefore applies to this read, and a later one to the next
+   read. A write and a read of the same register at the same time are in free order.
 
 Core reset alone
-   ``req_ready``, ``rsp_valid`` and ``prm_valid`` are low within three cycles of the first edge that samples
-   ``core_rst_n`` low and stay low through the clears. Every accepted request whose response has not left the
-   port is dropped without a response, and queued reports are dropped. The statistics read zero and STATUS bit 0 is low until the
-   clears are done (256 cycles for the slices, 128 for the sketch, then the credits). A request presented in the
-   first cycle after release waits for ``req_ready``. The AXI4-Lite slave keeps working and the configuration is
-   kept.
+   ``req_ready``, ``rsp_valid`` and ``prm_valid`` fall within three cycles of ``core_rst_n`` low at the port
+   and stay low through the clears. Every accepted request whose response has not left the port is dropped
+   without a response, and queued reports are dropped. The statistics read zero and STATUS bit 0 is low until
+   the clears are done (256 cycles for the slices, 128 for the sketch, then the credits). A request presented
+   in the first cycle after release waits for ``req_ready``. The AXI4-Lite slave keeps working and the
+   configuration is kept.
 
 AXI4-Lite reset alone
    Every AXI4-Lite output is low during the reset, an outstanding transfer gets no response, and the registers
@@ -314,9 +323,10 @@ Both resets
    clears are done.
 
 A reset during a SKETCH_VALUE read
-   After a core reset alone the read completes once the sketch clear is done, and returns the counter at that
-   time (zero unless counted requests arrived first). After an AXI4-Lite reset alone the read gets no response.
-   The core finishes its half and drops ``sk_ack`` when it sees ``sk_req`` low, and the next SKETCH_VALUE read
-   waits for that and completes normally. After both resets the read gets no response and both halves are idle.
+   After a core reset alone the read completes once the sketch clear is done, and returns the counter at that time
+   (zero unless counted requests arrived first). After an AXI4-Lite reset alone the read gets no response. The core
+   drops the read, or ``sk_ack`` if it has already answered, when it sees ``sk_req`` low, and the next SKETCH_VALUE
+   read waits for that and completes normally. After both resets the read gets no response and both halves are
+   idle.
 
 Minimum lengths of the resets are given in the Specification, section Resets.

@@ -29,8 +29,8 @@ the merge only has to pick the slice that served each request. Cycle 0 is the cy
 ===== =========== ===============================================================================
 cycle where       work
 ===== =========== ===============================================================================
-0     top, west   request captured in the two-entry skid buffer
-1     top, west   hash computed, credits checked, hash stage register loaded
+0     top, west   hash computed at the port, request captured in the two-entry skid buffer
+1     top, west   credits checked, hash stage register loaded
 2     top, band   transport to the slice pins, slice S0 register loaded at the end of the cycle,
                   sketch read address presented to the register files
 3     slice S0    pending-key match against all write-buffer entries, SRAM address and enables
@@ -153,18 +153,21 @@ Write buffer
 Drain
    Kept entries are written in age order, in a cycle whose SRAM edge is free: a cycle with no request at S0,
    or with a GET at S0 that matched a pending entry (that GET misses and skips its read). A SET at S0 never
-   gives up its edge. A drain writes the key, both value halves and the metadata of its way, and with
+   gives up its edge. The oldest kept entry is held as the drain candidate in a register loaded in the cycle
+   after the entry is kept, so an entry kept in S2 of cycle c drains at the earliest at the edge that ends
+   cycle c + 2. A drain writes the key, both value halves and the metadata of its way, and with
    clear_other it writes ``{valid 0}`` to the other way's metadata in the same edge. The metadata word is
    valid in bit 0, version in [16:1], length in [22:17] and zero above. The credit returns in the cycle after
    the drain edge, and the slot is freed then.
 
 Bubble requests
-   The slice asks the top for an empty S0 slot on ``wb_urgent`` as soon as a kept entry is not covered by one.
-   Each cycle it compares the kept, undrained entries (counting one being kept now, less one draining now) with
-   the bubbles already requested and not yet arrived, and pulses ``wb_urgent`` for one cycle when the entries
-   are more. A requested bubble reaches S0 exactly three cycles after the pulse (top return register, no load
-   into the hash stage, empty S0 register). The top answers a pulse from any slice with one bubble for all
-   four.
+   The slice asks the top for empty S0 slots on ``wb_urgent`` once the drain candidate has met two busy SRAM
+   edges in a row. It then pulses ``wb_urgent`` once per cycle while the kept, undrained entries (counting one
+   being kept in the same cycle) outnumber the bubbles in flight, which are those due at S0 in a later cycle.
+   A bubble reaches S0 exactly three cycles after ``wb_urgent`` is high at the slice pin (top return register,
+   no load into the hash stage, empty S0 register). The top answers a pulse from any slice with one bubble for
+   all four. Waiting for the second busy edge lets the free edges of light traffic drain entries without
+   costing a bubble.
 
 Hazards
 =======
@@ -197,14 +200,14 @@ Sketch bypass
    the newer word by bypass. The estimate is the minimum over the four rows after the increment.
 
 Aging sweep and AXI4-Lite reads
-   ``AGING_INTERVAL`` core cycles after the end of a sweep (0 turns aging off) a new sweep halves all counters
-   of the eight banks, one word per bank operation, each bank on its own. A sweep step takes a bank's read port
-   in a cycle in which no request reads that bank, and it is a read-modify-write through the same bypass as an
+   ``AGING_INTERVAL`` core cycles after the last halving read of a sweep (0 turns aging off) a new sweep halves all
+   counters of the eight banks, one word per bank operation, each bank on its own. A sweep step takes a bank's read
+   port in a cycle in which no request reads that bank, and it is a read-modify-write through the same bypass as an
    increment, so no increment is lost. Its write-back can never meet a request's write-back, because no request
-   read that bank in the same cycle. An AXI4-Lite counter read takes a free read cycle in the same way. A hot
-   key can keep four banks busy in every cycle, so a bank operation that has waited 16 cycles asks the top for
-   one bubble, which frees all banks for one cycle. The cost is at most one request slot in 16 cycles while
-   an operation waits.
+   read that bank in the same cycle. An AXI4-Lite counter read takes a free read cycle in the same way. A hot key
+   can keep four banks busy in every cycle, so a bank operation that has waited 16 cycles asks the top for one
+   bubble, which frees all banks for one cycle. The cost is at most one request slot in 16 cycles while an
+   operation waits.
 
 Post-reset clears
    After core reset each slice writes ``{valid 0}`` into both metadata SRAMs for all 256 sets (256 cycles) and
@@ -232,22 +235,38 @@ the conditions given for kvc_req_in, and a bubble is inserted when any slice's `
 return register or the sketch asks for one.
 
 Write-buffer credits
-   A credit leaves the top when a SET is accepted (cycle 0). At the closest spacing it returns as follows: S0
-   in cycle 3, kept at S2 in cycle 5, ``wb_urgent`` at the slice pin in cycle 6, the bubble at S0 and the drain
-   edge in cycle 9, ``wb_release`` in cycle 10, the top's return register in cycle 11, and the credit counter
-   and ``req_ready`` updated at the end of cycle 11. The next SET that uses the entry is accepted in cycle 12,
-   or 13 when it is checked at the skid head one cycle after acceptance. Only back-to-back SETs to one slice may
-   stall, so a SET every second request to one slice must not stall. That needs
-   ceil(13 / 2) = 7 entries. The depth may be at most 8, and we plan 8.
+   A credit is taken when a SET moves from the skid buffer into the hash stage, and it comes back when
+   ``wb_release`` reaches the top's return register. For a SET accepted in cycle 0 that waits for its drain
+   as long as the bubble rule allows, the loop runs as follows.
+
+   ===== ==========================================================================
+   cycle event
+   ===== ==========================================================================
+   1     SET moves into the hash stage at the end of the cycle, credit taken
+   5     SET kept at S2
+   7     drain candidate valid, SRAM edge busy
+   8     second busy edge
+   9     ``wb_urgent`` high at the slice pin
+   12    bubble at S0, drain edge at the end of the cycle
+   13    ``wb_release`` at the slice pin
+   14    top return register, credit counter updated at the end of the cycle
+   15    credit used by the move decision of the next SET
+   ===== ==========================================================================
+
+   The credit is away for 14 cycles. Only back-to-back SETs to one slice may stall, so a SET every second
+   request to one slice must not stall, and that needs ceil(14 / 2) = 7 entries. The depth is 8, the largest
+   allowed, and of the two it brings the slice nearer its cell target (see Write-buffer depth and cell
+   counts).
 
    A slice returns up to two credits in a cycle, one drained and one rejected, so ``wb_release`` is a 2-bit
    count.
 
 Response credits
-   A response credit is taken when a request enters the hash stage in cycle 1. Its response leaves the port in
-   cycle 10 at the earliest, and the credit can be used again in cycle 12. Eleven credits therefore carry one
-   request per cycle while ``rsp_ready`` stays high, and 14 if all three spare transport stages are used. The
-   response buffer has 16 entries.
+   A response credit is taken when a request moves into the hash stage in cycle 1 and returned in the cycle
+   after its response leaves the port, which is cycle 11 at the earliest. The counter is updated at the end of
+   that cycle, so the credit is used again by the move decision of cycle 12. Eleven credits therefore carry one
+   request per cycle while ``rsp_ready`` stays high. The response buffer has 12 entries, which leaves room for
+   one transport stage.
 
 Promotion queue
    The queue holds eight reports. It never stalls requests and drops a report when it is full.
@@ -280,15 +299,16 @@ Resets
 ======
 
 ``core_rst_n`` and ``axil_aresetn`` are active low and synchronous to their own clocks, and both assertion and
-release are sampled at rising edges. Each is registered at the port and pipelined to its loads. Only control
-state is reset (valid bits, pointers, counters, state machines, configuration), not data registers.
+release are sampled at rising edges. At the top each passes a two-stage reset pipe, the port register and one
+more stage, to its loads. Each slice takes the top's registered core reset and registers it again in its own
+two-stage pipe. Only control state is reset (valid bits, pointers, counters, state machines, configuration),
+not data registers.
 
 ``core_rst_n`` alone
-   The whole core domain, the slices included, returns to reset. Requests in flight are dropped without a
-   response. ``req_ready``, ``rsp_valid`` and ``prm_valid`` are low within three cycles of the first edge that
-   samples the reset low, and stay low. After release the slices and the sketch run their clears and
-   ``req_ready`` rises when both are done. Statistics are zeroed. The AXI4-Lite slave keeps running, and a
-   sketch counter read in progress completes after the clear.
+   The whole core domain, the slices included, returns to reset. Requests in flight are dropped without a response.
+   The port outputs fall as given in the Interface Specification and stay low. After release the slices and the
+   sketch run their clears and ``req_ready`` rises when both are done. Statistics are zeroed. The AXI4-Lite slave
+   keeps running, and a sketch counter read in progress completes after the clear.
 
 ``axil_aresetn`` alone
    The AXI4-Lite slave and its registers return to their reset values, an outstanding transfer is abandoned
@@ -296,26 +316,28 @@ state is reset (valid bits, pointers, counters, state machines, configuration), 
    reset configuration from then on.
 
 Sketch handshake
-   The sketch counter read crosses between the domains by a level handshake. The AXI side raises ``sk_req``
-   with the index only while ``sk_ack`` is low. The core side answers with ``sk_ack`` and the value. The AXI
-   side takes the value and drops ``sk_req``, and the core side then drops ``sk_ack``. Each reset returns only
-   its own half to idle, and neither half waits on the other's reset, so a reset of one domain in any cycle of
-   the handshake cannot hang the other.
+   The sketch counter read crosses between the domains by a level handshake. The AXI side raises ``sk_req`` with
+   the index only while ``sk_ack`` is low. The core side answers with ``sk_ack`` and the value, and raises
+   ``sk_ack`` only while ``sk_req`` is high. The AXI side takes the value and drops ``sk_req``, and the core
+   side then drops ``sk_ack``. If ``sk_req`` falls before the core side has answered, the core side drops the
+   read. Each reset returns only its own half to idle, and neither half waits on the other's reset, so a reset
+   of one domain in any cycle of the handshake cannot hang the other.
 
 Minimum lengths
    A reset pulse arrives at each load with its length unchanged, delayed by the depth of the load's reset
    pipe. We require the pulse at the port to last until the farthest load has entered reset, so that all
    registers of the domain are in reset when the port is released.
 
-   * ``core_rst_n``: the port register and two pipe stages bring it to the top's loads in three cycles, and
-     the slice pin register adds one more for the slice loads. The slices' loads are one cycle behind the
-     top's, and a result, credit or bubble request that a slice sends in that cycle must find the top's return
-     register still in reset, which needs two cycles of overlap. The core half of the sketch handshake is idle
-     after one cycle of reset and keeps ``sk_ack`` low through the clear. The minimum is therefore four core
-     cycles.
-   * ``axil_aresetn``: the port register and one pipe stage reach the slave's loads in two ``axil_aclk``
-     cycles. In that time ``sk_req`` is low for at least two core edges, so the core half sees the request
-     withdrawn and drops ``sk_ack``. The minimum is two ``axil_aclk`` cycles (four core cycles).
+   * ``core_rst_n``: counting the first edge that samples the port low as edge 1, the top's loads are reset from
+     edge 3 on and the slices' loads, two pipe stages further, from edge 5 on. For the slices to be in reset by the
+     edge that first samples the port high, the port must be low for four cycles. The last result, credit or bubble
+     request that a slice sends before its reset reaches the top's return register at edge 5, which the top's reset
+     covers when the port is low for at least three cycles. The core half of the sketch handshake is idle after one
+     cycle of reset and keeps ``sk_ack`` low through the clear. The minimum is therefore four core cycles.
+   * ``axil_aresetn``: counted the same way, the slave's loads are reset from ``axil_aclk`` edge 3 on, which
+     two cycles of reset at the port cover. ``sk_req`` is then low for at least two core edges, so the core
+     half sees the request withdrawn and drops ``sk_ack``. The minimum is two ``axil_aclk`` cycles (four core
+     cycles).
 
 No port accepts a transfer while the logic behind it is in reset: ``req_ready`` and the AXI4-Lite ready outputs
 are low, and ``rsp_valid``, ``prm_valid``, ``axil_bvalid`` and ``axil_rvalid`` are low.
@@ -384,8 +406,10 @@ Scan chains
    chains, all of one length, and the top connects them to its ports for each of the four copies. The top's own
    chains are balanced to the same length. With F_slice and F_top flip-flops, a slice needs
    ceil(F_slice / 400) chains of length L = ceil(F_slice / chains), and the top about F_top / L chains of its
-   own. The counts are set from synthesis (see Write-buffer depth and cell counts). Chains are stitched by
-   location after placement.
+   own. A generic Yosys synthesis of the slice gives 5,875 flip-flops, which we split into 16 chains of about
+   367. The top's own flip-flops get 32 chains, and the port numbering is in the Interface Specification. The
+   final lengths are set after synthesis with scan flip-flops, and chains are stitched by location after
+   placement.
 
 Memories
 ========
@@ -450,28 +474,62 @@ smallest size at which two SETs and a GET meet on one set and way, with any unex
 error. The second follows the slice pipeline cycle by cycle, S0 to S3 with the write buffer, its overlay and
 drain and the bubble delay, at one set of two ways. Both check ownership, data, order and deadlock.
 
-Results: the models have not yet been run. Their results, the decisions they forced and what each model leaves
-out will be recorded here.
+``make model`` compiles each model with rumur and gcc (``-O2 -mcx16``) and runs it on four threads with a limit
+of five minutes.
+
+======================== ============= ============ ========= ==========
+model                    buffer slots  states       result    run time
+======================== ============= ============ ========= ==========
+write-buffer messages    2             10,224,402   no error  about 103 s
+slice pipeline           2             1,015,717    no error  18 s
+slice pipeline, one-off  3             13,129,237   no error  409 s
+======================== ============= ============ ========= ==========
+
+The run at three slots was made once, before the bubble rule changed to wait for two busy edges. It is past
+the limit, so the regular run keeps two slots.
+
+Both models reduce the slice to one set of two ways, two keys, a 1-bit value and 2-bit versions, with the
+serial compare scaled so that a distance of 1 is newer and 2 and 3 are not. The length moves with the version
+and is left out. The message model has two response credits and four requests from reset, and its stages are
+steps, not cycles, with each drain one atomic step at a free SRAM edge. The pipeline model cuts the top down to
+what S0 sees (a request, an idle cycle or a bubble) and lets a returned credit be used at S0 in the next cycle,
+far earlier than the real top. It does not model response credits, statistics, promotion or the sketch, and
+checks responses at the end of S2, because S3 holds no state that the write buffer can disturb. With two slots
+it leaves out a chain of three kept entries on one way.
+
+Where the specification left the order within a cycle open, we had to choose in the models:
+
+* An entry kept in cycle c can drain at the earliest at the edge that ends cycle c + 1. The RTL is one cycle
+  later, because its drain candidate is a register.
+* The S0 match sees undecided entries and an entry draining at the same edge, but not entries already drained.
+* The S0 snapshot of older entries leaves out slots freed at the end of the same cycle.
+* The bubbles in flight are those due at S0 in a later cycle.
+* A SET may take any free slot, so every allocation order is covered.
+
+Seven deliberately broken copies of the design were each caught by the models. The counterexample found for
+the copy without drain forwarding is also a directed case for the testbench: from reset, SET K version 0 way 0
+is accepted in cycle 0 and SET K version 0 way 0 again in cycle 2, and the second SET must be rejected
+(``rsp_hit`` 0, ``rsp_version`` 0).
 
 Write-buffer depth and cell counts
 ==================================
 
-The write-buffer depth may move within the credit-loop floor of 7 and the maximum of 8 after the first
-synthesis. The cell and flip-flop counts set the slice outline and the scan chain counts. The plan column holds
-the planned figures, which are not results.
+The cell and flip-flop counts set the slice outline and the scan chain counts. The plan column holds the
+planned figures, which are not results. The depth and chain counts in the last column are set, and the
+cell counts wait for the first synthesis with the kit's cells.
 
 =================================== ============= ========================
-item                                plan          after first synthesis
+item                                plan          set or synthesized
 =================================== ============= ========================
-write-buffer depth                  8             not yet run
+write-buffer depth                  8             8
 cells per slice                     24,000        not yet run
 cells of the top's own logic        16,000        not yet run
 cells in all                        112,000       not yet run
 slice cell area                     (open)        not yet run
 slice outline                       (open)        not yet run
-scan chains per slice               12            not yet run
-top's own scan chains               16            not yet run
-scan chains at the top's ports      64            not yet run
+scan chains per slice               12            16
+top's own scan chains               16            32
+scan chains at the top's ports      64            96
 =================================== ============= ========================
 
 Revision B
