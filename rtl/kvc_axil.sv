@@ -7,6 +7,7 @@ module kvc_axil
 (
   input  logic                 axil_aclk,
   input  logic                 rst_n,
+  input  logic                 port_live,
 
   input  logic                 axil_awvalid,
   output logic                 axil_awready,
@@ -66,6 +67,8 @@ module kvc_axil
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   logic        active;
+  logic        write_response_valid;
+  logic        read_response_valid;
 
   logic        address_taken;
   logic        data_taken;
@@ -84,10 +87,15 @@ module kvc_axil
   logic [31:0] read_data;
   logic        read_mapped;
 
+  // Handshake outputs fall with the first reset register at the port, because the reset
+  // reaches the rest of the block two cycles later and a transfer taken in between would be lost.
+  assign axil_bvalid = write_response_valid && port_live;
+  assign axil_rvalid = read_response_valid && port_live;
+
   // Write channels
-  assign axil_awready = active && !address_taken && !axil_bvalid;
-  assign axil_wready = active && !data_taken && !axil_bvalid;
-  assign write_commit = address_taken && data_taken && !axil_bvalid;
+  assign axil_awready = active && port_live && !address_taken && !write_response_valid;
+  assign axil_wready = active && port_live && !data_taken && !write_response_valid;
+  assign write_commit = address_taken && data_taken && !write_response_valid;
 
   always_comb begin
     for (int lane = 0; lane < 3; lane++) begin
@@ -119,7 +127,7 @@ module kvc_axil
       active <= 1'b0;
       address_taken <= 1'b0;
       data_taken <= 1'b0;
-      axil_bvalid <= 1'b0;
+      write_response_valid <= 1'b0;
       axil_bresp <= RESP_OKAY;
       promote_threshold <= 16'h0040;
       aging_interval <= '0;
@@ -135,7 +143,7 @@ module kvc_axil
       if (write_commit) begin
         address_taken <= 1'b0;
         data_taken <= 1'b0;
-        axil_bvalid <= 1'b1;
+        write_response_valid <= 1'b1;
         axil_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
         if (write_word == ADDR_PROMOTE_THRESHOLD) begin
           promote_threshold <= (promote_threshold & ~write_mask[15:0]) | (write_data[15:0] & write_mask[15:0]);
@@ -148,13 +156,13 @@ module kvc_axil
         end
       end
       if (axil_bvalid && axil_bready) begin
-        axil_bvalid <= 1'b0;
+        write_response_valid <= 1'b0;
       end
     end
   end
 
   // Read data, decoded one cycle after the address is taken
-  assign axil_arready = active && !read_decode && !read_sketch && !axil_rvalid;
+  assign axil_arready = active && port_live && !read_decode && !read_sketch && !read_response_valid;
 
   always_comb begin
     read_mapped = 1'b1;
@@ -206,7 +214,7 @@ module kvc_axil
     if (!rst_n) begin
       read_decode <= 1'b0;
       read_sketch <= 1'b0;
-      axil_rvalid <= 1'b0;
+      read_response_valid <= 1'b0;
       counter_request <= 1'b0;
     end else begin
       read_decode <= axil_arvalid && axil_arready;
@@ -214,7 +222,7 @@ module kvc_axil
         if (read_word == ADDR_SKETCH_VALUE) begin
           read_sketch <= 1'b1;
         end else begin
-          axil_rvalid <= 1'b1;
+          read_response_valid <= 1'b1;
         end
       end
       if (read_sketch && !counter_request && !counter_ack) begin
@@ -223,10 +231,10 @@ module kvc_axil
       if (counter_request && counter_ack) begin
         counter_request <= 1'b0;
         read_sketch <= 1'b0;
-        axil_rvalid <= 1'b1;
+        read_response_valid <= 1'b1;
       end
       if (axil_rvalid && axil_rready) begin
-        axil_rvalid <= 1'b0;
+        read_response_valid <= 1'b0;
       end
     end
   end

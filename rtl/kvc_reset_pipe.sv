@@ -4,7 +4,8 @@ module kvc_reset_pipe #(
 ) (
   input  logic clk,
   input  logic rst_n_in,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic live
 );
 
   logic [STAGES-1:0] stage;
@@ -14,5 +15,6 @@ module kvc_reset_pipe #(
   end
 
   assign rst_n_out = stage[STAGES-1];
+  assign live = &stage;
 
 endmodule

@@ -141,7 +141,8 @@ module kvc_slice
   ) u_reset_pipe (
     .clk      (core_clk),
     .rst_n_in (core_rst_n),
-    .rst_n_out(rst_n)
+    .rst_n_out(rst_n),
+    .live     ()
   );
 
   // Metadata clear, one set per cycle, then the write-buffer credits

@@ -62,6 +62,11 @@ module kvc_top
 
   logic core_reset_n;
   logic axil_reset_n;
+  logic core_live;
+  logic axil_live;
+  logic req_ready_unit;
+  logic rsp_valid_unit;
+  logic prm_valid_unit;
 
   // Intake
   logic                   dispatch;
@@ -145,7 +150,8 @@ module kvc_top
   ) u_core_reset (
     .clk      (core_clk),
     .rst_n_in (core_rst_n),
-    .rst_n_out(core_reset_n)
+    .rst_n_out(core_reset_n),
+    .live     (core_live)
   );
 
   kvc_reset_pipe #(
@@ -153,8 +159,15 @@ module kvc_top
   ) u_axil_reset (
     .clk      (axil_aclk),
     .rst_n_in (axil_aresetn),
-    .rst_n_out(axil_reset_n)
+    .rst_n_out(axil_reset_n),
+    .live     (axil_live)
   );
+
+  // Stream handshakes fall with the first reset register at the port, because the reset reaches
+  // the units two cycles later and a transfer taken in between would be lost.
+  assign req_ready = req_ready_unit && core_live;
+  assign rsp_valid = rsp_valid_unit && core_live;
+  assign prm_valid = prm_valid_unit && core_live;
 
   // Intake and hash
   kvc_req_in u_req_in (
@@ -162,7 +175,7 @@ module kvc_top
     .rst_n            (core_reset_n),
     .scan_en          (scan_en),
     .req_valid        (req_valid),
-    .req_ready        (req_ready),
+    .req_ready        (req_ready_unit),
     .req_op           (req_op),
     .req_key          (req_key),
     .req_version      (req_version),
@@ -416,7 +429,7 @@ module kvc_top
     .decide_valid     (decide_valid),
     .decide_op        (decide_op),
     .decide_hit       (decide_hit),
-    .rsp_valid        (rsp_valid),
+    .rsp_valid        (rsp_valid_unit),
     .rsp_ready        (rsp_ready),
     .rsp_value        (rsp_value),
     .rsp_tag          (rsp_tag),
@@ -442,7 +455,7 @@ module kvc_top
     .decide_estimate  (estimate_stage[ESTIMATE_STAGES-1]),
     .threshold        (promote_threshold),
     .sweep_start      (sweep_start),
-    .prm_valid        (prm_valid),
+    .prm_valid        (prm_valid_unit),
     .prm_ready        (prm_ready),
     .prm_key          (prm_key),
     .prm_estimate     (prm_estimate),
@@ -454,6 +467,7 @@ module kvc_top
   kvc_axil u_axil (
     .axil_aclk        (axil_aclk),
     .rst_n            (axil_reset_n),
+    .port_live        (axil_live),
     .axil_awvalid     (axil_awvalid),
     .axil_awready     (axil_awready),
     .axil_awaddr      (axil_awaddr),
