@@ -78,7 +78,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x32",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "kvc_slice"
   ],
   "platform": "asap7",
   "flow": {

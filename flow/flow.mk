@@ -1,0 +1,90 @@
+# Implementation of kvc_slice and kvc_top with the installed OpenROAD flow scripts
+
+KVC_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+KVC_BUILD ?= $(abspath $(KVC_FLOW_DIR)/../build)
+FLOW_HOME ?= /opt/orfs/flow
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can extend it.
+# DFFHQx4 has no scan equivalent.
+KVC_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# $(1) level
+kvc_orfs = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(KVC_FLOW_DIR)/$(1)/config.mk \
+  WORK_HOME=$(KVC_BUILD)/$(1) \
+  DONT_USE_CELLS="$(KVC_DONT_USE)"
+
+# A stage runs again only when the content of its inputs changes: each stamp holds
+# the hash of the inputs and the settings, and an upstream stamp is one of the inputs.
+# $(1) stamp, $(2) inputs, $(3) command
+kvc_stage = @mkdir -p $(dir $(1)); \
+  sum=$$({ echo "$(KVC_DONT_USE)"; cat $(2); } | sha256sum | cut -d' ' -f1); \
+  if [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ]; then \
+    echo "$(notdir $(1)): unchanged"; \
+  else \
+    rm -f $(1); \
+    start=$$(date +%s); \
+    $(3) && echo "$$sum" > $(1) && \
+    echo "$(notdir $(1)): done in $$(( $$(date +%s) - start )) s"; \
+  fi; \
+  test -f $(1)
+
+KVC_SLICE_RTL = $(addprefix $(KVC_FLOW_DIR)/../rtl/, \
+  kvc_pkg.sv kvc_clock_gate.sv kvc_reset_pipe.sv kvc_sram_256x128.sv kvc_sram_256x32.sv \
+  kvc_way.sv kvc_wbuf.sv kvc_slice.sv)
+KVC_TOP_RTL = $(addprefix $(KVC_FLOW_DIR)/../rtl/, \
+  kvc_pkg.sv kvc_clock_gate.sv kvc_reset_pipe.sv kvc_regfile_128x64.sv kvc_hash.sv \
+  kvc_req_in.sv kvc_sketch.sv kvc_promote.sv kvc_merge.sv kvc_axil.sv kvc_top.sv)
+
+KVC_SLICE = $(KVC_BUILD)/kvc_slice
+KVC_TOP = $(KVC_BUILD)/kvc_top
+KVC_SCRIPTS = $(KVC_FLOW_DIR)/scripts
+
+.PHONY: slice-synth slice-floorplan slice-place slice-views top-synth top-floorplan top-place kvc-always
+kvc-always:
+
+# kvc_slice
+slice-synth: $(KVC_SLICE)/synth.stamp
+slice-floorplan: $(KVC_SLICE)/floorplan.stamp
+slice-place: $(KVC_SLICE)/place.stamp
+slice-views: $(KVC_SLICE)/views.stamp
+
+$(KVC_SLICE)/synth.stamp: kvc-always
+	$(call kvc_stage,$@,$(KVC_SLICE_RTL) $(KVC_FLOW_DIR)/kvc_slice/config.mk $(KVC_FLOW_DIR)/kvc_slice/kvc_slice.sdc \
+	  $(KVC_SCRIPTS)/wire_rc.tcl, \
+	  $(call kvc_orfs,kvc_slice) do-yosys-canonicalize do-yosys do-1_synth)
+
+$(KVC_SLICE)/floorplan.stamp: $(KVC_SLICE)/synth.stamp kvc-always
+	$(call kvc_stage,$@,$< $(addprefix $(KVC_SCRIPTS)/,scan_replace.tcl floorplan_slice.tcl pdn_slice.tcl), \
+	  $(call kvc_orfs,kvc_slice) do-floorplan)
+
+$(KVC_SLICE)/place.stamp: $(KVC_SLICE)/floorplan.stamp kvc-always
+	$(call kvc_stage,$@,$<, \
+	  $(call kvc_orfs,kvc_slice) do-place)
+
+# Views of the placed slice for the top, one corner a session
+$(KVC_SLICE)/views.stamp: $(KVC_SLICE)/place.stamp kvc-always
+	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/write_views.tcl, \
+	  mkdir -p $(KVC_SLICE)/views && \
+	  for corner in slow fast; do \
+	    $(call kvc_orfs,kvc_slice) CORNERS=$$corner KVC_VIEWS=$(KVC_SLICE)/views \
+	      RUN_SCRIPT=$(KVC_SCRIPTS)/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	  done)
+
+# kvc_top
+top-synth: $(KVC_TOP)/synth.stamp
+top-floorplan: $(KVC_TOP)/floorplan.stamp
+top-place: $(KVC_TOP)/place.stamp
+
+$(KVC_TOP)/synth.stamp: $(KVC_SLICE)/views.stamp kvc-always
+	$(call kvc_stage,$@,$< $(KVC_TOP_RTL) $(KVC_FLOW_DIR)/kvc_top/config.mk $(KVC_FLOW_DIR)/kvc_top/kvc_top.sdc \
+	  $(KVC_SCRIPTS)/wire_rc.tcl, \
+	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE)/views do-yosys-canonicalize do-yosys do-1_synth)
+
+$(KVC_TOP)/floorplan.stamp: $(KVC_TOP)/synth.stamp kvc-always
+	$(call kvc_stage,$@,$< $(addprefix $(KVC_SCRIPTS)/,scan_replace.tcl floorplan_top.tcl pdn_top.tcl), \
+	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE)/views do-floorplan)
+
+$(KVC_TOP)/place.stamp: $(KVC_TOP)/floorplan.stamp kvc-always
+	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/pins_top.tcl, \
+	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE)/views do-place)

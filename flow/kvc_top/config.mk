@@ -1,0 +1,90 @@
+# kvc_top implementation settings
+
+KVC_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+KVC_ROOT := $(abspath $(KVC_FLOW)/..)
+KVC_ASAP7 = $(FLOW_HOME)/platforms/asap7
+
+# Views of the placed slice, written by the slice's flow
+KVC_SLICE_VIEWS ?= $(KVC_ROOT)/build/kvc_slice/views
+
+export DESIGN_NAME = kvc_top
+export PLATFORM = asap7
+
+# Design
+# The slice is a hardened block here, known to synthesis by its Liberty view.
+export VERILOG_FILES = $(addprefix $(KVC_ROOT)/rtl/, \
+  kvc_pkg.sv \
+  kvc_clock_gate.sv \
+  kvc_reset_pipe.sv \
+  kvc_regfile_128x64.sv \
+  kvc_hash.sv \
+  kvc_req_in.sv \
+  kvc_sketch.sv \
+  kvc_promote.sv \
+  kvc_merge.sv \
+  kvc_axil.sv \
+  kvc_top.sv)
+export SDC_FILE = $(KVC_FLOW)/kvc_top/kvc_top.sdc
+export KVC_SDC = $(SDC_FILE)
+
+# Macros
+export ADDITIONAL_LEFS = $(KVC_ASAP7)/lef/fakeregfile_128x64.lef \
+  $(KVC_SLICE_VIEWS)/kvc_slice.lef
+export ADDITIONAL_LIBS = $(KVC_ASAP7)/lib/NLDM/fakeregfile_128x64.lib \
+  $(KVC_SLICE_VIEWS)/kvc_slice_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(KVC_ASAP7)/lib/NLDM/fakeregfile_128x64.lib \
+  $(KVC_SLICE_VIEWS)/kvc_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(KVC_ASAP7)/lib/NLDM/fakeregfile_128x64.lib \
+  $(KVC_SLICE_VIEWS)/kvc_slice_fast.lib
+
+# Synthesis
+# The first threshold voltage named gives the flops and the clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# Floorplan
+# floorplan_top.tcl replaces this outline with one sized from the slice outline.
+export CORE_UTILIZATION = 30
+export CORE_ASPECT_RATIO = 1
+export CORE_MARGIN = 0
+export PRE_FLOORPLAN_TCL = $(KVC_FLOW)/scripts/scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(KVC_FLOW)/scripts/floorplan_top.tcl
+export KVC_BAND_HEIGHT = 55.0
+export KVC_SLICE_GAP = 5.0
+export MACRO_PLACE_HALO = 1.0 1.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(KVC_FLOW)/scripts/pdn_top.tcl
+
+# Placement
+# About 630 pins enter on the west edge of a 55 um band, more than M4 alone can take.
+export PRE_IO_PLACEMENT_TCL = $(KVC_FLOW)/scripts/pins_top.tcl
+export IO_PLACER_H = M4 M6
+export LAYER_PARASITICS_FILE = $(KVC_FLOW)/scripts/wire_rc.tcl
+export PLACE_DENSITY = 0.66
+# Global placement leaves a few cells over the slices, up to 50 um from the
+# band, and the default reach of 27 um cannot legalize them.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(KVC_FLOW)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+export MAX_ROUTING_LAYER = M7
+
+# Runs
+export NUM_CORES = 4
+export OR_SEED = 7
