@@ -59,14 +59,14 @@ $(KVC_SLICE)/floorplan.stamp: $(KVC_SLICE)/synth.stamp kvc-always
 	  $(call kvc_orfs,kvc_slice) do-floorplan)
 
 $(KVC_SLICE)/place.stamp: $(KVC_SLICE)/floorplan.stamp kvc-always
-	$(call kvc_stage,$@,$<, \
+	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/post_detail_place.tcl, \
 	  $(call kvc_orfs,kvc_slice) do-place)
 
 # Views of the placed slice for the top, one corner a session
 $(KVC_SLICE)/views.stamp: $(KVC_SLICE)/place.stamp kvc-always
 	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/write_views.tcl, \
 	  mkdir -p $(KVC_SLICE)/views && \
-	  for corner in slow fast; do \
+	  for corner in slow fast typical; do \
 	    $(call kvc_orfs,kvc_slice) CORNERS=$$corner KVC_VIEWS=$(KVC_SLICE)/views \
 	      RUN_SCRIPT=$(KVC_SCRIPTS)/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	  done)
@@ -86,5 +86,20 @@ $(KVC_TOP)/floorplan.stamp: $(KVC_TOP)/synth.stamp kvc-always
 	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE)/views do-floorplan)
 
 $(KVC_TOP)/place.stamp: $(KVC_TOP)/floorplan.stamp kvc-always
-	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/pins_top.tcl, \
+	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/pins_top.tcl $(KVC_SCRIPTS)/post_detail_place.tcl, \
 	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE)/views do-place)
+
+# Placed timing reports, slow corner, func mode
+.PHONY: slice-report top-report
+slice-report: $(KVC_SLICE)/report.stamp
+top-report: $(KVC_TOP)/report.stamp
+
+$(KVC_SLICE)/report.stamp: $(KVC_SLICE)/place.stamp kvc-always
+	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/report_placed.tcl, \
+	  $(call kvc_orfs,kvc_slice) CORNERS=slow KVC_REPORT=$(KVC_SLICE)/placed_timing.rpt \
+	    RUN_SCRIPT=$(KVC_SCRIPTS)/report_placed.tcl RUN_LOG_NAME_STEM=report_placed run)
+
+$(KVC_TOP)/report.stamp: $(KVC_TOP)/place.stamp kvc-always
+	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/report_placed.tcl, \
+	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE)/views CORNERS=slow KVC_REPORT=$(KVC_TOP)/placed_timing.rpt \
+	    RUN_SCRIPT=$(KVC_SCRIPTS)/report_placed.tcl RUN_LOG_NAME_STEM=report_placed run)

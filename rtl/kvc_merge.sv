@@ -63,6 +63,9 @@ module kvc_merge
   logic                     pick_valid;
   logic [OP_W-1:0]          pick_op;
   response_t                pick;
+  logic [VALUE_W-1:0]       picked_value;
+  logic [VERSION_W-1:0]     picked_version;
+  logic [LEN_W-1:0]         picked_len;
 
   logic                     head_valid;
   logic [STORE_COUNT_W-1:0] store_count;
@@ -104,15 +107,29 @@ module kvc_merge
   assign decide_valid = stage_valid[RECORD_STAGES-1];
   assign decide_slice = stage_slice[RECORD_STAGES-1];
   assign decide_op = stage_op[RECORD_STAGES-1];
-  assign decide_hit = return_hit[decide_slice];
+  assign decide_hit = |(return_hit & return_valid);
+
+  // Only the recorded slice returns in this cycle, so its own valid selects it. Each return
+  // register's valid sits beside it, which keeps the record's select off the wide mux
+  // (the placed top missed by 131 ps through the select's buffer tree across the band).
+  always_comb begin
+    picked_value = '0;
+    picked_version = '0;
+    picked_len = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      picked_value |= return_value[slice] & {VALUE_W{return_valid[slice]}};
+      picked_version |= return_version[slice] & {VERSION_W{return_valid[slice]}};
+      picked_len |= return_len[slice] & {LEN_W{return_valid[slice]}};
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     pick_op <= decide_op;
     pick.tag <= stage_tag[RECORD_STAGES-1];
     pick.hit <= decide_hit;
-    pick.value <= return_value[decide_slice];
-    pick.version <= return_version[decide_slice];
-    pick.len <= return_len[decide_slice];
+    pick.value <= picked_value;
+    pick.version <= picked_version;
+    pick.len <= picked_len;
   end
 
   always_ff @(posedge core_clk) begin

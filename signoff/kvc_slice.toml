@@ -21,6 +21,16 @@ name = ["*"]
 modes = ["func"]
 input_pct = [0, 60]
 output_pct = [0, 60]
+
+# Every port in shift mode, as at the top
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# Drivers and loads at every port, as at the top
+[[timing.port]]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 

@@ -34,7 +34,7 @@ model = ["tb/models/fakeram7_256x32.sv"]
 name = "kvc_slice"
 lef = "build/kvc_slice/views/kvc_slice.lef"
 gds = "build/kvc_slice/results/asap7/kvc_slice/base/6_final.gds"
-lib = { slow = "build/kvc_slice/views/kvc_slice_slow.lib", fast = "build/kvc_slice/views/kvc_slice_fast.lib" }
+lib = { slow = "build/kvc_slice/views/kvc_slice_slow.lib", fast = "build/kvc_slice/views/kvc_slice_fast.lib", typical = "build/kvc_slice/views/kvc_slice_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -32,6 +32,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Synthesis
 # The first threshold voltage named gives the flops and the clock buffers.
@@ -62,6 +63,7 @@ export PLACE_DENSITY = 0.66
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_DETAIL_PLACE_TCL = $(KVC_FLOW)/scripts/post_detail_place.tcl
 export POST_CTS_TCL = $(KVC_FLOW)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

@@ -78,6 +78,7 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_DETAIL_PLACE_TCL = $(KVC_FLOW)/scripts/post_detail_place.tcl
 export POST_CTS_TCL = $(KVC_FLOW)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
