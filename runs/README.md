@@ -1,0 +1,12 @@
+# Runs
+
+| run | commit | level | stage reached | setup WNS (ns) | setup TNS (ns) | hold WNS (ns) | overflow | DRC | cell area (um2) | record |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | c6b9215 | kvc_slice | detailed placement | +0.048 | 0.000 | +0.015 | not routed | not routed | 3,409 | run1-placement.rst |
+| 1 | c6b9215 | kvc_top | detailed placement | -0.131 | -0.315 | +0.017 | not routed | not routed | 7,684 | run1-placement.rst |
+| 2 | 71302c0 | kvc_slice | detailed placement | +0.048 | 0.000 | +0.015 | not routed | not routed | 3,409 | run2-placement.rst |
+| 2 | 71302c0 | kvc_top | detailed placement | +0.171 | 0.000 | +0.015 | see congestion excerpt | not routed | 7,281 | run2-placement.rst |
+
+Timing: slow corner, `func`, estimated parasitics, ideal clocks (`flow/scripts/report_placed.tcl`).
+
+Cell area is the flow's placed design area less the macros: 9,129 um2 of SRAMs in a slice, and four slice outlines plus eight register files (63,318 um2) at the top.
