@@ -28,7 +28,7 @@ scan_out       out   TOP_SCAN_CHAINS       shift     one output per chain, drive
                                                      chains are stitched after placement
 ============== ===== ===================== ========= ===========================================================
 
-The scan ports marked shift are timed against both clocks in mode shift. ``TOP_SCAN_CHAINS`` is 96. Chains 0
+The scan ports are timed against core_clk in both modes, at 40% of its period (10 ns in mode shift). ``TOP_SCAN_CHAINS`` is 96. Chains 0
 to 63 are the slices' chains, 16 for each slice in the order NW, NE, SW, SE, and chains 64 to 95 are the top's
 own.
 

@@ -1,0 +1,149 @@
+===============================
+pineapple-kvc Integration Notes
+===============================
+
+``kvc_top`` is the hot-item read cache as one hard block. It contains four placed copies of the hardened
+``kvc_slice`` and the top logic in a horizontal band between them. Requests and the AXI4-Lite port enter on the
+west edge of the band, and responses and promotion reports leave on its east edge. The block is timed as one
+synchronous design on two related clocks, and most of what it needs from the die concerns those clocks, the
+supply from above and the timing at its ports. The block is placed but has no clock tree or routing yet, and
+figures that depend on them are marked as not known yet. Ports are listed in the pineapple-kvc Interface
+Specification and the design is described in the pineapple-kvc Specification.
+
+Clocks and their alignment
+==========================
+
+Both clocks come from the SoC clock generator. ``axil_aclk`` is ``core_clk`` divided by two, with rising edges
+aligned. Paths between the two domains have no synchronizer and are timed as ordinary single-cycle paths, so
+the die must keep the edges aligned within the skew limit below.
+
+==================================================== ==================
+item                                                 figure
+==================================================== ==================
+``core_clk`` period, mode func                       1.111 ns
+``axil_aclk`` period, mode func                      2.222 ns
+period of both clock ports, mode shift               10 ns
+skew between the two clock ports, either direction   at most 20 ps
+clock insertion delay of the block                   not known yet
+==================================================== ==================
+
+The skew limit holds at the block boundary in every mode, scan shift included, whichever clock is early. The
+block's constraints add it to the setup and hold uncertainty of every path between the two clocks in both
+modes, so any larger skew is not covered by sign-off. No clock tree has been built yet, so the insertion delay
+from the clock ports to the registers is not known and will be given here after clock tree synthesis. Note that
+the port budgets below count from the mean clock arrival at the block's registers, not from the clock ports.
+
+Resets
+======
+
+``core_rst_n`` and ``axil_aresetn`` are active low and synchronous. Each is sampled at the rising edges of its
+own clock, and its release must be synchronous to that clock. No flip-flop in the block has an asynchronous
+reset.
+
+================== ============= ==================================================
+port               clock         minimum time low
+================== ============= ==================================================
+``core_rst_n``     ``core_clk``  4 ``core_clk`` cycles
+``axil_aresetn``   ``axil_aclk`` 2 ``axil_aclk`` cycles (4 ``core_clk`` cycles)
+================== ============= ==================================================
+
+Either reset may be used alone, and the order of the two releases is free. A core reset drops the requests in
+flight without a response and keeps ``req_ready`` low until the post-reset clears are done, while the AXI4-Lite
+slave keeps working with its configuration. An AXI4-Lite reset returns the registers to their reset values and
+abandons an outstanding transfer, and requests keep flowing. The details are in the pineapple-kvc
+Specification, section Resets.
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS``. The top uses metal up to M7 and each slice up to M6,
+supplies included, and M8 and above belong to the die. The top's supply pins are its M7 straps, which run
+north to south across the whole block and feed the slices' M6 supply pins below them. The die's upper grid must
+feed these straps from above through M8 straps that cross them.
+
+=========================================================== =================================
+item                                                        figure
+=========================================================== =================================
+pitch of the top's M7 straps (one ``VDD`` and one ``VSS``)  10.8 um
+pitch of the die's M8 straps of each net                    at most 21.6 um
+static IR drop, slice M6 pins to slice cells                1% of the supply
+static IR drop, M7 feed points to slice pins and top cells  2% of the supply
+=========================================================== =================================
+
+For the IR analysis we assume a feed point on every M7 strap wherever an M8 strap of the same net crosses it,
+with one M8 strap of each net every 21.6 um, twice the M7 pitch. The die's M8 straps must not be farther apart
+than that. The top's drop that rests on this assumption has not been measured yet. The two shares make up the
+block's whole budget of 3% per rail, and the drop in the die's own grid above the M7 feed points is outside it.
+
+Pins and port timing
+====================
+
+The block is 305.586 x 261.900 um. Every pin is on the west or the east edge, within the height of the band
+(y from 104.410 to 157.490 um in the current floorplan), on the horizontal layers M4 and M6.
+
+====== =============================================================== ======
+edge   ports                                                           pins
+====== =============================================================== ======
+west   ``core_clk``, ``axil_aclk``, ``core_rst_n``, ``axil_aresetn``,  634
+       ``req_*``, ``axil_*``, ``scan_en``, ``scan_in``
+east   ``rsp_*``, ``prm_*``, ``scan_out``                              539
+====== =============================================================== ======
+
+A budget is the time that the outside takes on a path. An input arrives at most that long after the clock
+edge, and an output must be valid that long before the next edge. The minimum delay outside is zero on every
+port. Each input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and each output to drive 10 fF.
+
+================================================== ============== =====================
+ports                                              clock          budget outside
+================================================== ============== =====================
+``req_*`` (``req_ready`` included), ``core_rst_n`` ``core_clk``   450 ps
+``rsp_*``, ``prm_*``                               ``core_clk``   400 ps
+``axil_*`` (``axil_aresetn`` included)             ``axil_aclk``  1.1 ns
+``scan_en``, ``scan_in``, ``scan_out``             ``core_clk``   40% of the period
+================================================== ============== =====================
+
+In mode shift every port has the same share of the shift period, against its own clock.
+
+Scan
+====
+
+Every flip-flop is a scan flip-flop. Shift runs at the shift period above on both clock ports with
+``scan_en`` high, and ``scan_en`` is low in mode func. It is expected to change only between shift and capture,
+because its fan-out is given a whole shift period to settle. There are 96 chains, each with its own
+``scan_in`` and ``scan_out`` bit.
+
+=========== ===========================
+chains      flip-flops of
+=========== ===========================
+0 to 15     slice NW
+16 to 31    slice NE
+32 to 47    slice SW
+48 to 63    slice SE
+64 to 95    the top's own logic
+=========== ===========================
+
+A chain holds at most 400 flip-flops, and the chains at the ports are within 10% of one another in length.
+The chains are stitched by location after placement and are not stitched yet, so ``scan_out`` is driven low
+until they are. A lock-up latch will sit wherever a chain passes between ``core_clk`` and ``axil_aclk``.
+
+Timing abstract of the slice
+============================
+
+The top never sees the inside of a slice. It times each of the four ``kvc_slice`` copies by a Liberty view
+written from the placed slice with estimated parasitics. Each corner (slow, fast and typical) is written in its
+own session, because with several corners loaded every view would take the slow clock-to-output. The views are
+written from the slice's constraints without port drivers, since the model would otherwise count the driver
+into every arc. They are estimates until the slice is routed, and until then the top's slack leaves out the
+paths inside the slices.
+
+Every slice input is registered at its pin and every output comes from a register, so the slice's budgets give
+most of the cycle to the outside, which is the top's hash or return register, the band wiring and the spread
+between the four copies.
+
+=========================================================== ===========================================
+slice ports                                                 budget outside
+=========================================================== ===========================================
+``sreq_*``, ``core_rst_n``, ``sres_*``, ``wb_release``,     60% of the ``core_clk`` period (667 ps)
+``wb_urgent``, mode func
+scan ports, and every port in mode shift                    40% of the period
+=========================================================== ===========================================
