@@ -26,9 +26,15 @@ set_global_routing_layer_adjustment M2-$max_layer 0.25
 set_routing_layers -clock M4-$max_layer
 set_routing_layers -signal M2-$max_layer
 
+# The flow runs 30 congestion iterations, which take 20 minutes or more on the
+# top. KVC_GRT_ITERATIONS trades the remaining overflow against run time.
+set iterations 30
+if {[info exists ::env(KVC_GRT_ITERATIONS)]} {
+  set iterations $::env(KVC_GRT_ITERATIONS)
+}
 global_route \
   -congestion_report_file $out/congestion.rpt \
-  -congestion_iterations 30 \
+  -congestion_iterations $iterations \
   -allow_congestion \
   -verbose
 
@@ -84,8 +90,8 @@ foreach layer $routing_layers {
     set x0 [lindex $xs $col]
     set x1 [lindex $xs [expr {$col + 1}]]
     for {set row 0} {$row < $rows} {incr row} {
-      set capacity [$grid getCapacity $layer $col $row]
-      set usage [$grid getUsage $layer $col $row]
+      set capacity [expr {round([$grid getCapacity $layer $col $row])}]
+      set usage [expr {round([$grid getUsage $layer $col $row])}]
       incr capacity_sum $capacity
       incr usage_sum $usage
       if {$usage > $capacity} {
