@@ -103,3 +103,21 @@ $(KVC_TOP)/report.stamp: $(KVC_TOP)/place.stamp kvc-always
 	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/report_placed.tcl, \
 	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE)/views CORNERS=slow KVC_REPORT=$(KVC_TOP)/placed_timing.rpt \
 	    RUN_SCRIPT=$(KVC_SCRIPTS)/report_placed.tcl RUN_LOG_NAME_STEM=report_placed run)
+
+# Clock tree, routing and GDS of the slice
+.PHONY: slice-cts slice-route slice-finish
+slice-cts: $(KVC_SLICE)/cts.stamp
+slice-route: $(KVC_SLICE)/route.stamp
+slice-finish: $(KVC_SLICE)/finish.stamp
+
+$(KVC_SLICE)/cts.stamp: $(KVC_SLICE)/place.stamp kvc-always
+	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/post_cts.tcl, \
+	  $(call kvc_orfs,kvc_slice) do-cts)
+
+$(KVC_SLICE)/route.stamp: $(KVC_SLICE)/cts.stamp kvc-always
+	$(call kvc_stage,$@,$<, \
+	  $(call kvc_orfs,kvc_slice) do-grt do-route)
+
+$(KVC_SLICE)/finish.stamp: $(KVC_SLICE)/route.stamp kvc-always
+	$(call kvc_stage,$@,$<, \
+	  $(call kvc_orfs,kvc_slice) do-finish)
