@@ -547,6 +547,29 @@ def c3_promotion_crossing(seed):
     return case
 
 
+def m1_drain_forwarding(seed):
+    case = Case("m1_drain_forwarding",
+                "Counterexample of the slice pipeline model without drain forwarding: SET K version 0 to "
+                "way 0, then the same SET again two cycles later, so that the first entry drains between "
+                "the second's SRAM read and its decision. The second SET must be rejected (distance 0 is "
+                "not newer). Repeated at gaps 0 to 6 in fresh sets.",
+                seed)
+    case.comment("the model's trace: SET K v0 way 0 in cycle 0, again in cycle 2")
+    keys = []
+    for gap in range(7):
+        key = case.fresh_key(gap % kvc.SLICES, unused=True)
+        keys.append(key)
+        expect(case.set(key, 0x0000, 0), True, 0x0000)
+        expect(case.set(key, 0x0000, 0, gap=gap), False, 0x0000)
+        case.filler(count=24, slice_number=(gap + 2) % kvc.SLICES)
+
+    case.comment("read back after the window")
+    case.filler()
+    for key in keys:
+        expect(case.get(key), True, 0x0000)
+    return case
+
+
 CASES = (
     r1_drain_reject,
     r2_versions,
@@ -558,6 +581,7 @@ CASES = (
     c3_promotion_crossing,
     c4_eviction,
     c5_set_every_second,
+    m1_drain_forwarding,
 )
 
 

@@ -1567,6 +1567,17 @@ module kvc_tb;
     for (int i = 0; i < 200; i++) push_get(key);
     wait_quiet();
 
+    // A lone SET drains while other GETs to its slice leave no free cycle, within the may-miss window
+    for (int slice = 0; slice < 4; slice++) begin
+      logic [127:0] readers[4];
+      foreach (readers[i]) readers[i] = fresh_key(2'(slice));
+      key = fresh_key(2'(slice));
+      push_set(key, 16'h0020, 1'(slice % 2));
+      for (int i = 0; i < MAY_MISS_CYCLES + 32; i++) push_get(readers[i % 4]);
+      push_get(key);
+      wait_quiet();
+    end
+
     // R3: G G G S flood to one slice
     begin
       logic [127:0] readers[3];
@@ -1680,10 +1691,53 @@ module kvc_tb;
       wait_quiet();
     end
 
-    // R9 and C5: SET every third and every second request to one slice
-    set_stream(2'd3, 3, 40, "R9 SET every third request");
-    set_stream(2'd0, 2, 40, "C5 SET every second request");
-    set_stream(2'd2, 2, 40, "C5 SET every second request");
+    // Back-to-back SETs fill every write-buffer slot of a slice
+    for (int slice = 0; slice < 4; slice++) begin
+      keys.delete();
+      for (int i = 0; i < 12; i++) begin
+        keys.push_back(fresh_key(2'(slice)));
+        push_set(keys[i], 16'(pick(65536)), 1'(pick(2)));
+        request_queue[$].len = (i % 2 == 0) ? 6'h3F : 6'(pick(64)) | 6'h08;
+      end
+      settle_state();
+      foreach (keys[i]) push_get(keys[i]);
+      wait_quiet();
+    end
+
+    // A kept SET to one way leaves an older entry that writes the other way in the view. Kept SETs to
+    // other sets go first, so that the older entry takes every slot in turn.
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        logic [7:0] set = 8'(pick(256));
+        logic way = 1'((slot + slice) % 2);
+        logic [127:0] resident = key_in_set(random_key(), 2'(slice), set);
+        logic [127:0] evictor = key_in_set(random_key(), 2'(slice), set);
+        logic [127:0] neighbour = key_in_set(random_key(), 2'(slice), set);
+        push_set(resident, 16'h0001, way);
+        settle_state();
+        for (int i = 0; i < slot; i++) push_set(fresh_key_except(2'(slice), set), 16'(pick(65536)), 1'(pick(2)));
+        push_set(evictor, 16'h0001, way);
+        push_set(neighbour, 16'h0001, !way);
+        push_get(resident);
+        push_get(neighbour);
+        push_get(resident);
+        for (int i = 0; i < 4; i++) push_get(fresh_key_except(2'(slice), set));
+        push_get(resident);
+        settle_state();
+        push_get(resident);
+        push_get(evictor);
+        push_get(neighbour);
+        wait_quiet();
+      end
+    end
+
+    // R3, R9 and C5: SET every second, third, fourth and eighth request to each slice
+    for (int slice = 0; slice < 4; slice++) begin
+      set_stream(2'(slice), 2, 40, $sformatf("C5 slice %0d SET every second request", slice));
+      set_stream(2'(slice), 3, 40, $sformatf("R9 slice %0d SET every third request", slice));
+      set_stream(2'(slice), 4, 40, $sformatf("R3 slice %0d SET every fourth request", slice));
+      set_stream(2'(slice), 8, 40, $sformatf("slice %0d SET every eighth request", slice));
+    end
 
     // R5: every statistics counter after bursts of back-to-back events
     core_reset(4);
@@ -1709,6 +1763,25 @@ module kvc_tb;
                      model.reports - baseline, model.report_drops, PRM_DEPTH, 40 - PRM_DEPTH));
     check_statistics("R5");
     expect_register(ADDR_GET_HITS, 1000, "R5 GET_HITS after 1000 back-to-back hits");
+  endtask
+
+  // Rise-to-rise period of STATUS.sweep_active over several sweeps with no traffic
+  task automatic sweep_period(input int interval, input int periods, output real period);
+    logic [31:0] status;
+    bit active = 1'b1;
+    longint rises[$];
+    longint limit = cycle + 400 * (periods + 2);
+    write_register(ADDR_AGING, interval);
+    while (rises.size() < periods + 1) begin
+      read_register(ADDR_STATUS, status);
+      if (status[1] && !active) rises.push_back(cycle);
+      active = status[1];
+      if (cycle > limit) fail($sformatf("%0d sweeps in %0d cycles with AGING_INTERVAL %0d", rises.size(),
+                                        400 * (periods + 2), interval));
+    end
+    write_register(ADDR_AGING, 0);
+    do read_register(ADDR_STATUS, status); while (status[1] && cycle < limit + 400);
+    period = real'(rises[$] - rises[0]) / periods;
   endtask
 
   // Aging: hot-key flood over two intervals
@@ -1788,12 +1861,71 @@ module kvc_tb;
       expect_register(ADDR_SKETCH_VALUE, (cold_count >> sweeps) + 10, $sformatf("cold counter row %0d after ten more", r));
     end
 
+    // Sweep period against the interval. An idle bank halves one word per cycle, so a sweep lasts at least
+    // 128 cycles whatever the interval, and the period must follow the interval cycle for cycle.
+    begin
+      real short_period;
+      real long_period;
+      sweep_period(16, 8, short_period);
+      sweep_period(40, 8, long_period);
+      $display("aging: sweep period %0.2f cycles at interval 16, %0.2f at interval 40", short_period, long_period);
+      if (short_period < 128.0 + 16.0 - 1.0 || long_period < 128.0 + 40.0 - 1.0)
+        fail($sformatf("sweep periods %0.2f and %0.2f are shorter than 128 cycles plus the interval", short_period,
+                       long_period));
+      if (long_period - short_period < 24.0 - 2.0 || long_period - short_period > 24.0 + 2.0)
+        fail($sformatf("sweep period grew by %0.2f cycles for 24 more cycles of interval", long_period - short_period));
+    end
+
+    // Sweeps beside traffic that leaves every bank free in every second cycle cost no bubble
+    begin
+      int baseline = stall_edges;
+      bit traffic = 1'b1;
+      sweeps = 0;
+      active = 1'b0;
+      write_register(ADDR_AGING, 8);
+      fork
+        begin
+          for (int i = 0; i < 1500; i++) begin
+            push_get(random_key(), 0, i % 2 == 0);
+            while (request_queue.size() > 4) @(negedge core_clk);
+          end
+          wait_quiet();
+          traffic = 1'b0;
+        end
+        while (traffic) begin
+          read_register(ADDR_STATUS, status);
+          if (status[1] && !active) sweeps++;
+          active = status[1];
+        end
+      join
+      write_register(ADDR_AGING, 0);
+      $display("aging: %0d sweeps beside traffic, %0d stall cycles", sweeps, stall_edges - baseline);
+      if (sweeps < 2) fail($sformatf("%0d sweeps beside 1500 requests with AGING_INTERVAL 8", sweeps));
+      if (stall_edges != baseline)
+        fail($sformatf("%0d stall cycles while sweeping beside traffic with free bank cycles", stall_edges - baseline));
+    end
+
     // A sweep clears the recently-reported table
     core_reset(4);
     wait_ready();
     write_register(ADDR_THRESHOLD, 2);
     key_report: begin
       logic [127:0] key = random_key();
+      logic [127:0] late;
+      logic [9:0] index;
+      bit early;
+
+      // Late key: its words in every row come after the first 64 of their banks, so its GETs
+      // early in the sweep are counted before the sweep halves them
+      do begin
+        late = random_key();
+        early = 1'b0;
+        for (int r = 0; r < 4; r++) begin
+          index = row_index(late, r);
+          if (!index[7]) early = 1'b1;
+        end
+      end while (early);
+
       push_get(key);
       push_get(key);
       push_get(key);
@@ -1803,7 +1935,13 @@ module kvc_tb;
       active = 1'b0;
       while (sweeps < 1 || active) begin
         read_register(ADDR_STATUS, status);
-        if (status[1] && !active) sweeps++;
+        if (status[1] && !active) begin
+          sweeps++;
+          model.recent.delete();
+          push_get(late);
+          push_get(late);
+          push_get(late, 4);
+        end
         active = status[1];
         if (cycle > 58000) fail("no aging sweep seen");
       end
@@ -1814,7 +1952,8 @@ module kvc_tb;
       push_get(key);
       wait_quiet();
       check_sketch(key, "after one sweep");
-      if (model.reports != 2) fail($sformatf("%0d reports around the sweep, expected 2", model.reports));
+      check_sketch(late, "after one sweep");
+      if (model.reports != 3) fail($sformatf("%0d reports around the sweep, expected 3", model.reports));
     end
     check_statistics("aging");
   endtask
@@ -1905,6 +2044,47 @@ module kvc_tb;
       write_register(ADDR_SKETCH_INDEX, {20'h0, index});
       expect_register(ADDR_SKETCH_VALUE, {16'h0, model.counter[index[11:10]][index[9:0]]},
                       $sformatf("SKETCH_VALUE at index %03h", index));
+    end
+
+    // Every lane of one word in each row and bank, read back to back beside counted traffic on other counters.
+    // Lane l gets l + 1 counts, and the lower lane of each pair is counted last.
+    begin
+      logic [127:0] lane_keys[4][2][4];
+      logic [127:0] busy[4];
+      bit shared;
+      bit traffic = 1'b1;
+      foreach (lane_keys[r, b, ]) begin
+        logic [6:0] word = 7'(pick(128));
+        for (int l = 0; l < 4; l++) lane_keys[r][b][l] = key_at_index(random_key(), r, {2'(l), word, 1'(b)});
+      end
+      foreach (busy[k]) begin
+        do begin
+          busy[k] = random_key();
+          shared = 1'b0;
+          foreach (lane_keys[r, b, l])
+            for (int row = 0; row < 4; row++)
+              if (row_index(busy[k], row) == row_index(lane_keys[r][b][l], row)) shared = 1'b1;
+        end while (shared);
+      end
+      for (int l = 3; l >= 0; l--)
+        foreach (lane_keys[r, b, ]) for (int i = 0; i <= l; i++) push_get(lane_keys[r][b][l]);
+      wait_quiet();
+      fork
+        while (traffic) begin
+          push_get(busy[pick(4)]);
+          while (request_queue.size() > 4) @(negedge core_clk);
+        end
+        begin
+          foreach (lane_keys[r, b, l]) begin
+            logic [9:0] index = row_index(lane_keys[r][b][l], r);
+            write_register(ADDR_SKETCH_INDEX, {20'h0, 2'(r), index});
+            expect_register(ADDR_SKETCH_VALUE, {16'h0, model.counter[r][index]},
+                            $sformatf("SKETCH_VALUE row %0d bank %0d lane %0d", r, b, l));
+          end
+          traffic = 1'b0;
+        end
+      join
+      wait_quiet();
     end
 
     // Aging interval width and strobes, left off

@@ -118,6 +118,13 @@ package kvc_tb_pkg;
     return base ^ ({118'b0, delta} << 109);
   endfunction
 
+  // Bits [9:0] of a row's rotated key feed bits [9:0] of its fold, so flipping them sets that row's index
+  function automatic logic [127:0] key_at_index(input logic [127:0] base, input int row, input logic [9:0] index);
+    int rotation[4] = '{0, 41, 82, 123};
+    logic [9:0] delta = row_index(base, row) ^ index;
+    return base ^ rotl({118'b0, delta}, (128 - rotation[row]) % 128);
+  endfunction
+
   // Serial-number compare
   function automatic bit newer(input logic [15:0] candidate, input logic [15:0] current);
     logic [15:0] distance = candidate - current;
