@@ -182,5 +182,7 @@ Faults found in the project's own work, from the model check onward, are listed 
      - A broken copy of the slice without the pending-key miss at S0 passes a bench whose GET check accepts
        either a miss or a hit inside the 64-request window.
      - medium
-     - The bench checks that a GET accepted right behind a SET of the same key, with no gap, misses.
-     - that bench check
+     - Case p3_get_behind_set expects an exact miss for a GET accepted right behind a SET of its key,
+       new or held. A copy with the S0 miss removed now fails ``+test=cases`` (it returned the older
+       version).
+     - ``+test=cases``, p3_get_behind_set

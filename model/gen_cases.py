@@ -105,6 +105,12 @@ class Case:
             response = self.get(self.filler_keys[target], gap=gap if index == 0 else 0, counted=counted)
             assert not response.hit
 
+    def expect_exact_miss(self):
+        """Rewrite the last expected response as an exact miss, for a GET that must meet a pending entry at S0."""
+        fields = self.lines[-1].split()
+        assert fields[0] == "E"
+        self.lines[-1] = "E %s 0 0000 00 0 0" % fields[1]
+
     # Output
 
     def text(self):
@@ -570,6 +576,32 @@ def m1_drain_forwarding(seed):
     return case
 
 
+def p3_get_behind_set(seed):
+    case = Case("p3_get_behind_set",
+                "A GET accepted in the cycle after a SET of its key meets that SET's write-buffer entry at S0, "
+                "so it must miss, whether the key was held before or not. The model allows a miss or a hit "
+                "in its window, so these expectations are written as exact misses.",
+                seed)
+    keys = []
+    for slice_number in range(kvc.SLICES):
+        key = case.fresh_key(slice_number, unused=True)
+        keys.append(key)
+        case.comment("slice %d: new key, then the same key again over its held version" % slice_number)
+        expect(case.set(key, 0x0001, 0), True)
+        case.get(key)
+        case.expect_exact_miss()
+        case.filler(count=80, slice_number=(slice_number + 1) % kvc.SLICES)
+        expect(case.set(key, 0x0002, 1), True)
+        case.get(key)
+        case.expect_exact_miss()
+
+    case.comment("read back after the window")
+    case.filler()
+    for key in keys:
+        expect(case.get(key), True, 0x0002)
+    return case
+
+
 CASES = (
     r1_drain_reject,
     r2_versions,
@@ -582,6 +614,7 @@ CASES = (
     c4_eviction,
     c5_set_every_second,
     m1_drain_forwarding,
+    p3_get_behind_set,
 )
 
 
