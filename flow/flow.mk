@@ -111,7 +111,7 @@ slice-route: $(KVC_SLICE)/route.stamp
 slice-finish: $(KVC_SLICE)/finish.stamp
 
 $(KVC_SLICE)/cts.stamp: $(KVC_SLICE)/place.stamp kvc-always
-	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/post_cts.tcl, \
+	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/pre_cts.tcl $(KVC_SCRIPTS)/post_cts.tcl, \
 	  $(call kvc_orfs,kvc_slice) do-cts)
 
 $(KVC_SLICE)/route.stamp: $(KVC_SLICE)/cts.stamp kvc-always

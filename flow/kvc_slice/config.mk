@@ -64,6 +64,7 @@ export PLACE_DENSITY = 0.66
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_DETAIL_PLACE_TCL = $(KVC_FLOW)/scripts/post_detail_place.tcl
+export PRE_CTS_TCL = $(KVC_FLOW)/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(KVC_FLOW)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
