@@ -18,7 +18,14 @@ out of buffers (``RSZ-0060``) and the stage stopped. The run also showed a fault
 (``clknet_leaf_15_u_wbuf/slot_clk[6]``), which would clock an SRAM only when that slot loads.
 The script now takes only leaves of the ungated tree.
 
-Next: put the clock gates on the register tree as well (build the tree with the gates'
+A second cause is likely and was not measured in these runs: every SRAM input pin needs 50 ps
+of hold (55 ps with the 10% derate), and the slice drives 912 of them from flip-flops on the
+same tree, which alone can call for more than 2,000 hold buffers. Clocking the SRAMs from a
+leaf early in the tree turns that into setup margin at the SRAM inputs, which have +48 ps at
+placement, and gives the same back on the SRAM outputs.
+
+Next: report the hold endpoints by kind before repair, put the clock gates on the register
+tree as well (build the tree with the gates'
 outputs as the nets to balance, or give the builder the gated nets with ``-clk_nets``), and
 compare the arrival spread of gated and ungated registers before repair. Not reached:
 routing, GDS.
