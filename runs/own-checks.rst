@@ -1,0 +1,21 @@
+The project's own checks on bad inputs
+======================================
+
+Each of the project's own checks was run once on an input made wrong on purpose, in a scratch
+copy under ``build/``, to see it fail. None of these copies is committed.
+
+==============================  ====================================================  ==========================================================
+check                           bad input                                             result
+==============================  ====================================================  ==========================================================
+``scripts/xcheck.sh``           ``head_valid`` of the report queue without reset      ``X at cycle 13: prm_valid x``, ``XCHECK FAIL``, exit 1
+``scripts/xcheck.sh``           ``head_valid`` of the response buffer without reset   ``rsp_valid x`` at cycle 13, ``XCHECK FAIL: watchdog``
+``scripts/check_floorplan.sh``  one key SRAM moved 10 um south                        ``FAIL macro row on north core edge``, exit 1
+``scripts/check_floorplan.sh``  ``u_slice_ne`` flipped to MX                          ``FAIL u_slice_ne MX ... expected R0 on north edge``
+``scripts/check_floorplan.sh``  chains of 340 and 776 flip-flops                      ``FAIL scan chain length``, ``FAIL scan chain balance``
+``scripts/check_floorplan.sh``  run 1's placed slice (a real fault)                   ``FAIL supply pins connected 34160 of 40316``
+``tests/test_model.py``         serial compare taking a distance of 0x8000 as newer   ``FAIL: test_edges``, exit 1
+``tests/test_model.py``         drain without the clear of the other way              ``FAIL: test_c1_pending_key_moves_way``
+``scripts/run_murphi.sh``       pipeline model without drain forwarding               invariant failed, ``FAIL``, exit 1
+``scripts/run_murphi.sh``       a five-second limit                                   ``FAIL ... no result within 5 s``, exit 1
+``+test=cases`` (bench)         slice without the S0 pending miss                     ``BENCH FAIL`` (an older version returned)
+==============================  ====================================================  ==========================================================

@@ -9,8 +9,9 @@ two `fakeram7_256x32` each) under `kvc_top` (eight `fakeregfile_128x64` for the 
 ![kvc_top after placement](doc/images/kvc_top_placed.png)
 
 **Status: not signed off.** Both levels are placed at full size and meet setup at the slow
-corner with ideal clocks. Clock trees, routing, GDS and the whole sign-off run are still open
-(see `signoff/pending`).
+corner with ideal clocks. The slice's first clock trees (runs 3 and 4) stopped in hold repair,
+and the top's global route overflows beside the register files. Routing, GDS and the whole
+sign-off run are still open (see `signoff/pending`).
 
 ## Targets and results
 
@@ -18,6 +19,7 @@ corner with ideal clocks. Clock trees, routing, GDS and the whole sign-off run a
 |---|---|---|---|
 | sustained lookups | at least 900 M/s | 900.1 M/s | `signoff run --only bench`, `+test=workload`, commit 6a110f7 |
 | read-hit latency | at most 13 cycles | 10 cycles | same run |
+| mutants (top bench) | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants`, commit 6c602c5 |
 | placed setup WNS, slice | about 5% of 1.111 ns (at least -0.055 ns) | +0.048 ns | run 2, commit 71302c0 |
 | placed setup WNS, top | at least -0.055 ns | +0.171 ns | run 2, commit 71302c0 |
 | slice cells | 24,000 planned, 48,000 ceiling | 15,190 scan netlist, 17,373 placed | run 2 |
@@ -26,6 +28,7 @@ corner with ideal clocks. Clock trees, routing, GDS and the whole sign-off run a
 | channel between slices | at most 10 um | 5.02 um | run 2, `scripts/check_floorplan.sh` |
 | metal layers | slice M6, top M7 | held (pins and grid) | run 2, `scripts/check_floorplan.sh` |
 | scan chains | at most 400, within 10% | not stitched yet (open) | |
+| top global route | no overflow | 13,562 tracks beside register files 3 to 7 (open) | run 2, `doc/images/kvc_top_congestion.png` |
 | hold buffers, SLVT share, IR drop, DRC | 10%, 35%, 1% / 2% | not measured yet (open) | |
 
 The slice's write buffer has 8 entries. The credit loop at a SET every second request needs
