@@ -407,9 +407,11 @@ Scan chains
    chains are balanced to the same length. With F_slice and F_top flip-flops, a slice needs
    ceil(F_slice / 400) chains of length L = ceil(F_slice / chains), and the top about F_top / L chains of its
    own. A generic Yosys synthesis of the slice gives 5,875 flip-flops, which we split into 16 chains of about
-   367. The top's own flip-flops get 32 chains, and the port numbering is in the Interface Specification. The
-   final lengths are set after synthesis with scan flip-flops, and chains are stitched by location after
-   placement.
+   367. The top's own flip-flops get 32 chains, and the port numbering is in the Interface Specification.
+   Chains are stitched by location after detailed placement: the slice's 5,876 scan flip-flops are split
+   into 16 vertical bands of equal count, and each band is threaded row by row in a snake, which gives
+   chains of 367 and 368 (run 5). All slice flip-flops are on core_clk, so a slice chain needs no lock-up
+   latch. The top's own chains are not stitched yet.
 
 Memories
 ========

@@ -59,7 +59,7 @@ $(KVC_SLICE)/floorplan.stamp: $(KVC_SLICE)/synth.stamp kvc-always
 	  $(call kvc_orfs,kvc_slice) do-floorplan)
 
 $(KVC_SLICE)/place.stamp: $(KVC_SLICE)/floorplan.stamp kvc-always
-	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/post_detail_place.tcl, \
+	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/post_detail_place.tcl $(KVC_SCRIPTS)/scan_stitch.tcl, \
 	  $(call kvc_orfs,kvc_slice) do-place)
 
 # Views of the placed slice for the top, one corner a session

@@ -15,6 +15,13 @@ sdc = ["flow/kvc_slice/kvc_slice.sdc"]
 name = "shift"
 sdc = ["flow/kvc_slice/kvc_slice.sdc"]
 
+# Scan ports in functional mode, as at the top: 40% of the period each way
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
 # Slice port budgets, derived from the top's transport in the specification (Budgets, slice ports)
 [[timing.port]]
 name = ["*"]

@@ -1,3 +1,8 @@
+# Scan chains of the slice, stitched by location once the flip-flops have their places
+if {$::env(DESIGN_NAME) eq "kvc_slice"} {
+  source [file join [file dirname [info script]] scan_stitch.tcl]
+}
+
 # Supplies of the cells that placement repair added
 # The stock flow joins them only in its final report; we join them here so that the placed
 # database, which CI checks, has no open supply pin.

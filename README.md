@@ -20,14 +20,14 @@ sign-off run are still open (see `signoff/pending`).
 | sustained lookups | at least 900 M/s | 900.1 M/s | `signoff run --only bench`, `+test=workload`, commit 6a110f7 |
 | read-hit latency | at most 13 cycles | 10 cycles | same run |
 | mutants (top bench) | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants`, commit 6c602c5 |
-| placed setup WNS, slice | about 5% of 1.111 ns (at least -0.055 ns) | +0.048 ns | run 2, commit 71302c0 |
-| placed setup WNS, top | at least -0.055 ns | +0.171 ns | run 2, commit 71302c0 |
+| placed setup WNS, slice | about 5% of 1.111 ns (at least -0.055 ns) | +0.047 ns (chains stitched) | run 5 |
+| placed setup WNS, top | at least -0.055 ns | +0.185 ns | run 5 |
 | slice cells | 24,000 planned, 48,000 ceiling | 15,190 scan netlist, 17,373 placed | run 2 |
 | top cells (own logic) | 16,000 planned, 32,000 ceiling | 40,962 at synthesis (open) | run 2 |
 | slice utilization | 56% | 55.63% scan netlist, 59.43% placed | run 2, `scripts/check_floorplan.sh` |
 | channel between slices | at most 10 um | 5.02 um | run 2, `scripts/check_floorplan.sh` |
 | metal layers | slice M6, top M7 | held (pins and grid) | run 2, `scripts/check_floorplan.sh` |
-| scan chains | at most 400, within 10% | not stitched yet (open) | |
+| scan chains | at most 400, within 10% | slice: 16 chains of 367 and 368; top's own 32 not stitched yet (open) | run 5, `scripts/check_floorplan.sh` |
 | top global route | no overflow | 13,562 tracks beside register files 3 to 7 (open) | run 2, `doc/images/kvc_top_congestion.png` |
 | hold buffers, SLVT share, IR drop, DRC | 10%, 35%, 1% / 2% | not measured yet (open) | |
 
