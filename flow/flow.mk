@@ -40,6 +40,23 @@ KVC_SLICE = $(KVC_BUILD)/kvc_slice
 KVC_TOP = $(KVC_BUILD)/kvc_top
 KVC_SCRIPTS = $(KVC_FLOW_DIR)/scripts
 
+# Views of the slice for the top
+# The routed slice's views are the ones the top is signed off with. Those of the globally
+# routed slice (KVC_SLICE_VIEWS_FROM=grt) let the top's layout start while the slice is in
+# detailed routing, and those of the placed slice (place) let the top's synthesis start early.
+KVC_SLICE_VIEWS_FROM ?= final
+ifeq ($(KVC_SLICE_VIEWS_FROM),final)
+KVC_SLICE_VIEWS_DIR = $(KVC_SLICE)/views
+KVC_SLICE_VIEWS_INPUT = $(KVC_SLICE)/finish.stamp
+else ifeq ($(KVC_SLICE_VIEWS_FROM),grt)
+KVC_SLICE_VIEWS_DIR = $(KVC_SLICE)/views_grt
+KVC_SLICE_VIEWS_INPUT = $(KVC_SLICE)/grt.stamp
+else
+KVC_SLICE_VIEWS_DIR = $(KVC_SLICE)/views_placed
+KVC_SLICE_VIEWS_INPUT = $(KVC_SLICE)/place.stamp
+endif
+KVC_SLICE_VIEWS_STAMP = $(KVC_SLICE_VIEWS_DIR).stamp
+
 .PHONY: slice-synth slice-floorplan slice-place slice-views top-synth top-floorplan top-place kvc-always
 kvc-always:
 
@@ -47,7 +64,7 @@ kvc-always:
 slice-synth: $(KVC_SLICE)/synth.stamp
 slice-floorplan: $(KVC_SLICE)/floorplan.stamp
 slice-place: $(KVC_SLICE)/place.stamp
-slice-views: $(KVC_SLICE)/views.stamp
+slice-views: $(KVC_SLICE_VIEWS_STAMP)
 
 $(KVC_SLICE)/synth.stamp: kvc-always
 	$(call kvc_stage,$@,$(KVC_SLICE_RTL) $(KVC_FLOW_DIR)/kvc_slice/config.mk $(KVC_FLOW_DIR)/kvc_slice/kvc_slice.sdc \
@@ -62,13 +79,15 @@ $(KVC_SLICE)/place.stamp: $(KVC_SLICE)/floorplan.stamp kvc-always
 	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/post_detail_place.tcl $(KVC_SCRIPTS)/scan_stitch.tcl, \
 	  $(call kvc_orfs,kvc_slice) do-place)
 
-# Views of the placed slice for the top, one corner a session
-$(KVC_SLICE)/views.stamp: $(KVC_SLICE)/place.stamp kvc-always
+# Views of the slice for the top, one corner a session
+
+$(KVC_SLICE_VIEWS_STAMP): $(KVC_SLICE_VIEWS_INPUT) kvc-always
 	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/write_views.tcl, \
-	  mkdir -p $(KVC_SLICE)/views && \
+	  mkdir -p $(KVC_SLICE_VIEWS_DIR) && \
 	  for corner in slow fast typical; do \
-	    $(call kvc_orfs,kvc_slice) CORNERS=$$corner KVC_VIEWS=$(KVC_SLICE)/views \
-	      RUN_SCRIPT=$(KVC_SCRIPTS)/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	    $(call kvc_orfs,kvc_slice) CORNERS=$$corner KVC_VIEWS=$(KVC_SLICE_VIEWS_DIR) \
+	      KVC_VIEWS_FROM=$(KVC_SLICE_VIEWS_FROM) RUN_SCRIPT=$(KVC_SCRIPTS)/write_views.tcl \
+	      RUN_LOG_NAME_STEM=views_$(KVC_SLICE_VIEWS_FROM)_$$corner run || exit 1; \
 	  done)
 
 # kvc_top
@@ -76,18 +95,18 @@ top-synth: $(KVC_TOP)/synth.stamp
 top-floorplan: $(KVC_TOP)/floorplan.stamp
 top-place: $(KVC_TOP)/place.stamp
 
-$(KVC_TOP)/synth.stamp: $(KVC_SLICE)/views.stamp kvc-always
+$(KVC_TOP)/synth.stamp: $(KVC_SLICE_VIEWS_STAMP) kvc-always
 	$(call kvc_stage,$@,$< $(KVC_TOP_RTL) $(KVC_FLOW_DIR)/kvc_top/config.mk $(KVC_FLOW_DIR)/kvc_top/kvc_top.sdc \
 	  $(KVC_SCRIPTS)/wire_rc.tcl, \
-	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE)/views do-yosys-canonicalize do-yosys do-1_synth)
+	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) do-yosys-canonicalize do-yosys do-1_synth)
 
 $(KVC_TOP)/floorplan.stamp: $(KVC_TOP)/synth.stamp kvc-always
 	$(call kvc_stage,$@,$< $(addprefix $(KVC_SCRIPTS)/,scan_replace.tcl floorplan_top.tcl pdn_top.tcl), \
-	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE)/views do-floorplan)
+	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) do-floorplan)
 
 $(KVC_TOP)/place.stamp: $(KVC_TOP)/floorplan.stamp kvc-always
-	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/pins_top.tcl $(KVC_SCRIPTS)/post_detail_place.tcl, \
-	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE)/views do-place)
+	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/pins_top.tcl $(KVC_SCRIPTS)/post_detail_place.tcl $(KVC_SCRIPTS)/scan_stitch_top.tcl, \
+	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) do-place)
 
 # Placed timing reports, slow corner, func mode
 .PHONY: slice-report top-report
@@ -101,23 +120,55 @@ $(KVC_SLICE)/report.stamp: $(KVC_SLICE)/place.stamp kvc-always
 
 $(KVC_TOP)/report.stamp: $(KVC_TOP)/place.stamp kvc-always
 	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/report_placed.tcl, \
-	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE)/views CORNERS=slow KVC_REPORT=$(KVC_TOP)/placed_timing.rpt \
+	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) CORNERS=slow KVC_REPORT=$(KVC_TOP)/placed_timing.rpt \
 	    RUN_SCRIPT=$(KVC_SCRIPTS)/report_placed.tcl RUN_LOG_NAME_STEM=report_placed run)
 
-# Clock tree, routing and GDS of the slice
-.PHONY: slice-cts slice-route slice-finish
+# Clock tree, routing and GDS
+# Global routing is a stage of its own, so that congestion and timing are judged there
+# before detailed routing starts.
+.PHONY: slice-cts slice-grt slice-route slice-finish top-cts top-grt top-route top-finish
 slice-cts: $(KVC_SLICE)/cts.stamp
+slice-grt: $(KVC_SLICE)/grt.stamp
 slice-route: $(KVC_SLICE)/route.stamp
 slice-finish: $(KVC_SLICE)/finish.stamp
+top-cts: $(KVC_TOP)/cts.stamp
+top-grt: $(KVC_TOP)/grt.stamp
+top-route: $(KVC_TOP)/route.stamp
+top-finish: $(KVC_TOP)/finish.stamp
+
+KVC_ROUTE_STEPS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+KVC_FINISH_STEPS = do-finish do-gds
 
 $(KVC_SLICE)/cts.stamp: $(KVC_SLICE)/place.stamp kvc-always
-	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/pre_cts.tcl $(KVC_SCRIPTS)/post_cts.tcl, \
+	$(call kvc_stage,$@,$< $(KVC_FLOW_DIR)/kvc_slice/backend.mk $(KVC_SCRIPTS)/pre_cts.tcl $(KVC_SCRIPTS)/post_cts.tcl $(KVC_SCRIPTS)/macro_clock_buffers.tcl $(KVC_SCRIPTS)/scan_stitch.tcl, \
 	  $(call kvc_orfs,kvc_slice) do-cts)
 
-$(KVC_SLICE)/route.stamp: $(KVC_SLICE)/cts.stamp kvc-always
+$(KVC_SLICE)/grt.stamp: $(KVC_SLICE)/cts.stamp kvc-always
+	$(call kvc_stage,$@,$< $(KVC_FLOW_DIR)/kvc_slice/route.mk, \
+	  $(call kvc_orfs,kvc_slice) do-grt)
+
+$(KVC_SLICE)/route.stamp: $(KVC_SLICE)/grt.stamp kvc-always
 	$(call kvc_stage,$@,$<, \
-	  $(call kvc_orfs,kvc_slice) do-grt do-route)
+	  $(call kvc_orfs,kvc_slice) $(KVC_ROUTE_STEPS))
 
 $(KVC_SLICE)/finish.stamp: $(KVC_SLICE)/route.stamp kvc-always
 	$(call kvc_stage,$@,$<, \
-	  $(call kvc_orfs,kvc_slice) do-finish)
+	  $(call kvc_orfs,kvc_slice) $(KVC_FINISH_STEPS))
+
+$(KVC_TOP)/cts.stamp: $(KVC_TOP)/place.stamp kvc-always
+	$(call kvc_stage,$@,$< $(KVC_FLOW_DIR)/kvc_top/backend.mk $(KVC_SCRIPTS)/pre_cts.tcl $(KVC_SCRIPTS)/post_cts.tcl $(KVC_SCRIPTS)/macro_clock_buffers.tcl $(KVC_SCRIPTS)/scan_stitch_top.tcl, \
+	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) do-cts)
+
+$(KVC_TOP)/grt.stamp: $(KVC_TOP)/cts.stamp kvc-always
+	$(call kvc_stage,$@,$< $(KVC_FLOW_DIR)/kvc_top/route.mk, \
+	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) do-grt)
+
+$(KVC_TOP)/route.stamp: $(KVC_TOP)/grt.stamp kvc-always
+	$(call kvc_stage,$@,$<, \
+	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) $(KVC_ROUTE_STEPS))
+
+# The top's GDS takes the routed slice's own.
+$(KVC_TOP)/finish.stamp: $(KVC_TOP)/route.stamp $(KVC_SLICE)/finish.stamp kvc-always
+	$(call kvc_stage,$@,$< $(KVC_SLICE)/finish.stamp, \
+	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) \
+	    ADDITIONAL_GDS=$(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.gds $(KVC_FINISH_STEPS))

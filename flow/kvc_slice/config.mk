@@ -60,17 +60,13 @@ export PDN_TCL = $(KVC_FLOW)/scripts/pdn_slice.tcl
 # Placement
 export LAYER_PARASITICS_FILE = $(KVC_FLOW)/scripts/wire_rc.tcl
 export PLACE_DENSITY = 0.66
-
-# Clock tree and repair
-export SKIP_CTS_REPAIR_TIMING = 1
 export POST_DETAIL_PLACE_TCL = $(KVC_FLOW)/scripts/post_detail_place.tcl
-export PRE_CTS_TCL = $(KVC_FLOW)/scripts/pre_cts.tcl
-export POST_CTS_TCL = $(KVC_FLOW)/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
 
 # Routing
 export MAX_ROUTING_LAYER = M6
+
+# Clock tree and repair, hashed by those stages only
+include $(KVC_FLOW)/kvc_slice/backend.mk
 
 # Runs
 export NUM_CORES = 4

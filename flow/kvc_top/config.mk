@@ -59,15 +59,24 @@ export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN = 0
 export PRE_FLOORPLAN_TCL = $(KVC_FLOW)/scripts/scan_replace.tcl
 export POST_FLOORPLAN_TCL = $(KVC_FLOW)/scripts/floorplan_top.tcl
-export KVC_BAND_HEIGHT = 55.0
 export KVC_SLICE_GAP = 5.0
+
+# Band and register files, from the global-route congestion map
+# Over a register file only M6 runs east-west. At 55 um the columns of the east
+# banks had about 1,600 nets to carry for some 1,050 tracks: the request bus to
+# the east slices, the west slices' results and the sketch's own words. Channels
+# of 10 um keep most of each pair's logic beside its pins, and the pairs stand back
+# to back, halo to halo, so that the row grows by only 10 um.
+export KVC_BAND_HEIGHT = 65.0
+export KVC_REGFILE_CHANNEL = 10.0
+export KVC_REGFILE_GAP = 2.0
 export MACRO_PLACE_HALO = 1.0 1.0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(KVC_FLOW)/scripts/pdn_top.tcl
 
 # Placement
-# About 630 pins enter on the west edge of a 55 um band, more than M4 alone can take.
+# About 630 pins enter on the west edge of the band, more than M4 alone can take.
 export PRE_IO_PLACEMENT_TCL = $(KVC_FLOW)/scripts/pins_top.tcl
 export IO_PLACER_H = M4 M6
 export LAYER_PARASITICS_FILE = $(KVC_FLOW)/scripts/wire_rc.tcl
@@ -76,12 +85,11 @@ export PLACE_DENSITY = 0.66
 # band, and the default reach of 27 um cannot legalize them.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
 
-# Clock tree and repair
-export SKIP_CTS_REPAIR_TIMING = 1
+# Scan chains after placement
 export POST_DETAIL_PLACE_TCL = $(KVC_FLOW)/scripts/post_detail_place.tcl
-export POST_CTS_TCL = $(KVC_FLOW)/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+
+# Clock tree and routing, each file hashed by its own stages only
+include $(KVC_FLOW)/kvc_top/backend.mk
 
 # Routing
 export MAX_ROUTING_LAYER = M7

@@ -72,6 +72,12 @@ puts [format "floorplan_slice: cells %.1f um2, macros %.1f um2, core %.3f x %.3f
   $cell_area $macro_area $core_width $core_height $die_width $die_height]
 
 # Macro row
+# The SRAM pins are 24 nm squares on M4, 48 nm apart in phase with their macro's
+# origin. Placed 18 nm off the M4 tracks they found no access (DRT-0255), so each macro's
+# y is taken down to a multiple of the M4 pitch, which puts every pin on a track.
+proc macro_on_track {y} {
+  return [expr {floor($y / 0.048 + 1e-6) * 0.048}]
+}
 # Each pair faces its pin channel: way 0 mirrored (MY) with its pins on the east
 # edge, way 1 upright (R0) with its pins on the west edge.
 set core_top [expr {$margin + $core_height}]
@@ -83,7 +89,7 @@ foreach role $macro_order {
     set master [$inst getMaster]
     set width [expr {[$master getWidth] / double($dbu)}]
     set height [expr {[$master getHeight] / double($dbu)}]
-    place_macro -macro_name [$inst getName] -location [list $x [expr {$core_top - $height}]] \
+    place_macro -macro_name [$inst getName] -location [list $x [macro_on_track [expr {$core_top - $height}]]] \
       -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     if {$way == 0} {

@@ -54,7 +54,9 @@ source $::env(MAKE_TRACKS)
 # The north slices stand upright and the south ones are mirrored (MX), so that
 # every slice has its pin edge toward the band.
 set core_top [expr {$margin + $core_height}]
-set east_x [snap [expr {$margin + $slice_width + $gap}] $site_width]
+# The east slices' x is a multiple of the site and of the M3 pitch, so that their M3
+# pins stay on the top's tracks.
+set east_x [snap [expr {$margin + $slice_width + $gap}] [expr {2 * $site_width}]]
 foreach corner {nw ne sw se} x [list $margin $east_x $margin $east_x] \
   y [list [expr {$core_top - $slice_height}] [expr {$core_top - $slice_height}] $margin $margin] \
   orientation {R0 R0 MX MX} {
@@ -75,8 +77,11 @@ puts [format "floorplan_top: core %.3f x %.3f um, die %.3f x %.3f um, band %.3f 
 set regfile_master [[dict get $regfiles 0] getMaster]
 set regfile_width [expr {[$regfile_master getWidth] / double($dbu)}]
 set regfile_height [expr {[$regfile_master getHeight] / double($dbu)}]
-set regfile_channel 6.0
-set regfile_y [snap [expr {($band_bottom + $band_top - $regfile_height) / 2.0}] $row_height]
+set regfile_channel $::env(KVC_REGFILE_CHANNEL)
+set regfile_gap $::env(KVC_REGFILE_GAP)
+# The register files' M4 pins are in phase with their origin, 48 nm apart, so their y
+# is a multiple of the M4 pitch.
+set regfile_y [snap [expr {($band_bottom + $band_top - $regfile_height) / 2.0}] 0.048]
 set x [expr {$margin + 20.0}]
 set channels {}
 foreach pair {0 1 2 3} {
@@ -90,7 +95,7 @@ foreach pair {0 1 2 3} {
     $inst setPlacementStatus FIRM
   }
   lappend channels [list $channel_left $regfile_y $x [expr {$regfile_y + $regfile_height}]]
-  set x [expr {$x + $regfile_width + 4.0}]
+  set x [expr {$x + $regfile_width + $regfile_gap}]
 }
 
 # Rows

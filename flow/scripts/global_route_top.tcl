@@ -1,6 +1,6 @@
 # Global-route congestion check of a placed kvc_top or kvc_slice
 #
-#   KVC_GRT_ODB=.../3_place.odb KVC_GRT_DIR=out [KVC_GRT_MAX_LAYER=M6] \
+#   KVC_GRT_ODB=.../3_place.odb KVC_GRT_DIR=out [KVC_GRT_MAX_LAYER=M6] [NUM_CORES=4] \
 #     openroad -exit -no_splash flow/scripts/global_route_top.tcl
 
 foreach name {KVC_GRT_ODB KVC_GRT_DIR} {
@@ -15,7 +15,11 @@ if {[info exists ::env(KVC_GRT_MAX_LAYER)]} {
 set out $::env(KVC_GRT_DIR)
 file mkdir $out
 
-set_thread_count 4
+set threads 4
+if {[info exists ::env(NUM_CORES)]} {
+  set threads $::env(NUM_CORES)
+}
+set_thread_count $threads
 read_db $::env(KVC_GRT_ODB)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]

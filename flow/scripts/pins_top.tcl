@@ -18,16 +18,52 @@ foreach inst [$block getInsts] {
 }
 set band [format "%.3f-%.3f" [expr {$band_bottom + 1.0}] [expr {$band_top - 1.0}]]
 
+# Scan ports of the top's own chains, which reach no slice
+set own {}
+for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set through_slice 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set through_slice 1
+      }
+    }
+  }
+  if {!$through_slice} {
+    lappend own $index
+  }
+}
+
 # Requests, AXI4-Lite, clocks, resets and scan inputs, west
 set west {}
 foreach port [get_ports {core_clk core_rst_n axil_aclk axil_aresetn req_* axil_* scan_en scan_in*}] {
-  lappend west [get_full_name $port]
+  set name [get_full_name $port]
+  if {![regexp {^scan_in\[(\d+)\]$} $name -> index] || $index ni $own} {
+    lappend west $name
+  }
 }
 set_io_pin_constraint -region left:$band -pin_names $west
 
 # Responses, promotion reports and scan outputs, east
 set east {}
 foreach port [get_ports {rsp_* prm_* scan_out*}] {
-  lappend east [get_full_name $port]
+  set name [get_full_name $port]
+  if {![regexp {^scan_out\[(\d+)\]$} $name -> index] || $index ni $own} {
+    lappend east $name
+  }
 }
 set_io_pin_constraint -region right:$band -pin_names $east
+
+# Each own chain runs west to east through a stripe of the band, so its two
+# ports share one of equal parts of the band's height, the first in the south.
+if {[llength $own] > 0} {
+  set part [expr {($band_top - $band_bottom - 2.0) / [llength $own]}]
+  set y [expr {$band_bottom + 1.0}]
+  foreach index $own {
+    set region [format "%.3f-%.3f" $y [expr {$y + $part}]]
+    set_io_pin_constraint -region left:$region -pin_names [list "scan_in\[$index\]"]
+    set_io_pin_constraint -region right:$region -pin_names [list "scan_out\[$index\]"]
+    set y [expr {$y + $part}]
+  }
+}

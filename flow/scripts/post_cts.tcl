@@ -1,42 +1,56 @@
 # Timing repair after the clock tree
 
-# SRAM clock pins onto the nearest register leaf of the built tree
-set block [ord::get_db_block]
-foreach name $::kvc_sram_clocks {
-  set inst [$block findInst $name]
-  set pin [$inst findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set best_net NULL
-  set best_distance -1
-  foreach flop [$block getInsts] {
-    set clock_pin [$flop findITerm CLK]
-    if {$clock_pin eq "NULL" || ![string match SDF* [[$flop getMaster] getName]]} {
-      continue
-    }
-    set net [$clock_pin getNet]
-    # Leaves of the ungated register tree only, never behind a clock gate
-    if {$net eq "NULL" || ![string match clknet_leaf_*core_clk* [$net getName]]} {
-      continue
-    }
-    lassign [$flop getLocation] flop_x flop_y
-    set distance [expr {abs($flop_x - $pin_x) + abs($flop_y - $pin_y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best_distance $distance
-      set best_net $net
-    }
-  }
-  if {$best_net eq "NULL"} {
-    error "post_cts: no register leaf found for $name"
-  }
-  $pin connect $best_net
-  puts "post_cts: $name/clk on [$best_net getName], [expr {$best_distance / 1000.0}] um from its pin"
+# Scan chains again, now leaf by leaf
+# Stitched by location alone, a chain changed leaf at most links, and 2,100 shift paths
+# missed hold across leaves. The chain lengths stay as they were.
+set ::kvc_stitch_by_clock 1
+if {$::env(DESIGN_NAME) eq "kvc_slice"} {
+  source [file join [file dirname [info script]] scan_stitch.tcl]
+} elseif {$::env(DESIGN_NAME) eq "kvc_top"} {
+  source [file join [file dirname [info script]] scan_stitch_top.tcl]
 }
+
+# A buffer at each scan output
+# The restitch joins each scan_out port to its chain's last QN net. Left so, the port met a
+# flip-flop with no buffer and the long net broke the slew limit (0.59 ns on scan_out[2]).
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster $::env(KVC_PORT_BUFFER)]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set chain_net [$bterm getNet]
+  set name [regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block $port_buffer kvc_portbuf_$name]
+  set port_net [odb::dbNet_create $block kvc_port_$name]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $chain_net
+  [$buffer findITerm Y] connect $port_net
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+if {[info exists ::env(KVC_MACRO_CLOCK_BUFFER)]} {
+  estimate_parasitics -placement
+  source [file join [file dirname [info script]] macro_clock_buffers.tcl]
+}
+
+# The platform bars every *xp* cell. The smallest hold delay cell is let back in, and
+# the larger ones stay out: HB4xp67 took 250 ps a stage at the slow corner, and strings of
+# them on paths shared with the SRAM write data broke setup by 540 ps.
+unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
 
 # The port budgets count from the tree's mean arrival, so the constraints are read
 # again once the tree is built. SDC_FILE is unset in this stage, so KVC_SDC names them.
 set ::clock_tree_built 1
 source $::env(KVC_SDC)
 estimate_parasitics -placement
+repair_design_helper
 repair_timing_helper
-detailed_placement
+
+# The logic strip below the SRAM row is nearly full, and with the default reach of
+# 27 um some hold buffers and upsized cells found no site.
+detailed_placement -max_displacement {1500 200}
 check_placement -verbose

@@ -1,6 +1,8 @@
-# Scan chains of the slice, stitched by location once the flip-flops have their places
+# Scan chains, stitched by location once the flip-flops have their places
 if {$::env(DESIGN_NAME) eq "kvc_slice"} {
   source [file join [file dirname [info script]] scan_stitch.tcl]
+} elseif {$::env(DESIGN_NAME) eq "kvc_top"} {
+  source [file join [file dirname [info script]] scan_stitch_top.tcl]
 }
 
 # Supplies of the cells that placement repair added

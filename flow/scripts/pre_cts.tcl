@@ -1,16 +1,112 @@
-# SRAM clock pins off the root before the tree is built
-# The tree builder gives macro clock pins a tree of their own, balanced apart from the
-# registers; we hang them on register leaves after the tree instead (post_cts.tcl).
-set ::kvc_sram_clocks {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+# Port registers on a clock branch of their own
+# Registers that capture an input port are timed against the mean clock arrival, so they
+# must not sit on the late end of the tree. Behind a buffer of their own they form a
+# branch that the builder balances as it does the clock gates' branches. On the slice's
+# ungated tree they had been up to 85 ps after the mean.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $::env(KVC_PORT_CLOCK_BUFFER)]
+
+foreach clock_port $::env(KVC_PORT_CLOCKS) {
+  set clock_net [[$block findBTerm $clock_port] getNet]
+
+  # Registers behind each input port, through up to three gates (the top's skid
+  # buffer and register block put a mux or two before theirs)
+  set captured {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $name in $::env(KVC_PORT_CLOCKS)
+        || [regexp {^(scan_en|scan_in)} $name]} {
+      continue
+    }
+    set nets [list [list [$bterm getNet] 0]]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets entry]
+      lassign $entry net depth
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin ne "NULL"} {
+          if {[[$iterm getMTerm] getName] eq "D" && [$clock_pin getNet] eq $clock_net} {
+            lappend captured $inst
+          }
+        } elseif {$depth < 3 || [regexp {^(BUF|INV|HB)} [$master getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [list [$output getNet] [expr {$depth + 1}]]
+            }
+          }
+        }
+      }
+    }
+  }
+  set captured [lsort -unique $captured]
+  set count [llength $captured]
+  if {$count == 0} {
     continue
   }
-  set pin [$inst findITerm clk]
-  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-    continue
+
+  # One buffer at their centre
+  set x 0
+  set y 0
+  foreach inst $captured {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
   }
-  lappend ::kvc_sram_clocks [$inst getName]
-  $pin disconnect
+  set buffer [odb::dbInst_create $block $buffer_master kvc_port_clkbuf_$clock_port]
+  set port_clock [odb::dbNet_create $block kvc_port_$clock_port]
+  $port_clock setSigType CLOCK
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $port_clock
+  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $buffer setPlacementStatus PLACED
+  foreach inst $captured {
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $port_clock
+  }
+  puts "pre_cts: $count registers that capture input ports behind kvc_port_clkbuf_$clock_port"
 }
-puts "pre_cts: [llength $::kvc_sram_clocks] SRAM clock pins taken off the root"
+
+# SRAM and register file clock pins on a branch of their own too
+# On the builder's macro tree the SRAMs were clocked 70 ps after the write-buffer
+# registers that drive their data pins, so every data pin missed its 50 ps of hold.
+# On a branch of their own they are balanced like gated registers instead.
+if {[info exists ::env(KVC_MACRO_CLOCK_BRANCH)] && $::env(KVC_MACRO_CLOCK_BRANCH)} {
+  set clock_net [[$block findBTerm [lindex $::env(KVC_PORT_CLOCKS) 0]] getNet]
+  set macro_pins {}
+  foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] in $::env(KVC_MACRO_CLOCK_PINS)} {
+      lappend macro_pins $iterm
+    }
+  }
+  set x 0
+  set y 0
+  foreach iterm $macro_pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x [expr {round($pin_x)}]
+    incr y [expr {round($pin_y)}]
+  }
+  set count [llength $macro_pins]
+  if {$count == 0} {
+    error "pre_cts: no macro clock pin named $::env(KVC_MACRO_CLOCK_PINS) on the clock root"
+  }
+  set buffer [odb::dbInst_create $block $buffer_master kvc_macro_clkbuf]
+  set macro_clock [odb::dbNet_create $block kvc_macro_clk]
+  $macro_clock setSigType CLOCK
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $macro_clock
+  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $macro_pins {
+    $iterm disconnect
+    $iterm connect $macro_clock
+  }
+  puts "pre_cts: $count macro clock pins behind kvc_macro_clkbuf"
+}

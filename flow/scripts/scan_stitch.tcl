@@ -35,6 +35,56 @@ proc scan_stitch_prune {block net} {
   }
 }
 
+# Flops of a band walked row by row from the south, turning at the end of every row
+proc scan_stitch_serpentine {band} {
+  set order {}
+  set row {}
+  set row_y ""
+  set eastward 1
+  foreach flop [lsort -integer -index 2 [lsort -integer -index 1 $band]] {
+    if {$row_y ne "" && [lindex $flop 2] != $row_y} {
+      lappend order {*}$row
+      set eastward [expr {!$eastward}]
+      set row {}
+    }
+    set row_y [lindex $flop 2]
+    if {$eastward} {
+      lappend row [lindex $flop 0]
+    } else {
+      set row [linsert $row 0 [lindex $flop 0]]
+    }
+  }
+  lappend order {*}$row
+  return $order
+}
+
+# Once the clock tree is built, the flops of one leaf net follow each other, so that a
+# chain changes leaf only a few times. Every change is a hold path across two leaves.
+proc scan_stitch_by_clock {band} {
+  set leaves [dict create]
+  foreach flop $band {
+    set net [[[lindex $flop 0] findITerm CLK] getNet]
+    set name [expr {$net eq "NULL" ? "" : [$net getName]}]
+    dict lappend leaves $name $flop
+  }
+  set ranked {}
+  dict for {name members} $leaves {
+    set x 0
+    set y 0
+    foreach flop $members {
+      incr x [lindex $flop 1]
+      incr y [lindex $flop 2]
+    }
+    set count [llength $members]
+    lappend ranked [list $name [expr {$y / $count}] [expr {$x / $count}]]
+  }
+  set order {}
+  foreach leaf [lsort -integer -index 1 [lsort -integer -index 2 $ranked]] {
+    lappend order {*}[scan_stitch_serpentine [dict get $leaves [lindex $leaf 0]]]
+  }
+  return $order
+}
+
 set block [ord::get_db_block]
 set start [clock milliseconds]
 
@@ -64,8 +114,7 @@ if {$count < $chains} {
 }
 set flops [lsort -integer -index 1 $flops]
 
-# Vertical bands of equal flop count, each walked row by row from the south,
-# turning at the end of every row
+# Vertical bands of equal flop count
 set orders {}
 set first 0
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -73,24 +122,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set band [lrange $flops $first [expr {$first + $size - 1}]]
   incr first $size
 
-  set order {}
-  set row {}
-  set row_y ""
-  set eastward 1
-  foreach flop [lsort -integer -index 2 [lsort -integer -index 1 $band]] {
-    if {$row_y ne "" && [lindex $flop 2] != $row_y} {
-      lappend order {*}$row
-      set eastward [expr {!$eastward}]
-      set row {}
-    }
-    set row_y [lindex $flop 2]
-    if {$eastward} {
-      lappend row [lindex $flop 0]
-    } else {
-      set row [linsert $row 0 [lindex $flop 0]]
-    }
+  if {[info exists ::kvc_stitch_by_clock] && $::kvc_stitch_by_clock} {
+    set order [scan_stitch_by_clock $band]
+  } else {
+    set order [scan_stitch_serpentine $band]
   }
-  lappend order {*}$row
   lappend orders $order
 }
 

@@ -1,0 +1,22 @@
+# kvc_top clock tree and repair
+
+# As in the slice: a BUFx12 tree, macro sinks clustered by two, the registers that capture
+# input ports and the register files' clock pins each on a branch of their own, and a
+# buffer at each register file's clock pin. The slices are macro sinks whose insertion
+# delay comes from their timing view.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+  -macro_clustering_size 2
+export PRE_CTS_TCL = $(KVC_FLOW)/scripts/pre_cts.tcl
+export KVC_PORT_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export KVC_PORT_CLOCKS = core_clk axil_aclk
+export KVC_MACRO_CLOCK_BRANCH = 1
+export KVC_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export KVC_MACRO_CLOCK_PINS = wclk rclk
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(KVC_FLOW)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export KVC_PORT_BUFFER = BUFx4_ASAP7_75t_R
+
+# Routing settings, hashed by the routing stages only
+include $(KVC_FLOW)/kvc_top/route.mk
