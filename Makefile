@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 PYTHON ?= python3
 BUILD := build
 
-.PHONY: all test test-model test-flow test-early check-floorplan model cases xcheck signoff-function signoff-mutants clean
+.PHONY: all test test-model test-flow test-early check-floorplan model cases xcheck signoff-function signoff-mutants scan-shift scan-shift-final power-sources clean
 
 all: test
 
@@ -22,8 +22,8 @@ xcheck:
 
 # Sign-off function checks on the RTL (each run gets its own output folder)
 signoff-function:
-	signoff run signoff/kvc_slice.toml --only lock,design,bench --out $(BUILD)/signoff_ci/kvc_slice
-	signoff run signoff/kvc_top.toml --only lock,design,bench --out $(BUILD)/signoff_ci/kvc_top
+	signoff run signoff/kvc_slice.toml --only lock,design,bench,coverage --out $(BUILD)/signoff_ci/kvc_slice
+	signoff run signoff/kvc_top.toml --only lock,design,bench,coverage --out $(BUILD)/signoff_ci/kvc_top
 
 # Protocol model check, outside CI
 model:
@@ -35,8 +35,9 @@ include flow/flow.mk
 signoff-mutants:
 	signoff run signoff/kvc_top.toml --only mutants --out $(BUILD)/signoff_ci/kvc_top_mutants
 
-# The slice through placement, then the slice views and the top's synthesis
-test-flow: slice-place slice-views top-synth
+# The slice through placement, then its placed views and the top's synthesis
+test-flow:
+	$(MAKE) KVC_SLICE_VIEWS_FROM=place slice-place slice-views top-synth
 
 # Floorplan, supply and scan targets on the placed slice
 check-floorplan-slice: slice-place
@@ -50,12 +51,28 @@ check-floorplan: top-place
 	  $(KVC_SLICE)/results/asap7/kvc_slice/base/3_place.odb || status=1; \
 	exit $$status
 
+# Scan shift through every chain of the placed slice, and the check seen to fail on a bad copy
+scan-shift: test-flow
+	bash scripts/scan_shift.sh kvc_slice $(KVC_SLICE)/results/asap7/kvc_slice/base/3_place.odb
+	bash tests/test_scan_shift.sh $(KVC_SLICE)/results/asap7/kvc_slice/base/3_place.odb
+
+# Every chain of the top, the four slices' included, on the routed databases
+scan-shift-final: top-finish
+	bash scripts/scan_shift.sh kvc_slice $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.odb
+	bash scripts/scan_shift.sh kvc_top $(KVC_TOP)/results/asap7/kvc_top/base/6_final.odb \
+	  $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.odb
+
+# Feed points of the die's M8 grid on the routed top's M7 straps, for sign-off's IR analysis
+power-sources: top-finish
+	KVC_ODB=$(KVC_TOP)/results/asap7/kvc_top/base/6_final.odb KVC_POWER_TOML=signoff/kvc_top.power.toml \
+	  openroad -exit -no_init scripts/power_sources.tcl
+
 # Constraints and taps of each level before routing
 test-early: test-flow
 	signoff run signoff/kvc_slice.toml --early $(KVC_SLICE)/results/asap7/kvc_slice/base/3_place.odb
 	signoff run signoff/kvc_top.toml --early $(KVC_TOP)/results/asap7/kvc_top/base/1_2_yosys.v
 
-test: test-model xcheck signoff-function signoff-mutants test-flow check-floorplan-slice test-early
+test: test-model xcheck signoff-function signoff-mutants test-flow check-floorplan-slice scan-shift test-early
 
 clean:
 	rm -rf $(BUILD)/*

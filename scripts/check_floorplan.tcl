@@ -159,10 +159,40 @@ proc chain_step {net visited_name} {
   if {$crossing ne ""} {
     return $crossing
   }
-  if {[llength $buffered] > 0} {
-    return [list buffer [lindex $buffered 0]]
+  # A net can feed functional buffers as well as the one towards the next SI, so
+  # the buffer that leads to a chain element is taken.
+  foreach inst $buffered {
+    if {[leads_to_chain [output_net $inst] 16]} {
+      return [list buffer $inst]
+    }
   }
   return [list end {}]
+}
+
+proc leads_to_chain {net depth} {
+  if {$net eq "NULL" || $depth == 0} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [regexp {^scan_out\[} [$bterm getName]]} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {([is_flop $master_name] && $pin eq "SI") || ($master_name eq "kvc_slice" && [string match scan_in* $pin])} {
+      return 1
+    }
+    if {[regexp {^(BUF|HB|INV|DHL|DLL)} $master_name] && [leads_to_chain [output_net $inst] [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc output_net {inst} {
@@ -510,7 +540,8 @@ proc check_slice {block} {
     if {$x0 < $core_x0 || $y0 < $core_y0 || $x1 > $core_x1 || $y1 > $core_y1} {
       lappend inside $role
     }
-    if {$y1 != $core_y1} {
+    # The macros sit on the M4 tracks, up to one M4 pitch (48 nm) below the edge.
+    if {$y1 > $core_y1 || $core_y1 - $y1 >= 0.048 * $::dbu} {
       lappend row "$role top at [um $y1]"
     }
     lappend orientations "$role:[$inst getOrient]"

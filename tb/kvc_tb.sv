@@ -1453,6 +1453,41 @@ module kvc_tb;
       for (int i = 0; i < 60; i++) push_get(probe_key, 0, 1'b0);
       wait_quiet();
     end
+
+    // AXI4-Lite reset while the counter read waits for a bank that counted hits keep busy. The flood key
+    // is held, so its GETs hit and never meet the threshold that the reset restores.
+    for (int offset = 0; offset < 16; offset++) begin
+      logic [127:0] busy = random_key();
+      logic [11:0] index = {2'd2, row_index(busy, 2)};
+      bit flooding = 1'b1;
+      push_set(busy, 16'h0001, 1'(offset % 2), 0, 1'b0);
+      settle_state();
+      write_register(ADDR_SKETCH_INDEX, {20'h0, index});
+      ar_handshake_cycle = -1;
+      fork
+        while (flooding) begin
+          push_get(busy);
+          while (request_queue.size() > 4) @(negedge core_clk);
+        end
+        begin
+          cycles(8);
+          fork
+            axil_read(ADDR_SKETCH_VALUE, data, response, aborted);
+            begin
+              while (ar_handshake_cycle < 0) @(negedge core_clk);
+              repeat (offset) axil_step();
+              if (trace) $display("%0d axil reset at offset %0d beside the flood", cycle, offset);
+              axil_reset(2);
+            end
+          join
+          flooding = 1'b0;
+        end
+      join
+      wait_quiet();
+      write_register(ADDR_SKETCH_INDEX, {20'h0, index});
+      expect_register(ADDR_SKETCH_VALUE, {16'h0, model.counter[2][index[9:0]]},
+                      $sformatf("SKETCH_VALUE after axil reset at offset %0d beside the flood", offset));
+    end
     settle_state();
     sweep_pool();
   endtask
@@ -1491,7 +1526,7 @@ module kvc_tb;
     longint first;
     longint last;
     int baseline;
-    cycle_limit = 60000;
+    cycle_limit = 90000;
     start_run();
     write_register(ADDR_THRESHOLD, 0);
 
@@ -1731,6 +1766,35 @@ module kvc_tb;
       end
     end
 
+    // A SET that moves its key to the other way clears the old way from every slot in turn. A younger SET
+    // into the new way then takes over the write, so the older entry is left as a clearer alone.
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        for (int way = 0; way < 2; way++) begin
+          logic [7:0] set = 8'(pick(256));
+          logic [127:0] mover = key_in_set(random_key(), 2'(slice), set);
+          logic [127:0] resident = key_in_set(random_key(), 2'(slice), set);
+          logic [127:0] late = key_in_set(random_key(), 2'(slice), set);
+          push_set(mover, 16'h0001, 1'(way));
+          push_set(resident, 16'h0001, !1'(way));
+          settle_state();
+          for (int i = 0; i < slot; i++) push_set(fresh_key_except(2'(slice), set), 16'(pick(65536)), 1'(pick(2)));
+          push_set(mover, 16'h0002, !1'(way));
+          push_set(late, 16'h0001, !1'(way));
+          push_get(resident);
+          push_get(mover);
+          push_set(resident, 16'h0002, 1'(way));
+          push_get(late);
+          push_set(mover, 16'h0003, 1'(way));
+          settle_state();
+          push_get(mover);
+          push_get(resident);
+          push_get(late);
+          wait_quiet();
+        end
+      end
+    end
+
     // R3, R9 and C5: SET every second, third, fourth and eighth request to each slice
     for (int slice = 0; slice < 4; slice++) begin
       set_stream(2'(slice), 2, 40, $sformatf("C5 slice %0d SET every second request", slice));
@@ -1796,7 +1860,7 @@ module kvc_tb;
     int worst_read = 0;
     logic [15:0] hot_counts[4];
     int cold_count = 48;
-    cycle_limit = 60000;
+    cycle_limit = 120000;
     start_run();
     write_register(ADDR_THRESHOLD, 0);
 
@@ -1954,6 +2018,35 @@ module kvc_tb;
       check_sketch(key, "after one sweep");
       check_sketch(late, "after one sweep");
       if (model.reports != 3) fail($sformatf("%0d reports around the sweep, expected 3", model.reports));
+    end
+
+    // A key counted past FFFF saturates its counters, is reported once at threshold FFFF and is halved by a sweep
+    saturation: begin
+      logic [127:0] key = random_key();
+      write_register(ADDR_THRESHOLD, 32'hFFFF);
+      for (int i = 0; i < 65536 + 16; i++) begin
+        push_get(key);
+        while (request_queue.size() > 8) @(negedge core_clk);
+      end
+      wait_quiet();
+      check_sketch(key, "saturated");
+      for (int r = 0; r < 4; r++)
+        if (model.counter[r][row_index(key, r)] != 16'hFFFF) fail($sformatf("row %0d counter not saturated", r));
+      if (model.reports != 4) fail($sformatf("%0d reports after saturation, expected 4", model.reports));
+      write_register(ADDR_AGING, 300);
+      sweeps = 0;
+      active = 1'b0;
+      while (sweeps < 1 || active) begin
+        read_register(ADDR_STATUS, status);
+        if (status[1] && !active) sweeps++;
+        active = status[1];
+        if (cycle > cycle_limit - 2000) fail("no aging sweep seen after saturation");
+      end
+      write_register(ADDR_AGING, 0);
+      for (int r = 0; r < 4; r++)
+        foreach (model.counter[r][i]) model.counter[r][i] = model.counter[r][i] >> sweeps;
+      model.recent.delete();
+      check_sketch(key, "saturated and halved");
     end
     check_statistics("aging");
   endtask

@@ -1,0 +1,141 @@
+#!/usr/bin/env bash
+# Flat timing of kvc_top with its four slices as netlists, in OpenSTA
+# usage: flat_timing.sh [--estimate] [--out DIR] [TOP_ODB SLICE_ODB [TOP_SPEF SLICE_SPEF]]
+set -u
+
+root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+
+usage() {
+  echo "usage: $0 [--estimate] [--out DIR] [TOP_ODB SLICE_ODB [TOP_SPEF SLICE_SPEF]]" >&2
+  exit 2
+}
+
+estimate=0
+out=$root/build/flat_timing
+while [ $# -gt 0 ]; do
+  case $1 in
+    --estimate) estimate=1; shift ;;
+    --out) [ $# -ge 2 ] || usage; out=$2; shift 2 ;;
+    -*) usage ;;
+    *) break ;;
+  esac
+done
+case $# in
+  0|2|4) ;;
+  *) usage ;;
+esac
+top_odb=${1:-$root/build/kvc_top/results/asap7/kvc_top/base/6_final.odb}
+slice_odb=${2:-$root/build/kvc_slice/results/asap7/kvc_slice/base/6_final.odb}
+top_spef=${3:-${top_odb%.odb}.spef}
+slice_spef=${4:-${slice_odb%.odb}.spef}
+
+fail() {
+  echo "FAIL  $1"
+  echo "flat_timing: FAIL"
+  exit 1
+}
+
+# Inputs
+mkdir -p "$out" || fail "cannot make $out"
+rm -f "$out"/kvc_top.v "$out"/kvc_slice.v "$out"/netlist_* "$out"/timing_* "$out"/setup_* "$out"/hold_* "$out"/summary*.txt
+for tool in openroad sta make; do
+  command -v $tool > /dev/null || fail "$tool not found"
+done
+for file in "$top_odb" "$slice_odb"; do
+  [ -r "$file" ] || fail "cannot read database $file"
+done
+if [ $estimate = 1 ]; then
+  [ $# -le 2 ] || fail "--estimate writes its own parasitics, so no SPEF may be given"
+  top_spef=$out/kvc_top.spef
+  slice_spef=$out/kvc_slice.spef
+  rm -f "$top_spef" "$slice_spef"
+  echo "NOTE  estimate: parasitics estimated from placement and ideal clocks, not a sign-off result"
+else
+  for file in "$top_spef" "$slice_spef"; do
+    [ -r "$file" ] || fail "cannot read SPEF $file (routed parasitics are needed, or --estimate)"
+  done
+fi
+
+flow_variable() {
+  make -s -f "$flow_home/Makefile" DESIGN_CONFIG="$root/flow/$1/config.mk" WORK_HOME="$out/flow" \
+    KVC_SLICE_VIEWS="${KVC_SLICE_VIEWS:-$root/build/kvc_slice/views}" print-$2 2> /dev/null \
+    | sed -n "s/^$2: //p"
+}
+
+# Netlists, and estimated parasitics, from each database
+netlist() {
+  local level=$1 odb=$2
+  local libraries=""
+  if [ $estimate = 1 ]; then
+    libraries=$(flow_variable $level SLOW_LIB_FILES)
+  fi
+  KVC_STEP=netlist KVC_ODB=$odb KVC_NETLIST=$out/$level.v KVC_SPEF=$out/$level.spef KVC_LIBS="$libraries" \
+    KVC_ESTIMATE=$estimate KVC_WIRE_RC=$root/flow/scripts/wire_rc.tcl PLATFORM_DIR=$(flow_variable $level PLATFORM_DIR) \
+    timeout 1800 openroad -exit -no_init -no_splash -threads 1 "$root/scripts/flat_timing.tcl" > "$out/netlist_$level.log" 2>&1
+  echo $? > "$out/netlist_$level.status"
+}
+
+netlist kvc_top "$top_odb" &
+netlist kvc_slice "$slice_odb" &
+wait
+for level in kvc_top kvc_slice; do
+  if [ "$(cat "$out/netlist_$level.status")" -ne 0 ] || ! grep -q '^flat_timing: netlist written$' "$out/netlist_$level.log"; then
+    tail -5 "$out/netlist_$level.log"
+    fail "netlist of $level not written (see $out/netlist_$level.log)"
+  fi
+done
+
+# Cells and SRAMs of both levels. The slice comes from its netlist, so its timing view is left out.
+libraries() {
+  { flow_variable kvc_slice $1; flow_variable kvc_top $1; } | tr ' ' '\n' \
+    | grep -v -e '^$' -e '/kvc_slice_[a-z]*\.lib$' | awk '!seen[$0]++' | tr '\n' ' '
+}
+
+# One corner a session: slow for setup and hold, fast for hold
+timing() {
+  local corner=$1
+  KVC_STEP=timing KVC_CORNER=$corner KVC_LIBS="$2" KVC_TOP_NETLIST=$out/kvc_top.v KVC_SLICE_NETLIST=$out/kvc_slice.v \
+    KVC_TOP_SPEF=$top_spef KVC_SLICE_SPEF=$slice_spef KVC_ESTIMATE=$estimate \
+    KVC_SDC=$root/flow/kvc_top/kvc_top.sdc KVC_OUT=$out \
+    timeout 3600 sta -no_init -no_splash -threads 1 -exit "$root/scripts/flat_timing.tcl" > "$out/timing_$corner.log" 2>&1
+  echo $? > "$out/timing_$corner.status"
+}
+
+corners="slow fast"
+slow_libraries=$(libraries SLOW_LIB_FILES)
+fast_libraries=$(libraries FAST_LIB_FILES)
+for corner in $corners; do
+  list=${corner}_libraries
+  [ -n "${!list}" ] || fail "no $corner libraries from the flow settings"
+  for library in ${!list}; do
+    [ -r "$library" ] || fail "cannot read library $library"
+  done
+done
+timing slow "$slow_libraries" &
+timing fast "$fast_libraries" &
+wait
+
+status=0
+for corner in $corners; do
+  grep -E '^(PASS|FAIL|NOTE|INFO)  ' "$out/timing_$corner.log"
+  if [ "$(cat "$out/timing_$corner.status")" -ne 0 ] || ! grep -q '^flat_timing: corner done$' "$out/timing_$corner.log"; then
+    echo "FAIL  $corner session stopped before its end (exit $(cat "$out/timing_$corner.status")), last lines:"
+    tail -5 "$out/timing_$corner.log" | sed 's/^/      /'
+    status=1
+  fi
+  [ -f "$out/summary_$corner.txt" ] && cat "$out/summary_$corner.txt" >> "$out/summary.txt"
+done
+grep -q '^FAIL' "$out"/timing_*.log && status=1
+
+if [ $status -eq 0 ]; then
+  verdict=PASS
+else
+  verdict=FAIL
+fi
+if [ $estimate = 1 ]; then
+  verdict="$verdict (estimate)"
+fi
+echo "flat_timing: $verdict" | tee -a "$out/summary.txt"
+echo "summary in $out/summary.txt"
+exit $status

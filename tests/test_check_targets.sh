@@ -1,0 +1,80 @@
+#!/usr/bin/env bash
+# scripts/check_targets.sh must fail on bad inputs made from a good slice database
+# usage: test_check_targets.sh [SLICE_ODB]
+set -u
+
+root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
+odb=${1:-$root/build/kvc_slice/results/asap7/kvc_slice/base/3_place.odb}
+check=$root/scripts/check_targets.sh
+
+if [ ! -r "$odb" ]; then
+  echo "test_check_targets: cannot read $odb"
+  exit 1
+fi
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+errors=0
+
+# expect NAME LOG PATTERN STATUS: the run failed and printed PATTERN
+expect() {
+  if [ "$4" -ne 0 ] && grep -q -E "$3" "$2"; then
+    echo "ok      $1"
+  else
+    echo "not ok  $1 (exit $4)"
+    sed 's/^/        /' "$2"
+    errors=$((errors + 1))
+  fi
+}
+
+# SLVT limit tightened below the database's own figure
+bash "$check" --only cells kvc_slice "$odb" > "$work/cells.log" 2>&1
+figure=$(sed -n 's/^[A-Z]*  *SLVT cells  *\([0-9.]*\)%.*/\1/p' "$work/cells.log")
+if [ -z "$figure" ] || [ "${figure%.*}" -lt 2 ]; then
+  echo "not ok  no SLVT figure of 2% or more to tighten against"
+  cat "$work/cells.log"
+  exit 1
+fi
+tight=$(( ${figure%.*} / 2 ))
+status=0
+KVC_SLVT_PCT=$tight bash "$check" --only cells kvc_slice "$odb" > "$work/tight.log" 2>&1 || status=$?
+expect "SLVT limit $tight% against $figure%" "$work/tight.log" "^FAIL  SLVT cells +$figure%.*limit $tight%" $status
+
+# A limit may only be tightened
+status=0
+KVC_SLVT_PCT=50 bash "$check" --only cells kvc_slice "$odb" > "$work/loose.log" 2>&1 || status=$?
+expect "SLVT limit loosened to 50%" "$work/loose.log" "^FAIL .*would loosen" $status
+
+# A SPEF that is not there
+status=0
+bash "$check" --only cells --spef "$work/missing.spef" kvc_slice "$odb" > "$work/spef.log" 2>&1 || status=$?
+expect "missing SPEF" "$work/spef.log" "^FAIL  SPEF +cannot read" $status
+
+# One scan flip-flop taken off its chain
+KVC_IN=$odb KVC_OUT=$work/broken.odb timeout 600 openroad -exit -no_init -no_splash -threads 1 \
+  > "$work/break.log" 2>&1 <<'EOF'
+read_db $::env(KVC_IN)
+foreach inst [[ord::get_db_block] getInsts] {
+  set scan_input [$inst findITerm SI]
+  if {$scan_input ne "NULL" && [$scan_input getNet] ne "NULL"} {
+    puts "broken at [$inst getName]"
+    $scan_input disconnect
+    break
+  }
+}
+write_db $::env(KVC_OUT)
+EOF
+if ! grep -q '^broken at' "$work/break.log" || [ ! -r "$work/broken.odb" ]; then
+  echo "not ok  could not break a chain"
+  tail -5 "$work/break.log"
+  exit 1
+fi
+status=0
+KVC_FLOORPLAN_ODB=$(dirname "$odb")/2_floorplan.odb \
+  bash "$check" --only floorplan kvc_slice "$work/broken.odb" > "$work/chain.log" 2>&1 || status=$?
+expect "chain broken at $(sed -n 's/^broken at //p' "$work/break.log")" "$work/chain.log" "^FAIL  scan chains stitched +15 of 16" $status
+
+if [ $errors -gt 0 ]; then
+  echo "test_check_targets: $errors failed"
+  exit 1
+fi
+echo "test_check_targets: all passed"
