@@ -80,8 +80,9 @@ Review of the plan
        that cross there.
      - high
      - The register files stand at the west end of the band, and the band height is set from the congestion
-       map.
-     - global route of the top at the first placement, with its congestion map
+       map. Run 7 set it to 65 um, with 10 um channels inside each facing pair, which took the overflow from
+       13,231 tracks to none.
+     - global route of the top at each placement, with its congestion maps before and after (run 7)
    * - R9
      - Treated as a size knob only, a write buffer of two or three entries stalls a SET every third request to
        one slice, because a credit is away for longer than that.
@@ -123,7 +124,7 @@ Second review
        hold uncertainty between the two clocks in both modes. Lock-up latches are placed where a scan chain
        changes clock.
      - the inter-clock uncertainty in the constraints, checked by sign-off timing in both modes, and the
-       Integration Notes
+       Integration Notes; the lock-up latch of chain 76 by ``scripts/scan_shift.sh`` (run 7)
    * - C3
      - A key whose estimate crosses the threshold on a SET or a hit, or whose report is dropped on a full
        queue, is never reported, because later misses do not cross the threshold again.

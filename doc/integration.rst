@@ -6,8 +6,9 @@ pineapple-kvc Integration Notes
 ``kvc_slice`` and the top logic in a horizontal band between them. Requests and the AXI4-Lite port enter on the
 west edge of the band, and responses and promotion reports leave on its east edge. The block is timed as one
 synchronous design on two related clocks, and most of what it needs from the die concerns those clocks, the
-supply from above and the timing at its ports. The block is placed but has no clock tree or routing yet, and
-figures that depend on them are marked as not known yet. Ports are listed in the pineapple-kvc Interface
+supply from above and the timing at its ports. The slice is routed and its figures below come from its
+routed layout. The top has a clock tree and a global route, and figures that depend on its routing are
+marked as not known yet. Ports are listed in the pineapple-kvc Interface
 Specification and the design is described in the pineapple-kvc Specification.
 
 Clocks and their alignment
@@ -24,14 +25,16 @@ item                                                 figure
 ``axil_aclk`` period, mode func                      2.222 ns
 period of both clock ports, mode shift               10 ns
 skew between the two clock ports, either direction   at most 20 ps
+clock insertion delay inside a slice, slow corner     0.319 ns (mean)
 clock insertion delay of the block                   not known yet
 ==================================================== ==================
 
 The skew limit holds at the block boundary in every mode, scan shift included, whichever clock is early. The
 block's constraints add it to the setup and hold uncertainty of every path between the two clocks in both
-modes, so any larger skew is not covered by sign-off. No clock tree has been built yet, so the insertion delay
-from the clock ports to the registers is not known and will be given here after clock tree synthesis. Note that
-the port budgets below count from the mean clock arrival at the block's registers, not from the clock ports.
+modes, so any larger skew is not covered by sign-off. The slice's figure is sign-off's mean clock arrival at
+its registers on the routed slice (run 9), from its ``core_clk`` pin, with 98 ps of skew. The block's own
+figure will be given here once the top is routed. Note that the port budgets below count from the mean clock
+arrival at the block's registers, not from the clock ports.
 
 Resets
 ======
@@ -72,14 +75,16 @@ static IR drop, M7 feed points to slice pins and top cells  2% of the supply
 
 For the IR analysis we assume a feed point on every M7 strap wherever an M8 strap of the same net crosses it,
 with one M8 strap of each net every 21.6 um, twice the M7 pitch. The die's M8 straps must not be farther apart
-than that. The top's drop that rests on this assumption has not been measured yet. The two shares make up the
+than that. ``scripts/power_sources.tcl`` writes these points from the routed top for sign-off's IR analysis.
+The top's drop that rests on this assumption has not been measured yet. Inside a slice, sign-off measured
+0.56% on the routed slice with the workload's 47.7 mW (run 9). The two shares make up the
 block's whole budget of 3% per rail, and the drop in the die's own grid above the M7 feed points is outside it.
 
 Pins and port timing
 ====================
 
-The block is 305.586 x 261.900 um. Every pin is on the west or the east edge, within the height of the band
-(y from 104.410 to 157.490 um in the current floorplan), on the horizontal layers M4 and M6.
+The block is 305.586 x 271.890 um. Every pin is on the west or the east edge, within the height of the band
+(y from 103.410 to 168.480 um), on the horizontal layers M4 and M6.
 
 ====== =============================================================== ======
 edge   ports                                                           pins
@@ -123,18 +128,23 @@ chains      flip-flops of
 =========== ===========================
 
 A chain holds at most 400 flip-flops, and the chains at the ports are within 10% of one another in length.
-The chains are stitched by location after placement and are not stitched yet, so ``scan_out`` is driven low
-until they are. A lock-up latch will sit wherever a chain passes between ``core_clk`` and ``axil_aclk``.
+A slice's chains have 367 or 368 flip-flops and the top's own 358 or 359. The chains are stitched by location
+after placement and again by clock leaf after the clock tree. Chain 76 alone passes from ``axil_aclk`` to
+``core_clk``, through one lock-up latch. Every SDFH flip-flop drives its successor from QN, so a chain inverts
+when its length is odd. ``scripts/scan_shift.sh`` flushes every chain and prints each chain's length and
+polarity.
 
 Timing abstract of the slice
 ============================
 
 The top never sees the inside of a slice. It times each of the four ``kvc_slice`` copies by a Liberty view
-written from the placed slice with estimated parasitics. Each corner (slow, fast and typical) is written in its
-own session, because with several corners loaded every view would take the slow clock-to-output. The views are
-written from the slice's constraints without port drivers, since the model would otherwise count the driver
-into every arc. They are estimates until the slice is routed, and until then the top's slack leaves out the
-paths inside the slices.
+written from the routed slice with the flow's extracted parasitics. Each corner (slow, fast and typical) is
+written in its own session, because with several corners loaded every view would take the slow
+clock-to-output. The views are written from the slice's constraints without port drivers, since the model
+would otherwise count the driver into every arc. The view carries the slice's clock insertion as its clock
+tree path, which the top's clock tree balances against. The top's layout of run 8 was started from views of
+the globally routed slice, and the top's slack leaves out the paths inside the slices until flat timing
+(``scripts/flat_timing.sh``) has run.
 
 Every slice input is registered at its pin and every output comes from a register, so the slice's budgets give
 most of the cycle to the outside, which is the top's hash or return register, the band wiring and the spread

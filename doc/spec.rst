@@ -551,6 +551,17 @@ The slice outline is sized so that the synthesized netlist with scan flip-flops 
 free of macros: 3,115 um2 over 5,600 um2 is 55.6%. Placement repair adds about 2,200 buffers, which take
 the placed figure to 59.4%.
 
+RTL freeze
+==========
+
+RTL freeze is not declared yet. The last change to ``rtl/`` is commit 71302c0, and the bench reaches 100%
+of the RTL's lines and branches at both levels with 28 of 30 mutants caught. The routed slice of run 6 calls
+for one more change. The write buffer's drain select (``candidate``, one flip-flop per entry) drives every
+bit of the drain word, about 3,300 mux inputs, through seven levels of buffers, and at global route the path
+to the write data of the value SRAMs misses setup by 385 ps. Copies of the select register for each SRAM
+group, or a drain word registered one cycle ahead, would shorten it. Freeze follows that change and the
+runs that check it.
+
 Revision B
 ==========
 

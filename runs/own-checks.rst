@@ -18,4 +18,13 @@ check                           bad input                                       
 ``scripts/run_murphi.sh``       pipeline model without drain forwarding               invariant failed, ``FAIL``, exit 1
 ``scripts/run_murphi.sh``       a five-second limit                                   ``FAIL ... no result within 5 s``, exit 1
 ``+test=cases`` (bench)         slice without the S0 pending miss                     ``BENCH FAIL`` (an older version returned)
+``scripts/scan_shift.sh``       SI pins of two chains swapped, one SI disconnected    ``FAULT: scan_out[3] carries scan_in[9]``, ``SCAN_SHIFT FAIL``
+``scripts/check_targets.sh``    SLVT limit set to 5%                                  ``FAIL SLVT cells 10.13% ... limit 5%``, exit 1
+``scripts/check_targets.sh``    one SI disconnected in a copy of the placed slice     ``FAIL scan chains stitched 15 of 16``, exit 1
+``scripts/check_targets.sh``    SPEF missing                                          ``FAIL SPEF cannot read``, exit 1
 ==============================  ====================================================  ==========================================================
+
+The first two are repeated by ``tests/test_scan_shift.sh`` and ``tests/test_check_targets.sh``,
+and ``make test`` runs the scan shift test. ``scripts/flat_timing.sh`` was only run with
+estimated parasitics on placed databases, and its failure on a missing SPEF was seen. It has not
+run on the routed levels.

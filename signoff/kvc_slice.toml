@@ -54,3 +54,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are stitched by location after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["sreq_op[1]"]
+reason = "the no-count bit of the opcode matters only to the top's sketch; the slice treats a counted and an uncounted request alike"

@@ -1,5 +1,5 @@
 # kvc_top: implementation settings; the specification's limits come from the locked file
-include = "signoff/kvc_top.limits.toml"
+include = ["signoff/kvc_top.limits.toml", "signoff/kvc_top.power.toml"]
 design = "design.json"
 
 # axil_aclk is divided by two from core_clk outside the block, rising edges aligned
@@ -41,3 +41,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are stitched by location after placement, in the top and in each slice"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latch where the top's scan chain 76 passes from axil_aclk flip-flops to core_clk flip-flops"

@@ -6,41 +6,52 @@ sketch, and reports missed keys that have become hot to the host. It is built in
 900 MHz at the SS corner: four copies of the hardened `kvc_slice` (six `fakeram_256x128` and
 two `fakeram7_256x32` each) under `kvc_top` (eight `fakeregfile_128x64` for the sketch).
 
-![kvc_top after placement](doc/images/kvc_top_placed.png)
+![kvc_slice after routing](doc/images/kvc_slice_routed.png)
 
-**Status: not signed off.** Both levels are placed at full size and meet setup at the slow
-corner with ideal clocks. The slice's first clock trees (runs 3 and 4) stopped in hold repair,
-and the top's global route overflows beside the register files. Routing, GDS and the whole
-sign-off run are still open (see `signoff/pending`).
+**Status: not signed off.** The slice is routed to GDS and its whole sign-off run ends
+SIGNOFF OPEN: 24 checks pass, and gate simulation, slack and electrical are open (run 9). The
+top is placed with a 65 um band and no global-route overflow (run 7). Its clock tree and global
+route are built from the views of the globally routed slice, and its detailed route was still
+running when this status was written (run 8). RTL freeze is not declared (see
+`doc/spec.rst`, RTL freeze). Every open item is in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained lookups | at least 900 M/s | 900.1 M/s | `signoff run --only bench`, `+test=workload`, commit 6a110f7 |
+| sustained lookups | at least 900 M/s | 900.1 M/s | sign-off `bench`, `+test=workload` |
 | read-hit latency | at most 13 cycles | 10 cycles | same run |
-| mutants (top bench) | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants`, commit 6c602c5 |
-| placed setup WNS, slice | about 5% of 1.111 ns (at least -0.055 ns) | +0.047 ns (chains stitched) | run 5 |
-| placed setup WNS, top | at least -0.055 ns | +0.185 ns | run 5 |
-| slice cells | 24,000 planned, 48,000 ceiling | 15,190 scan netlist, 17,373 placed | run 2 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage`, commit 5559f23 |
+| mutants (top bench) | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | sign-off `mutants`, commit 5559f23 |
+| slice setup WNS, SS | 0 | -0.023 ns (9 endpoints) (open) | run 9, `runs/signoff.csv` |
+| slice hold WNS, FF | 0 | -0.014 ns (34 endpoints) (open) | run 9 |
+| slice DRC, router violations | none | 0 and 0 | run 9 |
+| slice IR drop | at most 1.0% | 0.56% | run 9 |
+| slice power, workload | | 47.7 mW, most of it in the SRAMs | run 9 |
+| slice cells | 24,000 planned | 15,158 synthesized, 22,028 routed | run 9 |
 | top cells (own logic) | 16,000 planned, 32,000 ceiling | 40,962 at synthesis (open) | run 2 |
-| slice utilization | 56% | 55.63% scan netlist, 59.43% placed | run 2, `scripts/check_floorplan.sh` |
-| channel between slices | at most 10 um | 5.02 um | run 2, `scripts/check_floorplan.sh` |
-| metal layers | slice M6, top M7 | held (pins and grid) | run 2, `scripts/check_floorplan.sh` |
-| scan chains | at most 400, within 10% | slice: 16 chains of 367 and 368; top's own 32 not stitched yet (open) | run 5, `scripts/check_floorplan.sh` |
-| top global route | no overflow | 13,562 tracks beside register files 3 to 7 (open) | run 2, `doc/images/kvc_top_congestion.png` |
-| hold buffers, SLVT share, IR drop, DRC | 10%, 35%, 1% / 2% | not measured yet (open) | |
+| slice utilization | 56% | 55.63% scan netlist | run 9, `scripts/check_targets.sh` |
+| hold buffers | at most 10% of cell area | slice 5.0% (3,192 cells, 189 um2) | run 9, `scripts/check_targets.sh` |
+| SLVT cells | at most 35% | slice 9.2% | run 9, `scripts/check_targets.sh` |
+| channel between slices | at most 10 um | 5.02 um | run 7, `scripts/check_floorplan.sh` |
+| scan chains | at most 400, within 10% | slice 16 of 367 and 368; top's own 32 of 358 and 359, one lock-up latch | runs 9 and 7, `scripts/scan_shift.sh` |
+| top global route | no overflow | 0 after the clock tree (run 8); 13,231 at a 55 um band (run 7) | `doc/images/kvc_top_congestion.png` |
+| top timing at global route | 0 | setup -0.333 ns, hold -0.449 ns (open: the two clock trees are not balanced) | run 9 |
+| top IR drop, DRC | 2.0%, none | not measured yet (open) | |
 
-The slice's write buffer has 8 entries. The credit loop at a SET every second request needs
-at least 7 (pineapple-kvc Specification, Flow control and credits), and 8, the largest allowed, brings the
-slice nearest its planned 24,000 cells.
+Slice clock figures (run 9, slow corner, sign-off): insertion 0.319 ns at the mean, skew 98 ps,
+slew at the clock pins 25 ps. The slice's write buffer has 8 entries. The credit loop at a SET
+every second request needs at least 7 (pineapple-kvc Specification, Flow control and credits), and
+8, the largest allowed, brings the slice nearest its planned 24,000 cells.
 
 ## Layout
 
 | level | size | notes |
 |---|---|---|
 | `kvc_slice` | 149.2 x 102.3 um | eight SRAMs in one row of facing pairs along the north edge, pins on the south edge |
-| `kvc_top` | 305.6 x 261.9 um | slices R0 in the north row and MX in the south row, 55 um band with the register files at its west end |
+| `kvc_top` | 305.6 x 271.9 um | slices R0 in the north row and MX in the south row, 65 um band with the register files at its west end |
+
+![kvc_top after placement, run 7](doc/images/kvc_top_placed.png)
 
 ## Documents
 
@@ -61,9 +72,10 @@ machine's `signoff` command, which is the project's sign-off: only its SIGNOFF P
     make test
 
 It runs the reference model's self-test and the case-file check, the four-state Icarus check,
-`signoff run --only lock,design,bench` at both levels and the mutants at the top, the slice
-through placement with its views and the top's synthesis, the floorplan check on the placed
-slice, and `signoff run --early` at both levels. `.ci/run` installs what it needs and calls it.
+`signoff run --only lock,design,bench,coverage` at both levels and the mutants at the top, the
+slice through placement with its views and the top's synthesis, the floorplan check on the placed
+slice, the scan shift simulation of the placed slice and its test on a broken copy, and
+`signoff run --early` at both levels. `.ci/run` installs what it needs and calls it.
 
 ## Make targets
 
@@ -74,8 +86,17 @@ slice, and `signoff run --early` at both levels. `.ci/run` installs what it need
 | `cases` | regenerates `tests/cases` from the reference model |
 | `xcheck` | the four-state Icarus check |
 | `signoff-function`, `signoff-mutants` | sign-off's function checks on the RTL |
-| `slice-synth`, `slice-floorplan`, `slice-place`, `slice-views`, `slice-report` | the slice flow stages |
-| `top-synth`, `top-floorplan`, `top-place`, `top-report` | the top flow stages |
+| `slice-synth` to `slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-finish`, `slice-views`, `slice-report` | the slice flow stages |
+| `top-synth` to `top-place`, `top-cts`, `top-grt`, `top-route`, `top-finish`, `top-report` | the top flow stages (`KVC_SLICE_VIEWS_FROM=grt` starts the top from the globally routed slice) |
 | `check-floorplan` | floorplan, supply and scan checks on both placed levels |
+| `scan-shift`, `scan-shift-final` | the scan shift simulation on the placed slice, and on both routed levels |
+
+The project's own checks beside sign-off: `scripts/check_floorplan.sh` (floorplan, supplies,
+scan), `scripts/check_targets.sh` (hold-buffer area, SLVT share, clock insertion and skew,
+utilization, channel, chains), `scripts/scan_shift.sh` (scan shift through every chain),
+`scripts/flat_timing.sh` (flat timing of the top with the four slices, not run yet because the
+top is not routed), `scripts/xcheck.sh` (four-state check) and `scripts/power_sources.tcl` (the
+feed points on the top's M7 straps for sign-off's IR analysis). Each was seen to fail on a bad
+input (`runs/own-checks.rst`).
 
 Each flow stage reruns only when the content of its inputs changes. `build/` holds every result.

@@ -10,7 +10,13 @@
 | 4 | 094d68a | kvc_slice | clock tree, stopped in hold repair (RSZ-0060) | | | | | not routed | | run4-slice-cts.rst |
 | 5 | fb4f382 | kvc_slice | detailed placement, chains stitched | +0.047 | 0.000 | -0.006 | | not routed | | run5-scan-stitch.rst |
 | 5 | fb4f382 | kvc_top | detailed placement | +0.185 | 0.000 | +0.016 | | not routed | | run5-scan-stitch.rst |
+| 6 | 129eca5 | kvc_slice | GDS, whole sign-off (SIGNOFF OPEN) | -0.038 | -0.075 | -0.007 | 0 | 0 | 3,759 | run6-slice-clock-tree.rst |
+| 7 | 7e1bd42 | kvc_top | detailed placement, global route of the placed top | +0.127 | 0.000 | -0.020 | 0 (30 iterations) | not routed | | run7-top-band.rst |
+| 8 | 129eca5 | kvc_top | global route, detailed route unfinished | -0.290 (GR) | -22.94 (GR) | -0.308 (GR, FF) | 0 | 25,678 after the first pass | 8,192 | run8-top-clock-tree.rst |
+| 9 | 702f678 | kvc_slice | GDS, whole sign-off (SIGNOFF OPEN) | -0.023 | -0.119 | -0.014 | 0 | 0 | 3,768 | run9-slice-scan-outputs.rst |
+| 9 | 702f678 | kvc_top | global route | -0.333 (GR) | -23.66 (GR) | -0.304 (GR, FF) | 0 | not routed | | run8-top-clock-tree.rst |
 
-Timing: slow corner, `func`, estimated parasitics, ideal clocks (`flow/scripts/report_placed.tcl`).
+Runs 1 to 5 and 7: slow corner, `func`, placement parasitics, ideal clocks (`flow/scripts/report_placed.tcl`).
+Run 6 and later: sign-off's own figures (`setup_slack_ns` at SS and `hold_slack_ns` at FF, extracted parasitics, `runs/signoff.csv`), TNS from the flow's SPEF (`flow/scripts/report_final.tcl`), DRC as sign-off's `drc_violations`.
 
-Cell area is the flow's placed design area less the macros: 9,129 um2 of SRAMs in a slice, and four slice outlines plus eight register files (63,318 um2) at the top.
+Cell area is the flow's placed design area less the macros (from run 6, sign-off's `cell_area_um2`): 9,129 um2 of SRAMs in a slice, and four slice outlines plus eight register files (63,318 um2) at the top.
