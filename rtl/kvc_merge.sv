@@ -227,9 +227,18 @@ module kvc_merge
     end
   end
 
-  // Results return in request order, so no two slices answer in one cycle
+  // Results return in request order, so no two slices answer in one cycle. The checks
+  // judge only once a reset has been seen: a simulation may start every flip-flop at one,
+  // the registered reset among them. The flag feeds the checks alone, so synthesis drops it.
+  logic reset_seen = 1'b0;
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst_n && reset_seen) begin
       assert ((return_valid & (return_valid - SLICES'(1))) == '0);
       assert (!decide_valid || return_valid[decide_slice]);
     end
