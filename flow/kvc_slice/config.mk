@@ -69,5 +69,5 @@ export MAX_ROUTING_LAYER = M6
 include $(KVC_FLOW)/kvc_slice/backend.mk
 
 # Runs
-export NUM_CORES = 4
+export NUM_CORES = 8
 export OR_SEED = 7

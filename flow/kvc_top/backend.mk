@@ -14,8 +14,19 @@ export KVC_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export KVC_MACRO_CLOCK_PINS = wclk rclk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(KVC_FLOW)/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+
+# Runs 8 and 9 missed hold by 0.45 ns between the axil_aclk and core_clk registers, whose
+# trees the builder balances apart, and the core_clk leaves spread over 340 ps. The tree
+# stage delays early branches to the 95th percentile of all sinks' arrivals, the slices'
+# sinks with their own insertion delay (flow/scripts/clock_balance.tcl).
+export KVC_BALANCE_CLOCKS = core_clk axil_aclk
+export KVC_BALANCE_BUFFER = BUFx2_ASAP7_75t_L
+export KVC_BALANCE_QUANTILE = 0.95
+export KVC_BALANCE_TOLERANCE = 15
+export KVC_BALANCE_STAGE_PS = 15
+export KVC_BALANCE_MAX_STAGES = 60
 export KVC_PORT_BUFFER = BUFx4_ASAP7_75t_R
 
 # Routing settings, hashed by the routing stages only

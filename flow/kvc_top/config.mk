@@ -95,5 +95,5 @@ include $(KVC_FLOW)/kvc_top/backend.mk
 export MAX_ROUTING_LAYER = M7
 
 # Runs
-export NUM_CORES = 4
+export NUM_CORES = 8
 export OR_SEED = 7

@@ -47,6 +47,13 @@ unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
 set ::clock_tree_built 1
 source $::env(KVC_SDC)
 estimate_parasitics -placement
+
+# Early branches delayed to the latest, then the budgets read again from the new arrivals
+if {[info exists ::env(KVC_BALANCE_CLOCKS)]} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  source $::env(KVC_SDC)
+  estimate_parasitics -placement
+}
 repair_design_helper
 repair_timing_helper
 

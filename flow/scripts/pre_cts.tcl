@@ -110,3 +110,20 @@ if {[info exists ::env(KVC_MACRO_CLOCK_BRANCH)] && $::env(KVC_MACRO_CLOCK_BRANCH
   }
   puts "pre_cts: $count macro clock pins behind kvc_macro_clkbuf"
 }
+
+# Clock gates at a drive the tree can take
+# Run 9's slice signed off with 87 clock pins over the slew limit, all on the leaf buffers
+# behind the write-buffer slots' ICGx1 gates (0.20 ns at SS): the tree builder buffers
+# below a gate, not the gate itself. The gates are resized to KVC_ICG_MASTER before the
+# tree is built; the tree stage legalizes them with the rest.
+if {[info exists ::env(KVC_ICG_MASTER)]} {
+  set icg_master [[ord::get_db] findMaster $::env(KVC_ICG_MASTER)]
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+      $inst swapMaster $icg_master
+      incr resized
+    }
+  }
+  puts "pre_cts: $resized clock gates resized to $::env(KVC_ICG_MASTER)"
+}
