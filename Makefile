@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 PYTHON ?= python3
 BUILD := build
 
-.PHONY: all test test-model test-flow test-early check-floorplan model cases xcheck signoff-function signoff-mutants scan-shift scan-shift-final power-sources clean
+.PHONY: all test test-model test-flow test-early check-floorplan model cases xcheck signoff-function signoff-mutants scan-shift scan-shift-final power-sources signoff signoff-own clean
 
 all: test
 
@@ -73,6 +73,31 @@ test-early: test-flow
 	signoff run signoff/kvc_top.toml --early $(KVC_TOP)/results/asap7/kvc_top/base/1_2_yosys.v
 
 test: test-model xcheck signoff-function signoff-mutants test-flow check-floorplan-slice scan-shift test-early
+
+# Both levels rebuilt from a clean checkout to GDS and hand-off views, the whole sign-off
+# run at each level (slice first, both modes each), then the project's own scripts.
+# Every step runs; the target fails if any of them does.
+SIGNOFF_OUT = $(BUILD)/signoff
+signoff: handoff
+	@status=0; \
+	signoff run signoff/kvc_slice.toml --record --out $(SIGNOFF_OUT)/kvc_slice || status=1; \
+	signoff run signoff/kvc_top.toml --record --out $(SIGNOFF_OUT)/kvc_top || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
+
+# The project's own checks on the routed databases of both levels
+signoff-own:
+	@status=0; \
+	bash scripts/check_targets.sh kvc_slice $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.odb || status=1; \
+	bash scripts/check_targets.sh --slice-odb $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.odb \
+	  kvc_top $(KVC_TOP)/results/asap7/kvc_top/base/6_final.odb || status=1; \
+	bash scripts/check_floorplan.sh kvc_top $(KVC_TOP)/results/asap7/kvc_top/base/6_final.odb \
+	  $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.odb || status=1; \
+	bash scripts/scan_shift.sh -o $(BUILD)/scan_shift_final/kvc_slice kvc_slice $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.odb || status=1; \
+	bash scripts/scan_shift.sh -o $(BUILD)/scan_shift_final/kvc_top kvc_top $(KVC_TOP)/results/asap7/kvc_top/base/6_final.odb \
+	  $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.odb || status=1; \
+	bash scripts/flat_timing.sh --out $(BUILD)/flat_timing || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

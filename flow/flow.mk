@@ -80,15 +80,20 @@ $(KVC_SLICE)/place.stamp: $(KVC_SLICE)/floorplan.stamp kvc-always
 	  $(call kvc_orfs,kvc_slice) do-place)
 
 # Views of the slice for the top, one corner a session
-
-$(KVC_SLICE_VIEWS_STAMP): $(KVC_SLICE_VIEWS_INPUT) kvc-always
-	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/write_views.tcl, \
-	  mkdir -p $(KVC_SLICE_VIEWS_DIR) && \
+# $(1) views folder, $(2) input stamp, $(3) source stage (final, grt or place)
+define kvc_slice_views_rule
+$(1).stamp: $(2) kvc-always
+	$$(call kvc_stage,$$@,$$< $$(KVC_SCRIPTS)/write_views.tcl, \
+	  mkdir -p $(1) && \
 	  for corner in slow fast typical; do \
-	    $(call kvc_orfs,kvc_slice) CORNERS=$$corner KVC_VIEWS=$(KVC_SLICE_VIEWS_DIR) \
-	      KVC_VIEWS_FROM=$(KVC_SLICE_VIEWS_FROM) RUN_SCRIPT=$(KVC_SCRIPTS)/write_views.tcl \
-	      RUN_LOG_NAME_STEM=views_$(KVC_SLICE_VIEWS_FROM)_$$corner run || exit 1; \
+	    $$(call kvc_orfs,kvc_slice) CORNERS=$$$$corner KVC_VIEWS=$(1) \
+	      KVC_VIEWS_FROM=$(3) RUN_SCRIPT=$$(KVC_SCRIPTS)/write_views.tcl \
+	      RUN_LOG_NAME_STEM=views_$(3)_$$$$corner run || exit 1; \
 	  done)
+endef
+$(eval $(call kvc_slice_views_rule,$(KVC_SLICE)/views,$(KVC_SLICE)/finish.stamp,final))
+$(eval $(call kvc_slice_views_rule,$(KVC_SLICE)/views_grt,$(KVC_SLICE)/grt.stamp,grt))
+$(eval $(call kvc_slice_views_rule,$(KVC_SLICE)/views_placed,$(KVC_SLICE)/place.stamp,place))
 
 # kvc_top
 top-synth: $(KVC_TOP)/synth.stamp
@@ -126,14 +131,16 @@ $(KVC_TOP)/report.stamp: $(KVC_TOP)/place.stamp kvc-always
 # Clock tree, routing and GDS
 # Global routing is a stage of its own, so that congestion and timing are judged there
 # before detailed routing starts.
-.PHONY: slice-cts slice-grt slice-route slice-finish top-cts top-grt top-route top-finish
+.PHONY: slice-cts slice-grt slice-route slice-eco slice-finish top-cts top-grt top-route top-eco top-finish
 slice-cts: $(KVC_SLICE)/cts.stamp
 slice-grt: $(KVC_SLICE)/grt.stamp
 slice-route: $(KVC_SLICE)/route.stamp
+slice-eco: $(KVC_SLICE)/eco.stamp
 slice-finish: $(KVC_SLICE)/finish.stamp
 top-cts: $(KVC_TOP)/cts.stamp
 top-grt: $(KVC_TOP)/grt.stamp
 top-route: $(KVC_TOP)/route.stamp
+top-eco: $(KVC_TOP)/eco.stamp
 top-finish: $(KVC_TOP)/finish.stamp
 
 KVC_ROUTE_STEPS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -151,7 +158,12 @@ $(KVC_SLICE)/route.stamp: $(KVC_SLICE)/grt.stamp kvc-always
 	$(call kvc_stage,$@,$<, \
 	  $(call kvc_orfs,kvc_slice) $(KVC_ROUTE_STEPS))
 
-$(KVC_SLICE)/finish.stamp: $(KVC_SLICE)/route.stamp kvc-always
+# Hold ECO on the routed database: reads 5_3_fillcell.odb and writes 5_route.odb
+$(KVC_SLICE)/eco.stamp: $(KVC_SLICE)/route.stamp kvc-always
+	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/eco_hold.tcl, \
+	  $(call kvc_orfs,kvc_slice) RUN_SCRIPT=$(KVC_SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold run)
+
+$(KVC_SLICE)/finish.stamp: $(KVC_SLICE)/eco.stamp kvc-always
 	$(call kvc_stage,$@,$<, \
 	  $(call kvc_orfs,kvc_slice) $(KVC_FINISH_STEPS))
 
@@ -167,8 +179,43 @@ $(KVC_TOP)/route.stamp: $(KVC_TOP)/grt.stamp kvc-always
 	$(call kvc_stage,$@,$<, \
 	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) $(KVC_ROUTE_STEPS))
 
+$(KVC_TOP)/eco.stamp: $(KVC_TOP)/route.stamp kvc-always
+	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/eco_hold.tcl, \
+	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) RUN_SCRIPT=$(KVC_SCRIPTS)/eco_hold.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_hold run)
+
 # The top's GDS takes the routed slice's own.
-$(KVC_TOP)/finish.stamp: $(KVC_TOP)/route.stamp $(KVC_SLICE)/finish.stamp kvc-always
+$(KVC_TOP)/finish.stamp: $(KVC_TOP)/eco.stamp $(KVC_SLICE)/finish.stamp kvc-always
 	$(call kvc_stage,$@,$< $(KVC_SLICE)/finish.stamp, \
 	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) \
 	    ADDITIONAL_GDS=$(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.gds $(KVC_FINISH_STEPS))
+
+# Views of the routed top, one corner a session, as for the slice
+.PHONY: top-views handoff
+top-views: $(KVC_TOP)/views.stamp
+
+$(KVC_TOP)/views.stamp: $(KVC_TOP)/finish.stamp kvc-always
+	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/write_views.tcl, \
+	  mkdir -p $(KVC_TOP)/views && \
+	  for corner in slow fast typical; do \
+	    $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) CORNERS=$$corner KVC_VIEWS=$(KVC_TOP)/views \
+	      KVC_VIEWS_FROM=final RUN_SCRIPT=$(KVC_SCRIPTS)/write_views.tcl \
+	      RUN_LOG_NAME_STEM=views_final_$$corner run || exit 1; \
+	  done)
+
+# Hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+KVC_HANDOFF = $(KVC_BUILD)/handoff
+handoff: $(KVC_TOP)/views.stamp $(KVC_SLICE)/views.stamp
+	@set -e; for level in kvc_slice kvc_top; do \
+	  results=$(KVC_BUILD)/$$level/results/asap7/$$level/base; \
+	  views=$(KVC_BUILD)/$$level/views; \
+	  dest=$(KVC_HANDOFF)/$$level; \
+	  rm -rf $$dest; mkdir -p $$dest; \
+	  cp $$results/6_final.gds $$dest/$$level.gds; \
+	  cp $$results/6_final.v $$dest/$$level.v; \
+	  cp $$results/6_final.spef $$dest/$$level.spef; \
+	  cp $(KVC_FLOW_DIR)/$$level/$$level.sdc $$dest/$$level.sdc; \
+	  cp $$views/$$level.lef $$dest/$$level.lef; \
+	  for corner in slow fast typical; do cp $$views/$${level}_$$corner.lib $$dest/; done; \
+	  echo "handoff: $$level in $$dest"; ls $$dest; \
+	done

@@ -13,9 +13,13 @@ export KVC_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export KVC_MACRO_CLOCK_PINS = clk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(KVC_FLOW)/scripts/post_cts.tcl
-# Run 9 signed off 14 ps short of hold at FF and 23 ps short of setup at SS with margins
-# of 10 and 0: routing without repair at global route costs both a few tens of picoseconds.
-export HOLD_SLACK_MARGIN = 30
+# Run 9 signed off 23 ps short of setup at SS with no setup margin: routing without repair
+# at global route costs a few tens of picoseconds. It also missed hold at FF by 14 ps on 34
+# endpoints with a margin of 10. A hold margin of 30 (run 10, stopped at global route) put
+# in 10,790 hold buffers against run 9's 3,192, and global routing then kept about 12,000
+# overflowing gcells through 20 extra iterations in the logic strip. So the hold margin
+# stays at 10, and the few misses left after routing go to the ECO stage.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 30
 # Run 9's leaf clock buffers behind the ICGx1 gates of the write-buffer slots saw 0.20 ns of
 # slew at SS (flow/scripts/pre_cts.tcl).

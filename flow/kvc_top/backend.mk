@@ -14,7 +14,7 @@ export KVC_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export KVC_MACRO_CLOCK_PINS = wclk rclk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(KVC_FLOW)/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Runs 8 and 9 missed hold by 0.45 ns between the axil_aclk and core_clk registers, whose

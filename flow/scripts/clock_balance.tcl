@@ -44,7 +44,8 @@ proc kvc_balance::block_latency {master_name} {
         set values_found {}
         foreach start [regexp -all -inline -indices "${kind}_clock_tree_path" $text] {
           set rest [string range $text [lindex $start 0] end]
-          if {[regexp {values\s*\(\s*([^)]*)\)} $rest -> values]} {
+          # The rising edge's, which the registers use
+          if {[regexp {cell_rise[^\{]*\{\s*values\s*\(\s*([^)]*)\)} $rest -> values]} {
             lappend values_found {*}[regexp -all -inline {[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?} $values]
           }
         }
