@@ -88,8 +88,10 @@ signoff: handoff
 # The project's own checks on the routed databases of both levels
 signoff-own:
 	@status=0; \
-	bash scripts/check_targets.sh kvc_slice $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.odb || status=1; \
-	bash scripts/check_targets.sh --slice-odb $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.odb \
+	bash scripts/check_targets.sh --spef $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.spef \
+	  kvc_slice $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.odb || status=1; \
+	bash scripts/check_targets.sh --spef $(KVC_TOP)/results/asap7/kvc_top/base/6_final.spef \
+	  --slice-odb $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.odb \
 	  kvc_top $(KVC_TOP)/results/asap7/kvc_top/base/6_final.odb || status=1; \
 	bash scripts/check_floorplan.sh kvc_top $(KVC_TOP)/results/asap7/kvc_top/base/6_final.odb \
 	  $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.odb || status=1; \

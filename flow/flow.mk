@@ -161,28 +161,35 @@ $(KVC_SLICE)/route.stamp: $(KVC_SLICE)/grt.stamp kvc-always
 # Hold ECO on the routed database: reads 5_3_fillcell.odb and writes 5_route.odb
 $(KVC_SLICE)/eco.stamp: $(KVC_SLICE)/route.stamp kvc-always
 	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/eco_hold.tcl, \
-	  $(call kvc_orfs,kvc_slice) RUN_SCRIPT=$(KVC_SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold run)
+	  for step in extract analyze edit; do \
+	    $(call kvc_orfs,kvc_slice) KVC_ECO_STEP=$$step RUN_SCRIPT=$(KVC_SCRIPTS)/eco_hold.tcl \
+	      RUN_LOG_NAME_STEM=5_4_eco_hold_$$step run || exit 1; \
+	  done)
 
 $(KVC_SLICE)/finish.stamp: $(KVC_SLICE)/eco.stamp kvc-always
 	$(call kvc_stage,$@,$<, \
 	  $(call kvc_orfs,kvc_slice) $(KVC_FINISH_STEPS))
 
 $(KVC_TOP)/cts.stamp: $(KVC_TOP)/place.stamp kvc-always
-	$(call kvc_stage,$@,$< $(KVC_FLOW_DIR)/kvc_top/backend.mk $(KVC_SCRIPTS)/pre_cts.tcl $(KVC_SCRIPTS)/post_cts.tcl $(KVC_SCRIPTS)/macro_clock_buffers.tcl $(KVC_SCRIPTS)/scan_stitch_top.tcl $(KVC_SCRIPTS)/clock_balance.tcl, \
+	$(call kvc_stage,$@,$< $(KVC_FLOW_DIR)/kvc_top/backend.mk $(KVC_SCRIPTS)/pre_cts.tcl $(KVC_SCRIPTS)/post_cts.tcl $(KVC_SCRIPTS)/macro_clock_buffers.tcl $(KVC_SCRIPTS)/scan_stitch_top.tcl $(KVC_SCRIPTS)/clock_balance.tcl $(KVC_SCRIPTS)/post_cts_top.tcl, \
 	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) do-cts)
 
 $(KVC_TOP)/grt.stamp: $(KVC_TOP)/cts.stamp kvc-always
 	$(call kvc_stage,$@,$< $(KVC_FLOW_DIR)/kvc_top/route.mk, \
 	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) do-grt)
 
+# The routed slice's edge strips blocked for the top's router (flow/scripts/pre_route_top.tcl)
 $(KVC_TOP)/route.stamp: $(KVC_TOP)/grt.stamp kvc-always
-	$(call kvc_stage,$@,$<, \
-	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) $(KVC_ROUTE_STEPS))
+	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/pre_route_top.tcl, \
+	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) \
+	    PRE_DETAIL_ROUTE_TCL=$(KVC_SCRIPTS)/pre_route_top.tcl $(KVC_ROUTE_STEPS))
 
 $(KVC_TOP)/eco.stamp: $(KVC_TOP)/route.stamp kvc-always
 	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/eco_hold.tcl, \
-	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) RUN_SCRIPT=$(KVC_SCRIPTS)/eco_hold.tcl \
-	    RUN_LOG_NAME_STEM=5_4_eco_hold run)
+	  for step in extract analyze edit; do \
+	    $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) KVC_ECO_STEP=$$step \
+	      RUN_SCRIPT=$(KVC_SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold_$$step run || exit 1; \
+	  done)
 
 # The top's GDS takes the routed slice's own.
 $(KVC_TOP)/finish.stamp: $(KVC_TOP)/eco.stamp $(KVC_SLICE)/finish.stamp kvc-always

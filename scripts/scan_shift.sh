@@ -31,7 +31,7 @@ out=${out:-$root/build/scan_shift/$level}
 for tool in openroad yosys iverilog vvp python3 timeout cmp; do
   command -v $tool >/dev/null || fail "$tool not found"
 done
-models="$root/tb/models/ICGx1_ASAP7_75t_R.sv $root/tb/models/fakeram_256x128.sv $root/tb/models/fakeram7_256x32.sv $root/tb/models/fakeregfile_128x64.sv"
+models="$root/tb/models/ICGx1_ASAP7_75t_R.sv $root/tb/models/ICGx4_ASAP7_75t_R.sv $root/tb/models/fakeram_256x128.sv $root/tb/models/fakeram7_256x32.sv $root/tb/models/fakeregfile_128x64.sv"
 bench=$root/tb/scan/scan_shift_tb.sv
 for file in $models $bench $root/scripts/scan_shift.py; do
   [ -f "$file" ] || fail "no $file"

@@ -13,15 +13,20 @@ export KVC_MACRO_CLOCK_BRANCH = 1
 export KVC_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export KVC_MACRO_CLOCK_PINS = wclk rclk
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(KVC_FLOW)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Runs 8 and 9 missed hold by 0.45 ns between the axil_aclk and core_clk registers, whose
-# trees the builder balances apart, and the core_clk leaves spread over 340 ps. The tree
-# stage delays early branches to the 95th percentile of all sinks' arrivals, the slices'
-# sinks with their own insertion delay (flow/scripts/clock_balance.tcl).
+# trees the builder balances apart. The tree stage brings the axil_aclk tree's mean to the
+# core_clk tree's, the slices' sinks counted with their own insertion delay, by a chain at
+# its root (flow/scripts/clock_balance.tcl, root mode). Leaf chains (tree mode) balanced the
+# slow corner but broke hold at the fast one (run 10's first tree, stopped).
 export KVC_BALANCE_CLOCKS = core_clk axil_aclk
+export KVC_BALANCE_MODE = root
+export KVC_BALANCE_SAVE = $(RESULTS_DIR)/4_1_cts_balanced.odb
+export POST_CTS_TCL = $(KVC_FLOW)/scripts/post_cts_top.tcl
+export KVC_MAX_BUFFER_PERCENT = 30
+export KVC_BALANCE_LOAD_BUFFER = BUFx12_ASAP7_75t_L
 export KVC_BALANCE_BUFFER = BUFx2_ASAP7_75t_L
 export KVC_BALANCE_QUANTILE = 0.95
 export KVC_BALANCE_TOLERANCE = 15

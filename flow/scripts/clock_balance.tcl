@@ -9,7 +9,7 @@
 # Every sink of the clocks in KVC_BALANCE_CLOCKS gets an effective arrival at the slow
 # corner: the arrival at its clock pin, plus, for a hardened block, the middle of the
 # insertion delays that its slow timing view gives as its clock tree paths. The target is the KVC_BALANCE_QUANTILE
-# quantile of all effective arrivals. From each root down, a net whose sinks all fall
+# quantile of all effective arrivals before any change. From each root down, a net whose sinks all fall
 # short of the target by more than KVC_BALANCE_TOLERANCE ps gets a chain of buffers
 # between its driver and its loads, as long as the smallest shortfall below it. A chain
 # high in the tree serves every sink below it, so a whole early clock takes one chain at
@@ -171,7 +171,10 @@ proc kvc_balance::driver_location {net} {
 proc kvc_balance::delay_net {net delay probe} {
   variable inserted
   set location [driver_location $net]
-  set cell $::env(KVC_BALANCE_BUFFER)
+  # The first buffer drives the old loads, so it is as strong as the tree's own; the rest
+  # drive one buffer input each. A BUFx2 in the first place added 70 to 115 ps where 20 to
+  # 50 were wanted, and moved the latest sinks later.
+  set cell $::env(KVC_BALANCE_LOAD_BUFFER)
   set load_pins {}
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -193,9 +196,11 @@ proc kvc_balance::delay_net {net delay probe} {
     if {$location ne ""} {
       lappend args -location $location
     }
-    insert_buffer {*}$args
+    # insert_buffer appends a number to the names it is given
+    set buffer [insert_buffer {*}$args]
     incr count
-    set head_pins [list $name/A]
+    set head_pins [list "[get_full_name $buffer]/A"]
+    set cell $::env(KVC_BALANCE_BUFFER)
     set now [arrival $probe]
     set added [expr {$now - $before}]
   }
@@ -260,6 +265,67 @@ proc kvc_balance::sink_arrivals {roots} {
   return [lsort -real $arrivals]
 }
 
+proc kvc_balance::fast_arrivals {roots} {
+  set arrivals {}
+  foreach root $roots {
+    set nets [list $root]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      lassign [loads $net] sinks children
+      foreach iterm $sinks {
+        set value [get_property [sta_pin $iterm] arrival_min_rise]
+        if {$value ne "" && [string is double -strict $value] && abs($value) < 1e20} {
+          set master [[$iterm getInst] getMaster]
+          if {[$master isBlock]} {
+            set value [expr {$value + [block_latency_fast [$master getName]]}]
+          }
+          lappend arrivals $value
+        }
+      }
+      lappend nets {*}$children
+    }
+  }
+  return [lsort -real $arrivals]
+}
+
+# The fast view's clock tree paths, for the report only
+proc kvc_balance::block_latency_fast {master_name} {
+  variable latency_fast
+  if {[info exists latency_fast($master_name)]} {
+    return $latency_fast($master_name)
+  }
+  set latency 0.0
+  set lib_file [file join $::env(KVC_SLICE_VIEWS) ${master_name}_fast.lib]
+  if {[file exists $lib_file]} {
+    set fh [open $lib_file]
+    set text [read $fh]
+    close $fh
+    set values_found {}
+    foreach kind {min max} {
+      foreach start [regexp -all -inline -indices "${kind}_clock_tree_path" $text] {
+        set rest [string range $text [lindex $start 0] end]
+        if {[regexp {cell_rise[^\{]*\{\s*values\s*\(\s*([^)]*)\)} $rest -> values]} {
+          lappend values_found {*}[regexp -all -inline {[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?} $values]
+        }
+      }
+    }
+    if {[llength $values_found] > 0} {
+      set values_found [lsort -real $values_found]
+      set latency [expr {([lindex $values_found 0] + [lindex $values_found end]) / 2.0}]
+    }
+  }
+  set latency_fast($master_name) $latency
+  return $latency
+}
+
+proc kvc_balance::mean {values} {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / max(1, [llength $values])}]
+}
+
 proc kvc_balance::summary {label arrivals} {
   set n [llength $arrivals]
   if {$n == 0} {
@@ -273,6 +339,35 @@ proc kvc_balance::summary {label arrivals} {
     [lindex $arrivals 0] [expr {$sum / $n}] [lindex $arrivals end]]
 }
 
+# Root mode: each clock's mean effective arrival brought to the latest clock's mean by one
+# chain at its root. The tree builder's own balance inside each clock is kept. Chains on
+# the leaves (tree mode, run 10's first tree) balanced the slow corner, but cell chains
+# shrink at the fast corner more than the tree's wires do, and 6,831 endpoints then missed
+# hold at FF: repair stopped at 9,982 buffers (RSZ-0060).
+proc kvc_balance::run_roots {roots} {
+  set means {}
+  foreach root $roots {
+    set arrivals [sink_arrivals [list $root]]
+    summary "[$root getName], slow, before" $arrivals
+    summary "[$root getName], fast, before" [fast_arrivals [list $root]]
+    lappend means [mean $arrivals]
+  }
+  set target [lindex [lsort -real $means] end]
+  puts [format "clock_balance: target %.1f ps, the latest clock's mean at the slow corner" $target]
+  foreach root $roots clock_mean $means {
+    set need [expr {$target - $clock_mean}]
+    if {$need > $::env(KVC_BALANCE_TOLERANCE)} {
+      set probe [lindex [probe_below $root] 0]
+      lassign [delay_net $root $need $probe] count got
+      puts [format "clock_balance:   %-30s %3d buffers %7.1f ps (short by %.1f)" [$root getName] $count $got $need]
+    }
+  }
+  foreach root $roots {
+    summary "[$root getName], slow, after" [sink_arrivals [list $root]]
+    summary "[$root getName], fast, after" [fast_arrivals [list $root]]
+  }
+}
+
 proc kvc_balance::run {} {
   variable block
   set roots {}
@@ -283,12 +378,19 @@ proc kvc_balance::run {} {
     }
     lappend roots [$bterm getNet]
   }
+  if {$::env(KVC_BALANCE_MODE) eq "root"} {
+    run_roots $roots
+    variable inserted
+    puts "clock_balance: $inserted buffers inserted"
+    return
+  }
+  # The target is set once: the second pass only makes up what the first fell short by.
+  set all [sink_arrivals $roots]
+  set target [lindex $all [expr {int(floor($::env(KVC_BALANCE_QUANTILE) * ([llength $all] - 1)))}]]
   foreach pass {1 2} {
     foreach root $roots {
       summary "[$root getName], pass $pass" [sink_arrivals [list $root]]
     }
-    set all [sink_arrivals $roots]
-    set target [lindex $all [expr {int(floor($::env(KVC_BALANCE_QUANTILE) * ([llength $all] - 1)))}]]
     puts [format "clock_balance: pass %d, target %.1f ps" $pass $target]
     set shortfall [dict create]
     foreach root $roots {
@@ -310,3 +412,6 @@ proc kvc_balance::run {} {
 }
 
 kvc_balance::run
+if {[info exists ::env(KVC_BALANCE_SAVE)]} {
+  write_db $::env(KVC_BALANCE_SAVE)
+}

@@ -11,6 +11,11 @@
 # Following 'signoff help closing', ECOs: remove_fillers, global_route -start_incremental,
 # the edits, detailed_placement with the other cells locked, dbWire_destroy on each touched
 # net, global_route -end_incremental, detailed_route, fill, global_connect.
+#
+# Three sessions (KVC_ECO_STEP): 'extract' writes the routed database's SPEF, 'analyze'
+# reads it and lists the endpoints with the number of delay cells each needs, and 'edit' puts
+# them in. Timing queries in the session that had extracted, and insert_buffer after
+# read_spef, crashed OpenSTA (signals 11 and 6).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -18,19 +23,14 @@ load_design 5_3_fillcell.odb 5_route.sdc
 # Settings (ps)
 set hold_target 4.0
 set setup_reserve 40.0
-set max_rounds 3
+# What one delay cell adds at the fast corner, counted low so that one more is put in
+set cell_delay_fast 10.0
+set max_cells 4
 set delay_cell HB1xp67_ASAP7_75t_R
 
-set ::clock_tree_built 1
-source $::env(KVC_SDC)
-source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set eco_spef $::env(RESULTS_DIR)/5_eco_extracted.spef
-write_spef $eco_spef
-read_spef $eco_spef
-
 set block [ord::get_db_block]
+set list_file $::env(RESULTS_DIR)/5_4_eco_hold.txt
+
 proc kvc_eco_worst {} {
   set out {}
   foreach scene [sta::scenes] {
@@ -40,73 +40,158 @@ proc kvc_eco_worst {} {
   }
   return [join $out ", "]
 }
-puts "eco_hold: before: [kvc_eco_worst] ps"
 
-remove_fillers
-global_route -start_incremental
+set eco_spef $::env(RESULTS_DIR)/5_4_eco_extracted.spef
+if {$::env(KVC_ECO_STEP) eq "extract"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $eco_spef
+  puts "eco_hold: extracted"
+  exit 0
+}
 
-set touched {}
-set inserted 0
-set skipped 0
-for {set round 1} {$round <= $max_rounds} {incr round} {
+if {$::env(KVC_ECO_STEP) eq "analyze"} {
+  set ::clock_tree_built 1
+  source $::env(KVC_SDC)
+  read_spef $eco_spef
+  puts "eco_hold: routed and extracted: [kvc_eco_worst] ps"
+
   set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $hold_target -sort_by_slack]
-  if {[llength $ends] == 0} {
-    break
-  }
-  set count 0
+  # The path ends die at the next timing query, so they are read out first
+  set found {}
   foreach path_end $ends {
-    set pin [$path_end pin]
-    set pin_name [get_full_name $pin]
-    if {[get_property $pin direction] ne "input"} {
+    lappend found [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
+  }
+  set fh [open $list_file w]
+  set listed 0
+  set skipped 0
+  foreach entry $found {
+    lassign $entry pin_name hold
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "" || $pin eq "NULL" || [get_property $pin direction] ne "input"} {
+      incr skipped
       continue
     }
     set setup [get_property $pin slack_max]
     if {$setup eq "" || $setup < $setup_reserve} {
+      puts [format "eco_hold: left %s: hold %.1f ps, setup %s ps" $pin_name $hold $setup]
       incr skipped
       continue
     }
-    set net [get_nets -of_objects $pin]
-    set net_name [get_full_name $net]
-    set db_net [$block findNet $net_name]
-    if {$db_net ne "NULL"} {
-      lappend touched $db_net
-    }
-    set iterm [$block findITerm $pin_name]
-    lassign [$iterm getAvgXY] found x y
-    set dbu [$block getDbUnitsPerMicron]
-    set name kvc_eco_hold_[incr inserted]
-    insert_buffer -buffer_cell $delay_cell -load_pins [list $pin_name] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name $name -net_name ${name}_net
-    lappend touched [$block findNet ${name}_net]
-    incr count
+    set cells [expr {min($max_cells, int(ceil(($hold_target - $hold) / $cell_delay_fast)))}]
+    puts $fh [list $pin_name $cells [format %.1f $hold] [format %.1f $setup]]
+    incr listed
   }
-  puts "eco_hold: round $round, [llength $ends] endpoints under $hold_target ps, $count delay cells"
-  if {$count == 0} {
-    break
+  close $fh
+  puts "eco_hold: [llength $found] endpoints under $hold_target ps, $listed listed, $skipped left"
+  puts "eco_hold: analysis done"
+  exit 0
+}
+
+# Edit: fill out and the incremental route opened before any change
+remove_fillers
+global_route -start_incremental
+set ::clock_tree_built 1
+source $::env(KVC_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+set fh [open $list_file]
+set entries [split [string trim [read $fh]] "\n"]
+close $fh
+set touched {}
+set inserted 0
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $entries {
+  if {$entry eq ""} {
+    continue
+  }
+  lassign $entry pin_name cells
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    error "eco_hold: no pin $pin_name"
+  }
+  # Database names escape the brackets that timing names show, so objects are converted
+  lappend touched [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  set db_inst [sta::sta_to_db_inst [$pin instance]]
+  set iterm [$db_inst findITerm [lindex [split $pin_name /] end]]
+  lassign [$iterm getAvgXY] found x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set load_pins [list $pin_name]
+  for {set i 0} {$i < $cells} {incr i} {
+    set name kvc_eco_hold_[incr inserted]
+    # insert_buffer appends a number to the names it is given
+    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $load_pins -location $location \
+      -buffer_name $name -net_name ${name}_net]
+    set db_buffer [sta::sta_to_db_inst $buffer]
+    lappend touched [[$db_buffer findITerm Y] getNet]
+    set load_pins [list "[get_full_name $buffer]/A"]
   }
 }
-puts "eco_hold: $inserted delay cells, $skipped endpoints left for want of setup slack"
-puts "eco_hold: after the edits: [kvc_eco_worst] ps"
+puts "eco_hold: [llength $entries] endpoints, $inserted delay cells"
 
 # Only the new cells move
-set new_insts {}
+set locked {}
 foreach inst [$block getInsts] {
-  if {[string match kvc_eco_hold_* [$inst getName]]} {
-    lappend new_insts $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  if {![string match kvc_eco_hold_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
 detailed_placement -max_displacement {200 40}
-if {[info exists locked]} {
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Nets of the new cells' neighbours are rerouted too. Left in place, a neighbour's wire
+# ended on a pin whose access point the new cell had taken, and detailed_route stopped with
+# DRT-1231 (run 10's slice, u_wbuf/g_slot[0].key[26]/SE), as 'signoff help closing' warns.
+set reach [expr {round(1.0 * $dbu)}]
+set bin [expr {5 * $dbu}]
+set boxes [dict create]
+foreach inst [$block getInsts] {
+  if {![string match kvc_eco_hold_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set expanded [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  lassign $expanded x0 y0 x1 y1
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      dict lappend boxes "$bx,$by" $expanded
+    }
+  }
+}
+foreach other [$block getInsts] {
+  set obox [$other getBBox]
+  set hit 0
+  for {set bx [expr {[$obox xMin] / $bin}]} {!$hit && $bx <= [$obox xMax] / $bin} {incr bx} {
+    for {set by [expr {[$obox yMin] / $bin}]} {!$hit && $by <= [$obox yMax] / $bin} {incr by} {
+      if {![dict exists $boxes "$bx,$by"]} {
+        continue
+      }
+      foreach box [dict get $boxes "$bx,$by"] {
+        lassign $box x0 y0 x1 y1
+        if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
+          set hit 1
+          break
+        }
+      }
+    }
+  }
+  if {!$hit} {
+    continue
+  }
+  foreach iterm [$other getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend touched $net
+    }
+  }
+}
+puts "eco_hold: [llength [lsort -unique $touched]] nets to reroute"
 
 foreach net [lsort -unique $touched] {
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -114,7 +199,7 @@ foreach net [lsort -unique $touched] {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 
 # Fill and supplies as the fill stage made them
 filler_placement $::env(FILL_CELLS)
