@@ -554,13 +554,23 @@ the placed figure to 59.4%.
 RTL freeze
 ==========
 
-RTL freeze is not declared yet. The last change to ``rtl/`` is commit 71302c0, and the bench reaches 100%
-of the RTL's lines and branches at both levels with 28 of 30 mutants caught. The routed slice of run 6 calls
-for one more change. The write buffer's drain select (``candidate``, one flip-flop per entry) drives every
-bit of the drain word, about 3,300 mux inputs, through seven levels of buffers, and at global route the path
-to the write data of the value SRAMs misses setup by 385 ps. Copies of the select register for each SRAM
-group, or a drain word registered one cycle ahead, would shorten it. Freeze follows that change and the
-runs that check it.
+RTL freeze is declared at commit 5fb3a94, the last change to ``rtl/``. That change guards the merge's
+return-order assertions with a reset-seen flag, so that a simulation started with every flip-flop at one
+judges nothing before reset; gate simulation at the slice level had failed on it (run 9), and passes since
+(run 10). The flag feeds the assertions alone, so the netlist is unchanged by it. The bench reaches 100% of
+the RTL's lines and branches at both levels on that commit, and the mutants check catches 28 of 30 at the top,
+above its limit. Survivors 23 (the sketch's counter-bank idle test held true) and 25 (bit 6 of the write
+buffer's ``~slot_way`` held low in the clear-hit logic) have no test that kills them yet; they stay listed in
+``signoff/pending`` under ``mutant_survivors``.
+
+Run 6 had proposed one more change, a copy of the write buffer's drain select for each SRAM group, since the
+select's fan-out to the value SRAMs' write data missed setup by 385 ps at global route. Run 10 does not call
+for it: with a 30 ps setup margin in the tree stage's repair, the slice met setup at global route (+0.014 ns),
+and its routed setup miss (-0.016 ns on two endpoints) is on the S0 key to the value SRAM address, not on the
+drain path. So the drain select stays as it is.
+
+A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and the runs that
+check it.
 
 Revision B
 ==========
