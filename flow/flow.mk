@@ -184,9 +184,17 @@ $(KVC_TOP)/route.stamp: $(KVC_TOP)/grt.stamp kvc-always
 	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) \
 	    PRE_DETAIL_ROUTE_TCL=$(KVC_SCRIPTS)/pre_route_top.tcl $(KVC_ROUTE_STEPS))
 
+# The top's ECO takes the worst KVC_TOP_ECO_MAX_ENDPOINTS of the analysis' list.
+include $(KVC_FLOW_DIR)/kvc_top/eco.mk
+KVC_TOP_ECO_LIST = $(KVC_TOP)/results/asap7/kvc_top/base/5_4_eco_hold.txt
 $(KVC_TOP)/eco.stamp: $(KVC_TOP)/route.stamp kvc-always
-	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/eco_hold.tcl, \
+	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/eco_hold.tcl $(KVC_FLOW_DIR)/kvc_top/eco.mk, \
 	  for step in extract analyze edit; do \
+	    if [ $$step = edit ]; then \
+	      echo "eco: $$(wc -l < $(KVC_TOP_ECO_LIST)) endpoints listed; the worst $(KVC_TOP_ECO_MAX_ENDPOINTS) taken"; \
+	      head -n $(KVC_TOP_ECO_MAX_ENDPOINTS) $(KVC_TOP_ECO_LIST) > $(KVC_TOP_ECO_LIST).taken && \
+	      cp $(KVC_TOP_ECO_LIST) $(KVC_TOP_ECO_LIST).all && mv $(KVC_TOP_ECO_LIST).taken $(KVC_TOP_ECO_LIST) || exit 1; \
+	    fi; \
 	    $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) KVC_ECO_STEP=$$step \
 	      RUN_SCRIPT=$(KVC_SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold_$$step run || exit 1; \
 	  done)

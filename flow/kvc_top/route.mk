@@ -1,8 +1,8 @@
 # kvc_top global and detailed routing
 
-# Repair at global route. Without it (as in the slice), run 10's top came to global route
-# with setup -0.135 ns at SS and hold -0.095 ns at FF (TNS -78 ns): the tree stage had
-# repaired hold to +10 ps on placement parasitics, and the routed clock leaves came out
-# slower than estimated (one leaf buffer 100 ps at FF). The band has room for the repair's
-# buffers, which the slice's logic strip did not.
-export SKIP_INCREMENTAL_REPAIR = 0
+# No repair at global route. Run 10's top came to global route with setup -0.135 ns at SS
+# and hold -0.095 ns at FF (TNS -78 ns), since the routed clock leaves came out slower than
+# the tree stage's estimate (one leaf buffer 100 ps at FF). Repair there fixed setup, but
+# its hold repair took about 20 endpoints a minute for 2,709 endpoints and was stopped.
+# What is left goes to the hold ECO on the routed top (flow/scripts/eco_hold.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1

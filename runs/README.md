@@ -15,6 +15,10 @@
 | 8 | 129eca5 | kvc_top | global route, detailed route unfinished | -0.290 (GR) | -22.94 (GR) | -0.308 (GR, FF) | 0 | 25,678 after the first pass | 8,192 | run8-top-clock-tree.rst |
 | 9 | 702f678 | kvc_slice | GDS, whole sign-off (SIGNOFF OPEN) | -0.023 | -0.119 | -0.014 | 0 | 0 | 3,768 | run9-slice-scan-outputs.rst |
 | 9 | 702f678 | kvc_top | global route | -0.333 (GR) | -23.66 (GR) | -0.304 (GR, FF) | 0 | not routed | | run8-top-clock-tree.rst |
+| 10 | 8183f01 | kvc_slice | GDS, hold ECO, whole sign-off (SIGNOFF FAIL on a stale pending row, else OPEN) | -0.016 | -0.032 (sign-off) | +0.0004 | 0 | 0 | 3,767 | run10-both-levels.rst |
+
+Runs 6 to 9 were made in a session whose commits did not land. Its files were committed again as
+d553f30, df8c5c3 and 0342b61, so the commits named for those runs are not in this history.
 
 Runs 1 to 5 and 7: slow corner, `func`, placement parasitics, ideal clocks (`flow/scripts/report_placed.tcl`).
 Run 6 and later: sign-off's own figures (`setup_slack_ns` at SS and `hold_slack_ns` at FF, extracted parasitics, `runs/signoff.csv`), TNS from the flow's SPEF (`flow/scripts/report_final.tcl`), DRC as sign-off's `drc_violations`.
