@@ -560,8 +560,9 @@ judges nothing before reset; gate simulation at the slice level had failed on it
 (run 10). The flag feeds the assertions alone, so the netlist is unchanged by it. The bench reaches 100% of
 the RTL's lines and branches at both levels on that commit, and the mutants check catches 28 of 30 at the top,
 above its limit. Survivors 23 (the sketch's counter-bank idle test held true) and 25 (bit 6 of the write
-buffer's ``~slot_way`` held low in the clear-hit logic) have no test that kills them yet; they stay listed in
-``signoff/pending`` under ``mutant_survivors``.
+buffer's ``~slot_way`` held low in the clear-hit logic) change no output of ``kvc_top`` as far as we can tell: 23 only differs if ``core_clk`` stops while
+``axil_aclk`` runs, and 25 is masked by a live way-1 writer of the same set. Monitors on every bench run
+support this, but it is not proven, so both stay listed in ``signoff/pending`` under ``mutant_survivors``.
 
 Run 6 had proposed one more change, a copy of the write buffer's drain select for each SRAM group, since the
 select's fan-out to the value SRAMs' write data missed setup by 385 ps at global route. Run 10 does not call

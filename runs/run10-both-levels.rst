@@ -91,3 +91,34 @@ The worst hold paths are request inputs into the request head registers: the cap
 buffer took 100 ps at FF with global-route parasitics. The setup misses run from the return
 registers into the promotion statistics and their clock gates. The detailed route started on this
 database was stopped, and the top's global route now repairs (``flow/kvc_top/route.mk``).
+
+The global route of 09:23 (no repair) was kept, and the top's detailed route ran on it with the
+routed slices' edge strips blocked on M1 to M6 (72 blockages, ``flow/scripts/pre_route_top.tcl``).
+It took 6,054 s at 8 threads and ended with no violation (13,975 after the first pass, then 117, 3
+and 0 in the last passes); fill followed.
+
+What did not run
+----------------
+
+The session ended its landing window with the top routed. The top's hold ECO, finish (GDS),
+views, ``make power-sources``, its whole sign-off run, flat timing and the own checks on the
+routed top have not run, so the top has no sign-off figures from this run. The last timing read
+of the top is the global-route table above, and its hold misses are expected to remain until the
+ECO has run. The slice's whole sign-off (``signoff run signoff/kvc_slice.toml --record``) ran:
+
+======================  ====================  =====================
+item                    run 9                 run 10
+======================  ====================  =====================
+setup WNS, SS           -0.023 ns (9)         -0.016 ns (2)
+hold WNS, FF            -0.014 ns (34)        +0.0004 ns
+pins over slew limit    87                    103 (worst 0.211 ns)
+gate simulation         fails at time 0       passes (24 of 24)
+DRC                     0                     0
+IR drop                 0.56%                 0.56%
+power                   47.7 mW               47.7 mW
+cell area               3,767.9 um2           3,766.9 um2
+======================  ====================  =====================
+
+The slice's run ended SIGNOFF FAIL only because gatesim's pending row had become stale; with the
+row removed, gatesim passes on its own run, so the slice stands at SIGNOFF OPEN with slack and
+electrical open.

@@ -8,11 +8,11 @@ two `fakeram7_256x32` each) under `kvc_top` (eight `fakeregfile_128x64` for the 
 
 ![kvc_slice after routing](doc/images/kvc_slice_routed.png)
 
-**Status: not signed off.** The slice is routed to GDS and its whole sign-off run ends
-SIGNOFF OPEN: 24 checks pass, and gate simulation, slack and electrical are open (run 9). The
-top is placed with a 65 um band and no global-route overflow (run 7). Its clock tree and global
-route are built from the views of the globally routed slice, and its detailed route was still
-running when this status was written (run 8). RTL freeze is not declared (see
+**Status: not signed off.** The slice is routed to GDS with a hold ECO, and its whole sign-off
+run leaves slack (setup -0.016 ns on two endpoints) and electrical (103 pins over the slew limit)
+open, while gate simulation and every other check pass (run 10). The top is built with its two
+clocks balanced and is detailed-routed with no violation (run 10). Its hold ECO, GDS, sign-off
+run and flat timing have not run yet. RTL freeze is declared at commit 5fb3a94 (see
 `doc/spec.rst`, RTL freeze). Every open item is in `signoff/pending`.
 
 ## Targets and results
@@ -21,26 +21,28 @@ running when this status was written (run 8). RTL freeze is not declared (see
 |---|---|---|---|
 | sustained lookups | at least 900 M/s | 900.1 M/s | sign-off `bench`, `+test=workload` |
 | read-hit latency | at most 13 cycles | 10 cycles | same run |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage`, commit 5559f23 |
-| mutants (top bench) | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | sign-off `mutants`, commit 5559f23 |
-| slice setup WNS, SS | 0 | -0.023 ns (9 endpoints) (open) | run 9, `runs/signoff.csv` |
-| slice hold WNS, FF | 0 | -0.014 ns (34 endpoints) (open) | run 9 |
-| slice DRC, router violations | none | 0 and 0 | run 9 |
-| slice IR drop | at most 1.0% | 0.56% | run 9 |
-| slice power, workload | | 47.7 mW, most of it in the SRAMs | run 9 |
+| coverage | 90% of lines and branches | passes at both levels | sign-off `coverage`, commit 5fb3a94 |
+| mutants (top bench) | 26 of 30, 14 of 20 in control logic | 28 of 30 (survivors 23 and 25 listed) | sign-off `mutants`, commit 5fb3a94 |
+| slice setup WNS, SS | 0 | -0.016 ns (2 endpoints) (open) | run 10, `runs/signoff.csv` |
+| slice hold WNS, FF | 0 | +0.0004 ns after the hold ECO | run 10 |
+| slice DRC, router violations | none | 0 and 0 | run 10 |
+| slice IR drop | at most 1.0% | 0.56% | run 10 |
+| slice power, workload | | 47.7 mW, 41.5 mW of it in the SRAMs | run 10 |
 | slice cells | 24,000 planned | 15,158 synthesized, 22,028 routed | run 9 |
 | top cells (own logic) | 16,000 planned, 32,000 ceiling | 40,962 at synthesis (open) | run 2 |
 | slice utilization | 56% | 55.63% scan netlist | run 9, `scripts/check_targets.sh` |
-| hold buffers | at most 10% of cell area | slice 5.0% (3,192 cells, 189 um2) | run 9, `scripts/check_targets.sh` |
-| SLVT cells | at most 35% | slice 9.2% | run 9, `scripts/check_targets.sh` |
+| hold buffers | at most 10% of cell area | slice 4.93% (3,151 cells, 185.8 um2) | run 10, `scripts/check_targets.sh` |
+| SLVT cells | at most 35% | slice 9.19% | run 10, `scripts/check_targets.sh` |
 | channel between slices | at most 10 um | 5.02 um | run 7, `scripts/check_floorplan.sh` |
 | scan chains | at most 400, within 10% | slice 16 of 367 and 368; top's own 32 of 358 and 359, one lock-up latch | runs 9 and 7, `scripts/scan_shift.sh` |
 | top global route | no overflow | 0 after the clock tree (run 8); 13,231 at a 55 um band (run 7) | `doc/images/kvc_top_congestion.png` |
-| top timing at global route | 0 | setup -0.333 ns, hold -0.449 ns (open: the two clock trees are not balanced) | run 9 |
+| top timing at global route | 0 | setup -0.135 ns, hold -0.095 ns at FF (TNS -78 ns), before the hold ECO (open) | run 10 |
+| top detailed route | no violation | 0 violations after 6,054 s | run 10 |
 | top IR drop, DRC | 2.0%, none | not measured yet (open) | |
 
-Slice clock figures (run 9, slow corner, sign-off): insertion 0.319 ns at the mean, skew 98 ps,
-slew at the clock pins 25 ps. The slice's write buffer has 8 entries. The credit loop at a SET
+Slice clock figures (run 10, slow corner, final SPEF, `scripts/check_targets.sh`): insertion 0.338 ns
+at the mean, skew 81 ps. At the top, the axil_aclk tree's mean is within 5 ps of core_clk's at SS and
+14 ps at FF (run 10, tree stage). The slice's write buffer has 8 entries. The credit loop at a SET
 every second request needs at least 7 (pineapple-kvc Specification, Flow control and credits), and
 8, the largest allowed, brings the slice nearest its planned 24,000 cells.
 
