@@ -131,7 +131,7 @@ $(KVC_TOP)/report.stamp: $(KVC_TOP)/place.stamp kvc-always
 # Clock tree, routing and GDS
 # Global routing is a stage of its own, so that congestion and timing are judged there
 # before detailed routing starts.
-.PHONY: slice-cts slice-grt slice-route slice-eco slice-finish top-cts top-grt top-route top-eco top-finish
+.PHONY: slice-cts slice-grt slice-route slice-repair slice-eco slice-finish top-cts top-grt top-route top-eco top-finish
 slice-cts: $(KVC_SLICE)/cts.stamp
 slice-grt: $(KVC_SLICE)/grt.stamp
 slice-route: $(KVC_SLICE)/route.stamp
@@ -154,13 +154,39 @@ $(KVC_SLICE)/grt.stamp: $(KVC_SLICE)/cts.stamp kvc-always
 	$(call kvc_stage,$@,$< $(KVC_FLOW_DIR)/kvc_slice/route.mk, \
 	  $(call kvc_orfs,kvc_slice) do-grt)
 
+# The routed database is kept as 5_3_fillcell_routed.odb for the repair stage.
 $(KVC_SLICE)/route.stamp: $(KVC_SLICE)/grt.stamp kvc-always
 	$(call kvc_stage,$@,$<, \
-	  $(call kvc_orfs,kvc_slice) $(KVC_ROUTE_STEPS))
+	  $(call kvc_orfs,kvc_slice) $(KVC_ROUTE_STEPS) && \
+	  cp $(KVC_SLICE)/results/asap7/kvc_slice/base/5_3_fillcell.odb \
+	    $(KVC_SLICE)/results/asap7/kvc_slice/base/5_3_fillcell_routed.odb)
+
+# Slew and setup repair on the routed slice: reads 5_3_fillcell_routed.odb and writes
+# 5_3_fillcell.odb (flow/scripts/eco_repair_slice.tcl). It stays out of the chain until the
+# hold ECO after it routes clean: in run 11 that ECO stopped with DRT-1231, and a whole
+# reroute after it ended at 3,287 violations. KVC_SLICE_REPAIR=1 puts it in.
+KVC_SLICE_REPAIR ?= 0
+ifeq ($(KVC_SLICE_REPAIR),1)
+KVC_SLICE_ECO_INPUT = $(KVC_SLICE)/repair.stamp
+KVC_SLICE_ECO_START = true
+else
+KVC_SLICE_ECO_INPUT = $(KVC_SLICE)/route.stamp
+KVC_SLICE_ECO_START = cp $(KVC_SLICE)/results/asap7/kvc_slice/base/5_3_fillcell_routed.odb \
+  $(KVC_SLICE)/results/asap7/kvc_slice/base/5_3_fillcell.odb
+endif
+
+slice-repair: $(KVC_SLICE)/repair.stamp
+$(KVC_SLICE)/repair.stamp: $(KVC_SLICE)/route.stamp kvc-always
+	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/eco_repair_slice.tcl, \
+	  for step in extract analyze edit; do \
+	    $(call kvc_orfs,kvc_slice) KVC_ECO_STEP=$$step RUN_SCRIPT=$(KVC_SCRIPTS)/eco_repair_slice.tcl \
+	      RUN_LOG_NAME_STEM=5_3_repair_$$step run || exit 1; \
+	  done)
 
 # Hold ECO on the routed database: reads 5_3_fillcell.odb and writes 5_route.odb
-$(KVC_SLICE)/eco.stamp: $(KVC_SLICE)/route.stamp kvc-always
+$(KVC_SLICE)/eco.stamp: $(KVC_SLICE_ECO_INPUT) kvc-always
 	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/eco_hold.tcl, \
+	  $(KVC_SLICE_ECO_START) && \
 	  for step in extract analyze edit; do \
 	    $(call kvc_orfs,kvc_slice) KVC_ECO_STEP=$$step RUN_SCRIPT=$(KVC_SCRIPTS)/eco_hold.tcl \
 	      RUN_LOG_NAME_STEM=5_4_eco_hold_$$step run || exit 1; \
@@ -184,28 +210,46 @@ $(KVC_TOP)/route.stamp: $(KVC_TOP)/grt.stamp kvc-always
 	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) \
 	    PRE_DETAIL_ROUTE_TCL=$(KVC_SCRIPTS)/pre_route_top.tcl $(KVC_ROUTE_STEPS))
 
+# From the hold ECO on, the top is timed with the routed slice's views, the ones sign-off
+# reads, whichever views its layout started from: the routed slice's clock reaches its
+# flip-flops 6 to 13 ps earlier than the globally routed slice's did (run 10's views).
+KVC_SLICE_FINAL_VIEWS = $(KVC_SLICE)/views
+
 # The top's ECO takes the worst KVC_TOP_ECO_MAX_ENDPOINTS of the analysis' list.
 include $(KVC_FLOW_DIR)/kvc_top/eco.mk
 KVC_TOP_ECO_LIST = $(KVC_TOP)/results/asap7/kvc_top/base/5_4_eco_hold.txt
-$(KVC_TOP)/eco.stamp: $(KVC_TOP)/route.stamp kvc-always
-	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/eco_hold.tcl $(KVC_FLOW_DIR)/kvc_top/eco.mk, \
+# With none taken, the routed database goes on as it is. The scan output nets are then
+# renamed apart from their ports (flow/scripts/port_nets_top.tcl).
+KVC_TOP_RESULTS = $(KVC_TOP)/results/asap7/kvc_top/base
+$(KVC_TOP)/eco.stamp: $(KVC_TOP)/route.stamp $(KVC_SLICE_FINAL_VIEWS).stamp kvc-always
+	$(call kvc_stage,$@,$< $(KVC_SLICE_FINAL_VIEWS).stamp $(KVC_SCRIPTS)/eco_hold.tcl $(KVC_SCRIPTS)/port_nets_top.tcl $(KVC_FLOW_DIR)/kvc_top/eco.mk, \
 	  for step in extract analyze edit; do \
 	    if [ $$step = edit ]; then \
 	      echo "eco: $$(wc -l < $(KVC_TOP_ECO_LIST)) endpoints listed; the worst $(KVC_TOP_ECO_MAX_ENDPOINTS) taken"; \
 	      head -n $(KVC_TOP_ECO_MAX_ENDPOINTS) $(KVC_TOP_ECO_LIST) > $(KVC_TOP_ECO_LIST).taken && \
 	      cp $(KVC_TOP_ECO_LIST) $(KVC_TOP_ECO_LIST).all && mv $(KVC_TOP_ECO_LIST).taken $(KVC_TOP_ECO_LIST) || exit 1; \
+	      if [ ! -s $(KVC_TOP_ECO_LIST) ]; then \
+	        cp $(KVC_TOP_RESULTS)/5_3_fillcell.odb $(KVC_TOP_RESULTS)/5_route.odb || exit 1; \
+	        continue; \
+	      fi; \
 	    fi; \
-	    $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) KVC_ECO_STEP=$$step \
+	    $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_FINAL_VIEWS) KVC_ECO_STEP=$$step \
 	      RUN_SCRIPT=$(KVC_SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold_$$step run || exit 1; \
-	  done)
+	  done && \
+	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_FINAL_VIEWS) \
+	    RUN_SCRIPT=$(KVC_SCRIPTS)/port_nets_top.tcl RUN_LOG_NAME_STEM=5_5_port_nets run)
 
 # The top's GDS takes the routed slice's own.
 $(KVC_TOP)/finish.stamp: $(KVC_TOP)/eco.stamp $(KVC_SLICE)/finish.stamp kvc-always
 	$(call kvc_stage,$@,$< $(KVC_SLICE)/finish.stamp, \
-	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) \
+	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_FINAL_VIEWS) \
 	    ADDITIONAL_GDS=$(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.gds $(KVC_FINISH_STEPS))
 
-# Views of the routed top, one corner a session, as for the slice
+# Views of the routed top, one corner a session, as for the slice. The top's configuration
+# names no typical Liberty, so the views stage gives it here: the configuration is hashed
+# by the top's synthesis, and every stage would run again.
+KVC_TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
+  $(KVC_SLICE_FINAL_VIEWS)/kvc_slice_typical.lib
 .PHONY: top-views handoff
 top-views: $(KVC_TOP)/views.stamp
 
@@ -213,7 +257,8 @@ $(KVC_TOP)/views.stamp: $(KVC_TOP)/finish.stamp kvc-always
 	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/write_views.tcl, \
 	  mkdir -p $(KVC_TOP)/views && \
 	  for corner in slow fast typical; do \
-	    $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) CORNERS=$$corner KVC_VIEWS=$(KVC_TOP)/views \
+	    $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_FINAL_VIEWS) CORNERS=$$corner KVC_VIEWS=$(KVC_TOP)/views \
+	      TYPICAL_LIB_FILES='$(KVC_TOP_TYPICAL_LIBS)' \
 	      KVC_VIEWS_FROM=final RUN_SCRIPT=$(KVC_SCRIPTS)/write_views.tcl \
 	      RUN_LOG_NAME_STEM=views_final_$$corner run || exit 1; \
 	  done)

@@ -46,3 +46,14 @@ reason = "scan flip-flops and chains are stitched by location after placement, i
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latch where the top's scan chain 76 passes from axil_aclk flip-flops to core_clk flip-flops"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the slave answers only OKAY (2'b00) or SLVERR (2'b10), so the low response bit is always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[3]"]
+reason = "registers are word aligned and the widest writable field is AGING_INTERVAL's 24 bits, so the top byte of write data and its strobe are never stored"
+

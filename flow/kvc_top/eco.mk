@@ -1,6 +1,7 @@
 # kvc_top hold ECO settings, hashed by the top's ECO stage only
 
-# Endpoints the ECO takes, worst first. Run 10's top came to global route with hold TNS
-# -78 ns at FF over about 2,700 endpoints; an ECO that inserts a few thousand cells reroutes
-# most of the band. This pass takes the worst 800 and leaves the rest listed as misses.
-KVC_TOP_ECO_MAX_ENDPOINTS = 800
+# Endpoints the ECO takes, worst first. Run 11's ECO of the worst 800 (3,200 delay cells,
+# 16,586 nets rerouted) stopped in detailed routing after 25 minutes with DRT-1231 on a scan
+# enable pin. A whole reroute of the top takes about 100 minutes, so this pass takes none,
+# and the top's hold misses stay listed.
+KVC_TOP_ECO_MAX_ENDPOINTS = 0

@@ -1,0 +1,84 @@
+Run 11: the top to GDS and its first whole sign-off, a repair ECO tried on the slice
+===================================================================================
+
+This run started from run 10's build folder: the slice routed, ECO'd and finished, and the top
+detailed-routed from the views of the globally routed slice. Both levels ran with 8 threads.
+
+The top's hold ECO
+------------------
+
+From this run on, the top's ECO, finish and views stages read the routed slice's views, the ones
+sign-off reads (``flow/flow.mk``). The routed slice's clock reaches its flip-flops 6 to 13 ps
+earlier than the globally routed slice's, at both corners. Extracted, the routed top stood at:
+
+======  =========  ========
+corner  setup WNS  hold WNS
+======  =========  ========
+slow    -103.8 ps  -70.1 ps
+fast    +206.5 ps  -86.0 ps
+======  =========  ========
+
+2,485 endpoints were under 4 ps of hold. The ECO took the worst 800 with four HB1xp67 cells each
+(3,200 cells) and rerouted 16,586 nets. Detailed routing stopped 25 minutes in, at 70% of its
+first pass with 9,005 violations::
+
+    [ERROR DRT-1231] Pin g_return\[3\].value\[249\]$_DFF_P_/SE does not have access point
+
+A whole reroute of the top takes about 100 minutes (run 10), which this session could not
+afford, so the top's ECO now takes no endpoint (``flow/kvc_top/eco.mk``) and its hold misses are
+listed. The stage still extracts the routed top and writes the list of endpoints.
+
+Scan outputs joined to their ports
+----------------------------------
+
+A first sign-off of the finished top (its structure, equivalence and rtl checks), flat timing
+and the scan shift simulation all failed on the 64 chains that pass through the slices. The
+tree stage puts a buffer in front of each ``scan_out`` port, and at the top a slice's chain ends
+on a net that kept the port's name. The database was right, but the written netlist joined that
+net to the port again through the buffer:
+
+.. code-block:: verilog
+
+   BUFx4_ASAP7_75t_R kvc_portbuf_scan_out_0_ (.A(scan_out[0]), .Y(kvc_port_scan_out_0_));
+   assign scan_out[0] = kvc_port_scan_out_0_;
+
+Flat timing read the loop as an endless path (slack of -7e35 ns), and ``scripts/scan_shift.sh``
+passed 32 of 96 chains, with "scan_out[0] carries no scan input sequence" on each of the others.
+The top's ECO stage now renames those nets apart from their ports on the routed database
+(``flow/scripts/port_nets_top.tcl``), which moves no wire. The tree stage itself was left as it
+is, because the slice's stages hash it and would all run again.
+
+A repair ECO on the slice, not taken
+------------------------------------
+
+Run 10's slice missed setup by 16 ps on two paths into the value SRAMs' address and had 103 pins
+over the slew limit. ``flow/scripts/eco_repair_slice.tcl`` was written as a stage between
+routing and the hold ECO, on a copy of the slice's build folder. It reads the routed database
+and its extraction, and:
+
+* moves 23 buffers and delay cells towards their loads (HB1xp67 hold cells 18 to 29 um from
+  their single load, two level-3 clock buffers of the write-buffer slots 41 to 43 um from theirs,
+  and repeaters up to 107 um from their load);
+* takes a larger buffer for six nets whose loads are spread out (five slot clock nets and the
+  scan enable net of 38 flip-flops);
+* gives SLVT cells to the ten paths under 25 ps of setup, except the two cells whose output had
+  under 15 ps of hold (all ten start at ``s0_key[35]``), and to one flip-flop over the limit.
+
+After its reroute (2,084 s, no violation), setup at SS was +13.5 ps where it had been -6.7 ps,
+but hold at FF was -39.5 ps on 87 endpoints, against -7.8 ps before, since the slot clocks had
+moved. The hold ECO after it then stopped in detailed routing, twice, on one pin::
+
+    [ERROR DRT-1231] Pin u_wbuf/g_slot\[0\].key\[26\]$_DFF_P_/SE does not have access point
+
+The first time the new cells were legalized as in run 10, and the second time with a site of
+padding on each side. No new cell lay within 2 um of that flip-flop, whose scan enable net was
+rerouted because another of its pins was beside one. A whole reroute of the slice in the same
+session, on the incremental guides, ended after 64 passes at 3,287 violations. The repair stage
+stays out of the chain (``KVC_SLICE_REPAIR=1`` puts it in), the slice of run 10 stays, and its
+setup and slew misses stay listed.
+
+What was not run
+----------------
+
+The top's own hold ECO, and with it any hold repair of the routed top, did not run. The slice's
+repair was not judged by sign-off.
