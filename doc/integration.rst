@@ -6,9 +6,9 @@ pineapple-kvc Integration Notes
 ``kvc_slice`` and the top logic in a horizontal band between them. Requests and the AXI4-Lite port enter on the
 west edge of the band, and responses and promotion reports leave on its east edge. The block is timed as one
 synchronous design on two related clocks, and most of what it needs from the die concerns those clocks, the
-supply from above and the timing at its ports. The slice is routed and its figures below come from its
-routed layout. The top has a clock tree and a global route, and figures that depend on its routing are
-marked as not known yet. Ports are listed in the pineapple-kvc Interface
+supply from above and the timing at its ports. Both levels are routed, and the figures below come from
+their routed layouts (run 11). The block is not signed off yet, and its open items are listed in the
+project's pending list. Ports are listed in the pineapple-kvc Interface
 Specification and the design is described in the pineapple-kvc Specification.
 
 Clocks and their alignment
@@ -25,16 +25,19 @@ item                                                 figure
 ``axil_aclk`` period, mode func                      2.222 ns
 period of both clock ports, mode shift               10 ns
 skew between the two clock ports, either direction   at most 20 ps
-clock insertion delay inside a slice, slow corner     0.319 ns (mean)
-clock insertion delay of the block                   not known yet
+clock insertion delay inside a slice, slow corner     0.338 ns (mean)
+clock insertion delay of the block, slow corner      0.670 ns (mean)
 ==================================================== ==================
 
 The skew limit holds at the block boundary in every mode, scan shift included, whichever clock is early. The
 block's constraints add it to the setup and hold uncertainty of every path between the two clocks in both
-modes, so any larger skew is not covered by sign-off. The slice's figure is sign-off's mean clock arrival at
-its registers on the routed slice (run 9), from its ``core_clk`` pin, with 98 ps of skew. The block's own
-figure will be given here once the top is routed. Note that the port budgets below count from the mean clock
-arrival at the block's registers, not from the clock ports.
+modes, so any larger skew is not covered by sign-off. Both figures are the mean clock arrival at the
+flip-flops from the clock pin, measured on the routed layouts with their extracted parasitics
+(``scripts/check_targets.sh``). The slice's is from run 10, with 81 ps of skew. The block's is over the top's
+own ``core_clk`` flip-flops in run 11, which arrive between 0.591 and 0.807 ns (0.351 to 0.498 ns at the fast
+corner, mean 0.404 ns). Its ``axil_aclk`` flip-flops arrive at 0.692 ns on average (0.390 ns at the fast
+corner). Note that the port budgets below count from the mean clock arrival at the block's registers, not
+from the clock ports.
 
 Resets
 ======
@@ -142,9 +145,11 @@ written from the routed slice with the flow's extracted parasitics. Each corner 
 written in its own session, because with several corners loaded every view would take the slow
 clock-to-output. The views are written from the slice's constraints without port drivers, since the model
 would otherwise count the driver into every arc. The view carries the slice's clock insertion as its clock
-tree path, which the top's clock tree balances against. The top's layout of run 8 was started from views of
-the globally routed slice, and the top's slack leaves out the paths inside the slices until flat timing
-(``scripts/flat_timing.sh``) has run.
+tree path, which the top's clock tree balances against. The top's layout (run 10) was started from views
+of the globally routed slice, whose clock reaches its flip-flops 6 to 13 ps later than the routed slice's.
+The top's hold ECO, finish and views read the routed slice's views. The top's slack leaves out the paths
+inside the slices, and flat timing (``scripts/flat_timing.sh``) covers them, with both netlists and each
+copy's SPEF.
 
 Every slice input is registered at its pin and every output comes from a register, so the slice's budgets give
 most of the cycle to the outside, which is the top's hash or return register, the band wiring and the spread

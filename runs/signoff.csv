@@ -14,3 +14,18 @@ kvc_slice,setup_slack_ns,-0.016314
 kvc_slice,synth_cells,15158
 kvc_slice,timed_endpoints,25916
 kvc_slice,wire_length_um,211169
+kvc_top,bench_cycles,7021
+kvc_top,bench_hit_latency_cycles,10
+kvc_top,bench_lookups_mps,900.1
+kvc_top,cell_area_um2,8150.07
+kvc_top,core_area_um2,81843.1
+kvc_top,die_area_um2,83085.8
+kvc_top,excepted_endpoints,0
+kvc_top,exceptions,2
+kvc_top,hold_slack_ns,-0.071109
+kvc_top,period_ns,1.111
+kvc_top,power_mw,265.312
+kvc_top,setup_slack_ns,-0.103751
+kvc_top,synth_cells,38816
+kvc_top,timed_endpoints,51832
+kvc_top,wire_length_um,595781

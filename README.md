@@ -8,12 +8,12 @@ two `fakeram7_256x32` each) under `kvc_top` (eight `fakeregfile_128x64` for the 
 
 ![kvc_slice after routing](doc/images/kvc_slice_routed.png)
 
-**Status: not signed off.** The slice is routed to GDS with a hold ECO, and its whole sign-off
-run leaves slack (setup -0.016 ns on two endpoints) and electrical (103 pins over the slew limit)
-open, while gate simulation and every other check pass (run 10). The top is built with its two
-clocks balanced and is detailed-routed with no violation (run 10). Its hold ECO, GDS, sign-off
-run and flat timing have not run yet. RTL freeze is declared at commit 5fb3a94 (see
-`doc/spec.rst`, RTL freeze). Every open item is in `signoff/pending`.
+**Status: not signed off.** Both levels are routed to GDS and have had a whole sign-off run
+(run 11). The slice's is OPEN, with setup -0.016 ns on two endpoints and 103 pins over the slew
+limit. The top's leaves gate simulation, slack, clocks, slew, IR drop, the slice's LEF and levels
+open, because its hold ECO could not route and a check in the slice's RTL fires before reset in
+the top's gate simulation. RTL freeze is declared at commit 5fb3a94 (see `doc/spec.rst`, RTL
+freeze). Every open item is in `signoff/pending`.
 
 ## Targets and results
 
@@ -23,22 +23,26 @@ run and flat timing have not run yet. RTL freeze is declared at commit 5fb3a94 (
 | read-hit latency | at most 13 cycles | 10 cycles | same run |
 | coverage | 90% of lines and branches | passes at both levels | sign-off `coverage`, commit 5fb3a94 |
 | mutants (top bench) | 26 of 30, 14 of 20 in control logic | 28 of 30 (survivors 23 and 25 listed) | sign-off `mutants`, commit 5fb3a94 |
-| slice setup WNS, SS | 0 | -0.016 ns (2 endpoints) (open) | run 10, `runs/signoff.csv` |
-| slice hold WNS, FF | 0 | +0.0004 ns after the hold ECO | run 10 |
+| slice setup WNS, SS | 0 | -0.016 ns (2 endpoints) (open) | runs 10 and 11, `runs/signoff.csv` |
+| slice hold WNS, FF | 0 | +0.0004 ns after the hold ECO | runs 10 and 11 |
 | slice DRC, router violations | none | 0 and 0 | run 10 |
 | slice IR drop | at most 1.0% | 0.56% | run 10 |
 | slice power, workload | | 47.7 mW, 41.5 mW of it in the SRAMs | run 10 |
 | slice cells | 24,000 planned | 15,158 synthesized, 22,028 routed | run 9 |
-| top cells (own logic) | 16,000 planned, 32,000 ceiling | 40,962 at synthesis (open) | run 2 |
+| top cells (own logic) | 16,000 planned, 32,000 ceiling | 40,962 at synthesis (run 2), 38,816 in the final netlist (open) | run 11, sign-off `size` |
 | slice utilization | 56% | 55.63% scan netlist | run 9, `scripts/check_targets.sh` |
-| hold buffers | at most 10% of cell area | slice 4.93% (3,151 cells, 185.8 um2) | run 10, `scripts/check_targets.sh` |
-| SLVT cells | at most 35% | slice 9.19% | run 10, `scripts/check_targets.sh` |
-| channel between slices | at most 10 um | 5.02 um | run 7, `scripts/check_floorplan.sh` |
-| scan chains | at most 400, within 10% | slice 16 of 367 and 368; top's own 32 of 358 and 359, one lock-up latch | runs 9 and 7, `scripts/scan_shift.sh` |
+| hold buffers | at most 10% of cell area | slice 4.93% (3,151 cells, 185.8 um2); top 6.50%, 5.48% with the four slices | runs 10 and 11, `scripts/check_targets.sh` |
+| SLVT cells | at most 35% | slice 9.19%; top 10.11%, 9.55% with the four slices | runs 10 and 11, `scripts/check_targets.sh` |
+| channel between slices | at most 10 um | 5.02 um | run 11, `scripts/check_floorplan.sh` on the routed top |
+| scan chains | at most 400, within 10% | 96 at the top, 358 to 368 flip-flops (1.028), one lock-up latch; 96 of 96 shift in the routed top | run 11, `scripts/scan_shift.sh` |
 | top global route | no overflow | 0 after the clock tree (run 8); 13,231 at a 55 um band (run 7) | `doc/images/kvc_top_congestion.png` |
-| top timing at global route | 0 | setup -0.135 ns, hold -0.095 ns at FF (TNS -78 ns), before the hold ECO (open) | run 10 |
+| top setup WNS, SS | 0 | -0.104 ns, TNS -4.21 ns (78 endpoints) (open) | run 11, `runs/signoff.csv` |
+| top hold WNS | 0 | -0.055 ns at SS, -0.071 ns at FF (TNS -58.3 ns), no hold ECO (open) | run 11 |
+| flat timing, both netlists | 0 | setup -0.104 ns, hold -0.083 ns at SS and -0.074 ns at FF (open) | run 11, `scripts/flat_timing.sh` |
 | top detailed route | no violation | 0 violations after 6,054 s | run 10 |
-| top IR drop, DRC | 2.0%, none | not measured yet (open) | |
+| top power, workload | | 265.3 mW, each slice at its own run's 47.7 mW | run 11 |
+| top IR drop | at most 2.0% | 2.95% on VDD, 3.01% on VSS (open) | run 11 |
+| top DRC | none | 0 in the judged rules, deck on 174 of the die's 868 windows | run 11 |
 
 Slice clock figures (run 10, slow corner, final SPEF, `scripts/check_targets.sh`): insertion 0.338 ns
 at the mean, skew 81 ps. At the top, the axil_aclk tree's mean is within 5 ps of core_clk's at SS and
@@ -53,7 +57,7 @@ every second request needs at least 7 (pineapple-kvc Specification, Flow control
 | `kvc_slice` | 149.2 x 102.3 um | eight SRAMs in one row of facing pairs along the north edge, pins on the south edge |
 | `kvc_top` | 305.6 x 271.9 um | slices R0 in the north row and MX in the south row, 65 um band with the register files at its west end |
 
-![kvc_top after placement, run 7](doc/images/kvc_top_placed.png)
+![kvc_top after routing, run 11](doc/images/kvc_top_routed.png)
 
 ## Documents
 
@@ -88,16 +92,18 @@ slice, the scan shift simulation of the placed slice and its test on a broken co
 | `cases` | regenerates `tests/cases` from the reference model |
 | `xcheck` | the four-state Icarus check |
 | `signoff-function`, `signoff-mutants` | sign-off's function checks on the RTL |
-| `slice-synth` to `slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-finish`, `slice-views`, `slice-report` | the slice flow stages |
-| `top-synth` to `top-place`, `top-cts`, `top-grt`, `top-route`, `top-finish`, `top-report` | the top flow stages (`KVC_SLICE_VIEWS_FROM=grt` starts the top from the globally routed slice) |
+| `slice-synth` to `slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-finish`, `slice-views`, `slice-report` | the slice flow stages (`slice-eco` is the hold ECO on the routed slice; `KVC_SLICE_REPAIR=1` puts the slew and setup repair of run 11 ahead of it) |
+| `top-synth` to `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-finish`, `top-views`, `top-report` | the top flow stages (`KVC_SLICE_VIEWS_FROM=grt` starts the top from the globally routed slice; from `top-eco` on, the routed slice's views are read) |
+| `handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `power-sources` | `signoff/kvc_top.power.toml` from the routed top |
+| `signoff`, `signoff-own` | both levels rebuilt, handed off and signed off whole, then the project's own checks on the routed databases (hours, outside CI) |
 | `check-floorplan` | floorplan, supply and scan checks on both placed levels |
 | `scan-shift`, `scan-shift-final` | the scan shift simulation on the placed slice, and on both routed levels |
 
 The project's own checks beside sign-off: `scripts/check_floorplan.sh` (floorplan, supplies,
 scan), `scripts/check_targets.sh` (hold-buffer area, SLVT share, clock insertion and skew,
 utilization, channel, chains), `scripts/scan_shift.sh` (scan shift through every chain),
-`scripts/flat_timing.sh` (flat timing of the top with the four slices, not run yet because the
-top is not routed), `scripts/xcheck.sh` (four-state check) and `scripts/power_sources.tcl` (the
+`scripts/flat_timing.sh` (flat timing of the top with the four slices' netlists and SPEF), `scripts/xcheck.sh` (four-state check) and `scripts/power_sources.tcl` (the
 feed points on the top's M7 straps for sign-off's IR analysis). Each was seen to fail on a bad
 input (`runs/own-checks.rst`).
 
