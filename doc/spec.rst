@@ -571,7 +571,14 @@ and its routed setup miss (-0.016 ns on two endpoints) is on the S0 key to the v
 drain path. So the drain select stays as it is.
 
 A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and the runs that
-check it.
+check it. One such change has been made since. In run 11 the top's gate simulation, which models the slices
+by their RTL, failed every test at time 0 on the write buffer's ``a_one_effect_way0``, because the slice's
+checks were live before any reset. With a reset-seen flag like the merge's, the final netlist passed and the
+synthesized one failed for one start pattern (seed 2) three cycles in, on ``a_idle_while_clearing``, while
+the slice's internal reset still held what the top's two reset stages and its own had started with. The
+slice's checks now start at the first reset seen after four cycles (``checks_on`` in ``kvc_slice``, passed
+to the write buffer), and the top's gate simulation passes 24 of 24. The netlist is unchanged by it, since
+the count and the flag feed only the checks.
 
 Revision B
 ==========

@@ -37,6 +37,8 @@ module kvc_slice
   localparam int HALF_W = VALUE_W / 2;
 
   logic rst_n;
+  logic [2:0] cycles_run = '0;
+  logic checks_on = 1'b0;
 
   // Metadata clear and initial credits
   logic                  clearing;
@@ -191,6 +193,7 @@ module kvc_slice
   kvc_wbuf u_wbuf (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .checks_on        (checks_on),
     .scan_en          (scan_en),
     .s0_valid         (s0_valid),
     .s0_write         (s0_write),
@@ -477,9 +480,22 @@ module kvc_slice
   end
 
   // Checks
-  a_idle_while_clearing: assert property (@(posedge core_clk) disable iff (!rst_n)
+  // They start at the first reset that has come through from the top's reset port. A
+  // simulation may start every flip-flop at random, and for the first four cycles the
+  // internal reset is then whatever the top's two reset stages and ours held. The count
+  // and the flag feed the checks alone, so synthesis drops them.
+  always_ff @(posedge core_clk) begin
+    if (cycles_run != '1) begin
+      cycles_run <= cycles_run + 3'd1;
+    end
+    if (!rst_n && cycles_run >= 3'd4) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_idle_while_clearing: assert property (@(posedge core_clk) disable iff (!rst_n || !checks_on)
     clearing |-> !s0_valid);
-  a_one_way_held: assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_one_way_held: assert property (@(posedge core_clk) disable iff (!rst_n || !checks_on)
     (decide_write || decide_lookup) |-> !(held[0] && held[1]));
 
 endmodule

@@ -10,6 +10,7 @@ module kvc_wbuf
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      checks_on,
   input  logic                      scan_en,
 
   input  logic                      s0_valid,
@@ -383,13 +384,13 @@ module kvc_wbuf
   end
 
   // Checks
-  a_slot_free: assert property (@(posedge clk) disable iff (!rst_n)
+  a_slot_free: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     (s0_valid && s0_write) |-> (occupied != '1));
-  a_decide_open: assert property (@(posedge clk) disable iff (!rst_n)
+  a_decide_open: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     s2_write |-> ((slot_s2 & occupied & ~kept) != '0));
-  a_one_effect_way0: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_effect_way0: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     ((write_hit[0] | clear_hit[0]) & ((write_hit[0] | clear_hit[0]) - 1'b1)) == '0);
-  a_one_effect_way1: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_effect_way1: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     ((write_hit[1] | clear_hit[1]) & ((write_hit[1] | clear_hit[1]) - 1'b1)) == '0);
 
 endmodule

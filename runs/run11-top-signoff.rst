@@ -77,8 +77,80 @@ session, on the incremental guides, ended after 64 passes at 3,287 violations. T
 stays out of the chain (``KVC_SLICE_REPAIR=1`` puts it in), the slice of run 10 stays, and its
 setup and slew misses stay listed.
 
+Sign-off of both levels
+-----------------------
+
+Commands: ``signoff run signoff/kvc_slice.toml --record`` and ``signoff run signoff/kvc_top.toml
+--record``, each whole, in both modes. The slice, unchanged since run 10, came out OPEN: 25 checks
+pass and slack and electrical stay open with run 10's figures. The top's first whole run on its
+routed database took 2,213 s, most of it in drc. Its verdict was FAIL only because the pending
+list still held rows for checks that now pass (structure, equiv, rtl, crossings, placement, grid,
+routing, antenna, power, drc, lvs, corners, parasitics, record). Those rows were removed and the
+run was made again. Figures (``runs/signoff.csv``):
+
+=======================  ====================================================================
+item                     kvc_top, run 11
+=======================  ====================================================================
+setup WNS, SS            -0.104 ns, 78 of 25,339 endpoints, TNS -4.21 ns
+hold WNS                 -0.055 ns at SS (868 endpoints), -0.071 ns at FF (1,714, TNS -58.3 ns)
+DRC                      0 in the judged rules, on 174 of the die's 868 windows
+cell area                8,150.1 um2 besides the slices and register files
+IR drop                  2.95% on VDD, 3.01% on VSS (limit 2.0%), worst inside u_slice_nw
+power, workload          265.3 mW, each slice at its own run's 47.7 mW
+port skew, core_clk      0.117 ns at SS (limit 0.056 ns), 479 of 1,513 port registers over
+slew                     386 pins over 0.15 ns at SS, worst 0.332 ns
+=======================  ====================================================================
+
+The setup misses run from the return registers into the promotion statistics and their clock gate
+enables, as at global route in run 10. The hold misses are the request inputs into the head
+registers and shift paths into ``u_req_in``, which the ECO would have taken. Gate simulation fails
+every run at time 0 on a check inside a slice::
+
+    %Error: kvc_wbuf.sv:390: Assertion failed in kvc_tb.dut.u_u_slice_ne.u_wbuf.a_one_effect_way0
+
+The top's gate simulation models the slices by their RTL, with random start values, and this
+assertion is enabled before the slice's reset has been seen. ``kvc_merge`` guards its assertions
+with a reset-seen flag for the same reason. The same guard in ``kvc_wbuf`` is an RTL change after
+freeze that this run calls for. It leaves the netlist as it is, but reruns both levels, so it was
+not made here.
+
+Flat timing and the project's checks
+------------------------------------
+
+``scripts/flat_timing.sh`` read both routed netlists and each slice's SPEF by instance:
+
+======  ============================  ============================
+corner  setup WNS (TNS)               hold WNS (TNS)
+======  ============================  ============================
+slow    -0.104 ns (-4.48 ns)          -0.083 ns (-26.9 ns)
+fast                                  -0.074 ns (-62.2 ns)
+======  ============================  ============================
+
+Across the slice boundaries the worst setup path is a slice chain's last flip-flop to its
+``scan_out`` port in mode func (-0.046 ns, ``u_slice_nw``), and the worst hold path runs from
+``u_slice_ne``'s ``sres_version`` into the top's return register (-0.033 ns). The first flat run,
+before the scan output nets were renamed, read -7e35 ns on every slice chain.
+
+On the routed top, ``scripts/scan_shift.sh`` passed 96 of 96 chains (461 s),
+``scripts/check_floorplan.sh`` passed 25 of 25 items and ``scripts/check_targets.sh`` 9 of 9:
+
+==========================  =================================================
+item                        kvc_top, run 11
+==========================  =================================================
+hold-buffer area            6.50% (9,059 buffers), 5.48% with the four slices
+SLVT cells                  10.11%, 9.55% with the four slices
+scan chains                 96, 358 to 368 flip-flops, longest/shortest 1.028
+channel between slices      5.022 um
+core_clk insertion, SS      0.670 ns mean, 0.591 to 0.807 ns (skew 216 ps)
+axil_aclk insertion, SS     0.692 ns mean, skew 15 ps
+==========================  =================================================
+
+``check_targets.sh`` also reported 1,008 drivers without parasitics in the top's SPEF, which was
+not looked into.
+
 What was not run
 ----------------
 
-The top's own hold ECO, and with it any hold repair of the routed top, did not run. The slice's
-repair was not judged by sign-off.
+The top's hold ECO, and with it any hold repair of the routed top, did not run. The slice's
+repair was not judged by sign-off. The repair script repeats the hold ECO's neighbour reroute
+rather than sharing it, since changing the hold ECO's script reruns both levels' ECOs.
