@@ -85,8 +85,10 @@ Commands: ``signoff run signoff/kvc_slice.toml --record`` and ``signoff run sign
 pass and slack and electrical stay open with run 10's figures. The top's first whole run on its
 routed database took 2,213 s, most of it in drc. Its verdict was FAIL only because the pending
 list still held rows for checks that now pass (structure, equiv, rtl, crossings, placement, grid,
-routing, antenna, power, drc, lvs, corners, parasitics, record). Those rows were removed and the
-run was made again. Figures (``runs/signoff.csv``):
+routing, antenna, power, drc, lvs, corners, parasitics, record). Those rows were removed, and the
+run was made again after the RTL change below, at both levels. In that run the top's power and IR
+checks read the slices as zero (74.5 mW, 2.44% of drop), because the slice's own run, started
+beside it, had emptied its folder; the top was run once more, alone, for the figures below. Figures (``runs/signoff.csv``):
 
 =======================  ====================================================================
 item                     kvc_top, run 11
@@ -103,16 +105,18 @@ slew                     386 pins over 0.15 ns at SS, worst 0.332 ns
 
 The setup misses run from the return registers into the promotion statistics and their clock gate
 enables, as at global route in run 10. The hold misses are the request inputs into the head
-registers and shift paths into ``u_req_in``, which the ECO would have taken. Gate simulation fails
-every run at time 0 on a check inside a slice::
+registers and shift paths into ``u_req_in``, which the ECO would have taken. In the first run, gate simulation failed
+every test at time 0 on a check inside a slice::
 
     %Error: kvc_wbuf.sv:390: Assertion failed in kvc_tb.dut.u_u_slice_ne.u_wbuf.a_one_effect_way0
 
-The top's gate simulation models the slices by their RTL, with random start values, and this
-assertion is enabled before the slice's reset has been seen. ``kvc_merge`` guards its assertions
-with a reset-seen flag for the same reason. The same guard in ``kvc_wbuf`` is an RTL change after
-freeze that this run calls for. It leaves the netlist as it is, but reruns both levels, so it was
-not made here.
+The top's gate simulation models the slices by their RTL, with random start values, and the slice's
+checks were live before any reset. A reset-seen flag like ``kvc_merge``'s cleared the final netlist's
+runs, but the synthesized netlist still failed with seed 2 three cycles in, on
+``a_idle_while_clearing``: for its first four cycles the slice's internal reset is whatever the top's
+two reset stages and its own started with. The slice's checks now start at the first reset seen after
+four cycles (commit 944a37e, see the specification's RTL freeze), and the top's gate simulation passed
+24 of 24 on the same netlists. The slice's bench, coverage and gate simulation pass on that commit too.
 
 Flat timing and the project's checks
 ------------------------------------

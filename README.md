@@ -10,9 +10,9 @@ two `fakeram7_256x32` each) under `kvc_top` (eight `fakeregfile_128x64` for the 
 
 **Status: not signed off.** Both levels are routed to GDS and have had a whole sign-off run
 (run 11). The slice's is OPEN, with setup -0.016 ns on two endpoints and 103 pins over the slew
-limit. The top's leaves gate simulation, slack, clocks, slew, IR drop, the slice's LEF and levels
-open, because its hold ECO could not route and a check in the slice's RTL fires before reset in
-the top's gate simulation. RTL freeze is declared at commit 5fb3a94 (see `doc/spec.rst`, RTL
+limit. The top's leaves slack, clocks, slew, IR drop, the slice's LEF and levels open, mainly
+because its hold ECO could not route. RTL freeze is declared at commit 5fb3a94, with one later
+change to the slice's checks that the top's gate simulation called for (see `doc/spec.rst`, RTL
 freeze). Every open item is in `signoff/pending`.
 
 ## Targets and results
