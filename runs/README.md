@@ -17,8 +17,8 @@
 | 9 | 702f678 | kvc_top | global route | -0.333 (GR) | -23.66 (GR) | -0.304 (GR, FF) | 0 | not routed | | run8-top-clock-tree.rst |
 | 10 | 8183f01 | kvc_slice | GDS, hold ECO, whole sign-off (SIGNOFF FAIL on a stale pending row, else OPEN) | -0.016 | -0.032 (sign-off) | +0.0004 | 0 | 0 | 3,767 | run10-both-levels.rst |
 | 10 | 96e149a | kvc_top | detailed route, 0 violations | -0.135 (GR) | -6.43 (GR) | -0.095 (GR, FF) | 0 | 0 router violations | | run10-both-levels.rst |
-| 11 | fb2ac57 | kvc_slice | run 10's GDS, whole sign-off again (SIGNOFF OPEN); repair ECO on a copy, not taken | -0.016 | -0.032 (sign-off) | +0.0004 | 0 | 0 | 3,767 | run11-top-signoff.rst |
-| 11 | fb2ac57 | kvc_top | GDS without hold ECO, whole sign-off (SIGNOFF OPEN after stale rows), flat timing | -0.104 | -4.21 (sign-off) | -0.071 (FF) | 0 | 0 | 8,150 | run11-top-signoff.rst |
+| 11 | 944a37e | kvc_slice | run 10's GDS, whole sign-off again (SIGNOFF OPEN); repair ECO on a copy, not taken | -0.016 | -0.032 (sign-off) | +0.0004 | 0 | 0 | 3,767 | run11-top-signoff.rst |
+| 11 | 944a37e | kvc_top | GDS without hold ECO (layout of fb2ac57), whole sign-off (SIGNOFF OPEN), flat timing | -0.104 | -4.21 (sign-off) | -0.071 (FF) | 0 | 0 | 8,150 | run11-top-signoff.rst |
 
 Runs 6 to 9 were made in a session whose commits did not land. Its files were committed again as
 d553f30, df8c5c3 and 0342b61, so the commits named for those runs are not in this history.
