@@ -24,7 +24,7 @@ kvc_top,excepted_endpoints,0
 kvc_top,exceptions,2
 kvc_top,hold_slack_ns,-0.071109
 kvc_top,period_ns,1.111
-kvc_top,power_mw,74.5248
+kvc_top,power_mw,265.312
 kvc_top,setup_slack_ns,-0.103751
 kvc_top,synth_cells,38816
 kvc_top,timed_endpoints,51832
