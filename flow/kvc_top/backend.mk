@@ -6,7 +6,11 @@
 # delay comes from their timing view.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
   -macro_clustering_size 2
-export PRE_CTS_TCL = $(KVC_FLOW)/scripts/pre_cts.tcl
+export PRE_CTS_TCL = $(KVC_FLOW)/scripts/pre_cts_top.tcl
+# A gate with more registers than this is cloned by location (flow/scripts/clone_clock_gates.tcl).
+# In run 12's tree experiments at 32 the top's registers spread 77 ps at SS against 121 ps with
+# the gates whole, and the gating checks came within the tree stage's setup repair.
+export KVC_ICG_CLONE_SINKS = 32
 export KVC_PORT_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export KVC_PORT_CLOCKS = core_clk axil_aclk
 export KVC_MACRO_CLOCK_BRANCH = 1

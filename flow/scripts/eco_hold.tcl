@@ -131,9 +131,10 @@ foreach entry $entries {
 puts "eco_hold: [llength $entries] endpoints, $inserted delay cells"
 
 # Only the new cells move
+# A cell put in before an SRAM pin takes the SRAM wrapper's hierarchy in its name.
 set locked {}
 foreach inst [$block getInsts] {
-  if {![string match kvc_eco_hold_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![string match *kvc_eco_hold_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -151,7 +152,7 @@ set reach [expr {round(1.0 * $dbu)}]
 set bin [expr {5 * $dbu}]
 set boxes [dict create]
 foreach inst [$block getInsts] {
-  if {![string match kvc_eco_hold_* [$inst getName]]} {
+  if {![string match *kvc_eco_hold_* [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]
