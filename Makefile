@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 PYTHON ?= python3
 BUILD := build
 
-.PHONY: all test test-model test-flow test-early check-floorplan model cases xcheck signoff-function signoff-mutants scan-shift scan-shift-final power-sources signoff signoff-own clean
+.PHONY: all test test-model test-flow test-early check-floorplan model cases xcheck signoff-function signoff-mutants formal-mutants scan-shift scan-shift-final power-sources signoff signoff-own clean
 
 all: test
 
@@ -34,6 +34,11 @@ include flow/flow.mk
 # Mutants, once every bench run passes
 signoff-mutants:
 	signoff run signoff/kvc_top.toml --only mutants --out $(BUILD)/signoff_ci/kvc_top_mutants
+
+# Proofs that the two surviving mutants are equivalent, outside CI (about 20 minutes)
+formal-mutants:
+	sby -f -d $(BUILD)/formal/mutant23 formal/mutant23.sby
+	sby -f --prefix $(BUILD)/formal/mutant25 formal/mutant25.sby
 
 # The slice through placement, then its placed views and the top's synthesis
 test-flow:

@@ -291,6 +291,22 @@ setup and hold uncertainty of the paths between the two clocks, in both modes, w
 and 25 ps for hold in revision A (30 ps in revision B). The Integration Notes state the same limit for the
 clock generator.
 
+Inside the block, each tree must meet the skew budgets below at both the slow and the fast corner. Skew is the
+latest minus the earliest rising-edge arrival over the pins named, with the extracted parasitics of the routed
+layout. At the top, a slice's flip-flops are counted at the top's arrival at the slice's clock pin plus their
+own insertion inside the slice, which is measured on the slice's routed layout from an ideal edge at its clock
+port. The slices and the band's registers are thus judged on one scale, as the paths between them see the clock.
+
+=========================== ================================================== ==================================
+tree                        pins                                               skew
+=========================== ================================================== ==================================
+slice, ``core_clk``         flip-flops and SRAM clock pins                     at most 40 ps
+top, each clock             the top's flip-flops, and on ``core_clk`` every    at most 50 ps
+                            slice's flip-flops at their own insertion
+port registers, each level  registers at the ports, from the mean arrival at   within 5% of the period (55.6 ps on
+                            the level's registers                              ``core_clk``), judged by sign-off
+=========================== ================================================== ==================================
+
 There are two modes. In ``func`` the clocks run at the periods above with ``scan_en`` low. In ``shift`` both
 clock ports run at 10 ns with ``scan_en`` high. No flip-flop has an asynchronous reset, so every flip-flop is a
 scan flip-flop, and a lock-up latch is placed where a chain passes from one clock to the other.
@@ -562,9 +578,11 @@ judges nothing before reset; gate simulation at the slice level had failed on it
 (run 10). The flag feeds the assertions alone, so the netlist is unchanged by it. The bench reaches 100% of
 the RTL's lines and branches at both levels on that commit, and the mutants check catches 28 of 30 at the top,
 above its limit. Survivors 23 (the sketch's counter-bank idle test held true) and 25 (bit 6 of the write
-buffer's ``~slot_way`` held low in the clear-hit logic) change no output of ``kvc_top`` as far as we can tell: 23 only differs if ``core_clk`` stops while
-``axil_aclk`` runs, and 25 is masked by a live way-1 writer of the same set. Monitors on every bench run
-support this, but it is not proven, so both stay listed in ``signoff/pending`` under ``mutant_survivors``.
+buffer's ``~slot_way`` held at 0 in the way-1 clear mask of ``u_slice_ne``) are equivalent mutants under the
+clock relation and reset lengths of this specification: unbounded proofs on the unchanged RTL show that 23
+never changes the sketch's state and that 25 never changes the way decision (``make formal-mutants``, whose notes give the
+model and its assumptions). With ``core_clk`` stopped while ``axil_aclk`` runs, 23 does
+change the state, so the clock relation is part of the proof.
 
 Run 6 had proposed one more change, a copy of the write buffer's drain select for each SRAM group, since the
 select's fan-out to the value SRAMs' write data missed setup by 385 ps at global route. Run 10 does not call

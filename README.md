@@ -22,7 +22,7 @@ freeze). Every open item is in `signoff/pending`.
 | sustained lookups | at least 900 M/s | 900.1 M/s | sign-off `bench`, `+test=workload` |
 | read-hit latency | at most 13 cycles | 10 cycles | same run |
 | coverage | 90% of lines and branches | passes at both levels | sign-off `coverage`, commit 5fb3a94 |
-| mutants (top bench) | 26 of 30, 14 of 20 in control logic | 28 of 30 (survivors 23 and 25 listed) | sign-off `mutants`, commit 5fb3a94 |
+| mutants (top bench) | 26 of 30, 14 of 20 in control logic | 28 of 30; survivors 23 and 25 proven equivalent (`make formal-mutants`, run 12) | sign-off `mutants`, commit 5fb3a94 |
 | slice setup WNS, SS | 0 | -0.016 ns (2 endpoints) (open) | runs 10 and 11, `runs/signoff.csv` |
 | slice hold WNS, FF | 0 | +0.0004 ns after the hold ECO | runs 10 and 11 |
 | slice DRC, router violations | none | 0 and 0 | run 10 |
