@@ -183,11 +183,25 @@ $(KVC_SLICE)/repair.stamp: $(KVC_SLICE)/route.stamp kvc-always
 	      RUN_LOG_NAME_STEM=5_3_repair_$$step run || exit 1; \
 	  done)
 
-# Hold ECO on the routed database: reads 5_3_fillcell.odb and writes 5_route.odb
+# Hold ECO on the routed database: reads 5_3_fillcell.odb and writes 5_route.odb. It takes
+# the worst KVC_SLICE_ECO_MAX_ENDPOINTS of the analysis' list; with none, the routed
+# database goes on as it is.
+include $(KVC_FLOW_DIR)/kvc_slice/eco.mk
+KVC_SLICE_RESULTS = $(KVC_SLICE)/results/asap7/kvc_slice/base
+KVC_SLICE_ECO_LIST = $(KVC_SLICE_RESULTS)/5_4_eco_hold.txt
 $(KVC_SLICE)/eco.stamp: $(KVC_SLICE_ECO_INPUT) kvc-always
-	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/eco_hold.tcl, \
+	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/eco_hold.tcl $(KVC_FLOW_DIR)/kvc_slice/eco.mk, \
 	  $(KVC_SLICE_ECO_START) && \
 	  for step in extract analyze edit; do \
+	    if [ $$step = edit ]; then \
+	      echo "eco: $$(wc -l < $(KVC_SLICE_ECO_LIST)) endpoints listed; the worst $(KVC_SLICE_ECO_MAX_ENDPOINTS) taken"; \
+	      head -n $(KVC_SLICE_ECO_MAX_ENDPOINTS) $(KVC_SLICE_ECO_LIST) > $(KVC_SLICE_ECO_LIST).taken && \
+	      cp $(KVC_SLICE_ECO_LIST) $(KVC_SLICE_ECO_LIST).all && mv $(KVC_SLICE_ECO_LIST).taken $(KVC_SLICE_ECO_LIST) || exit 1; \
+	      if [ ! -s $(KVC_SLICE_ECO_LIST) ]; then \
+	        cp $(KVC_SLICE_RESULTS)/5_3_fillcell.odb $(KVC_SLICE_RESULTS)/5_route.odb || exit 1; \
+	        continue; \
+	      fi; \
+	    fi; \
 	    $(call kvc_orfs,kvc_slice) KVC_ECO_STEP=$$step RUN_SCRIPT=$(KVC_SCRIPTS)/eco_hold.tcl \
 	      RUN_LOG_NAME_STEM=5_4_eco_hold_$$step run || exit 1; \
 	  done)
