@@ -1,23 +1,25 @@
 #!/usr/bin/env bash
 # Targets of kvc_slice or kvc_top that the sign-off command does not measure
-# usage: check_targets.sh [--spef FILE] [--slice-odb FILE] [--only GROUP,...] kvc_slice|kvc_top ODB
+# usage: check_targets.sh [--spef FILE] [--slice-odb FILE] [--slice-spef FILE] [--only GROUP,...] kvc_slice|kvc_top ODB
 set -u
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 
 usage() {
-  echo "usage: $0 [--spef FILE] [--slice-odb FILE] [--only floorplan,cells,clocks] kvc_slice|kvc_top ODB" >&2
+  echo "usage: $0 [--spef FILE] [--slice-odb FILE] [--slice-spef FILE] [--only floorplan,cells,clocks] kvc_slice|kvc_top ODB" >&2
   exit 2
 }
 
 spef=""
 slice_odb=""
+slice_spef=""
 groups="floorplan,cells,clocks"
 while [ $# -gt 0 ]; do
   case $1 in
     --spef) [ $# -ge 2 ] || usage; spef=$2; shift 2 ;;
     --slice-odb) [ $# -ge 2 ] || usage; slice_odb=$2; shift 2 ;;
+    --slice-spef) [ $# -ge 2 ] || usage; slice_spef=$2; shift 2 ;;
     --only) [ $# -ge 2 ] || usage; groups=$2; shift 2 ;;
     -*) usage ;;
     *) break ;;
@@ -64,6 +66,12 @@ case $level in
   kvc_top)
     slice_odb=${slice_odb:-$(dirname "$odb")/../../../../../kvc_slice/results/asap7/kvc_slice/base/$(basename "$odb")}
     [ -r "$slice_odb" ] || item FAIL "slice database" "cannot read '$slice_odb'"
+    if [ -z "$slice_spef" ] && [ -r "${slice_odb%.odb}.spef" ]; then
+      slice_spef=${slice_odb%.odb}.spef
+    fi
+    if [ -n "$slice_spef" ] && [ ! -r "$slice_spef" ]; then
+      item FAIL "slice SPEF" "cannot read '$slice_spef'"
+    fi
     ;;
   *) item FAIL "level" "'$level' is neither kvc_slice nor kvc_top" ;;
 esac
@@ -119,18 +127,21 @@ if wanted floorplan; then
   fi
 fi
 
-# Library lists and wire parasitics of the level's flow
+# Library lists and wire parasitics of a level's flow
 flow_variable() {
-  make -s -f "$flow_home/Makefile" DESIGN_CONFIG="$root/flow/$level/config.mk" WORK_HOME="$work/flow" \
-    KVC_SLICE_VIEWS="${KVC_SLICE_VIEWS:-$root/build/kvc_slice/views}" print-$1 2> /dev/null \
-    | sed -n "s/^$1: //p"
+  make -s -f "$flow_home/Makefile" DESIGN_CONFIG="$root/flow/$1/config.mk" WORK_HOME="$work/flow" \
+    KVC_SLICE_VIEWS="${KVC_SLICE_VIEWS:-$root/build/kvc_slice/views}" print-$2 2> /dev/null \
+    | sed -n "s/^$2: //p"
 }
 
-# One OpenROAD session: part, corner, libraries
+# One OpenROAD session: part, corner, libraries, and the level with its database
+# and SPEF when they are not the ones checked
 session() {
   local log=$work/$1_$2.log
-  KVC_LEVEL=$level KVC_PART=$1 KVC_CORNER=$2 KVC_LIBS="$3" KVC_ODB=$odb KVC_SLICE_ODB=$slice_odb \
-    KVC_SPEF=$spef KVC_SDC=$root/flow/$level/$level.sdc KVC_WIRE_RC=$root/flow/scripts/wire_rc.tcl \
+  local session_level=${4:-$level}
+  KVC_LEVEL=$session_level KVC_PART=$1 KVC_CORNER=$2 KVC_LIBS="$3" KVC_ODB=${5:-$odb} \
+    KVC_SLICE_ODB=$slice_odb KVC_SPEF=${6-$spef} KVC_SLICE_INSERTION="${2:+${insertion[$2]:-}}" \
+    KVC_SDC=$root/flow/$session_level/$session_level.sdc KVC_WIRE_RC=$root/flow/scripts/wire_rc.tcl \
     PLATFORM_DIR=$platform_dir \
     timeout 1800 openroad -exit -no_init -no_splash -threads 1 "$root/scripts/check_targets.tcl" > "$log" 2>&1
   echo $? > "$log.status"
@@ -148,28 +159,50 @@ collect() {
 }
 
 platform_dir=""
+declare -A insertion=()
 if wanted cells; then
   session cells "" ""
   collect cells ""
 fi
 
 # Clocks, the slow and the fast corner side by side
+corner_libraries() {
+  local libraries missing=""
+  libraries=$(flow_variable $1 $(echo $2 | tr a-z A-Z)_LIB_FILES)
+  for library in $libraries; do
+    [ -r "$library" ] || missing="$missing $library"
+  done
+  if [ -z "$libraries" ] || [ -n "$missing" ]; then
+    item FAIL "$1 $2 libraries" "${missing:- none from the flow settings}" >&2
+    return 1
+  fi
+  echo $libraries
+}
+
 if wanted clocks; then
-  platform_dir=$(flow_variable PLATFORM_DIR)
+  platform_dir=$(flow_variable $level PLATFORM_DIR)
   [ -d "$platform_dir" ] || item FAIL "flow settings" "no platform directory from $root/flow/$level/config.mk"
 fi
+
+# The slice's own insertion, for the top's skew
+if wanted clocks && [ -d "$platform_dir" ] && [ $level = kvc_top ]; then
+  corners=()
+  for corner in slow fast; do
+    libraries=$(corner_libraries kvc_slice $corner) || continue
+    session insertion $corner "$libraries" kvc_slice "$slice_odb" "$slice_spef" &
+    corners+=($corner)
+  done
+  wait
+  for corner in "${corners[@]}"; do
+    collect insertion $corner
+    insertion[$corner]=$(grep '^INSERTION ' "$work/insertion_$corner.log" | cut -d' ' -f2- | paste -sd';')
+  done
+fi
+
 if wanted clocks && [ -d "$platform_dir" ]; then
   corners=()
   for corner in slow fast; do
-    libraries=$(flow_variable $(echo $corner | tr a-z A-Z)_LIB_FILES)
-    missing=""
-    for library in $libraries; do
-      [ -r "$library" ] || missing="$missing $library"
-    done
-    if [ -z "$libraries" ] || [ -n "$missing" ]; then
-      item FAIL "$corner libraries" "${missing:- none from the flow settings}"
-      continue
-    fi
+    libraries=$(corner_libraries $level $corner) || continue
     session clocks $corner "$libraries" &
     corners+=($corner)
   done

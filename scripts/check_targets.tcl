@@ -136,10 +136,9 @@ proc check_cells {level} {
   judge_cells ", with $copies slices" $whole $hold_limit $slvt_limit $um2
 }
 
-# Clock tree figures of one clock at this session's corner. A sink is a flip-flop's
-# clock pin; the SRAM, register file and slice clock pins are reported beside them,
-# because the tree may clock the SRAMs early on purpose.
-proc check_clock {clock corner block_masters skew_limit insertion_limit} {
+# Clock arrivals at the flip-flops and macros of one clock, {arrival pin} each,
+# or an error when the clock has no tree yet
+proc clock_sinks {clock block_masters} {
   set block [ord::get_db_block]
   set source [lindex [get_property [get_clocks $clock] sources] 0]
   set port_net ""
@@ -157,59 +156,126 @@ proc check_clock {clock corner block_masters skew_limit insertion_limit} {
     set arrival [get_property $pin arrival_max_rise]
     set name [get_full_name $pin]
     if {![string is double -strict $arrival]} {
-      item FAIL "$clock sinks ($corner)" "no clock arrival at $name"
-      return
+      error "no clock arrival at $name"
     }
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq $port_net} {
       incr direct
     }
-    if {[[[$pin instance] cell] name] in $block_masters} {
+    set master [[[$pin instance] cell] name]
+    if {$master eq "kvc_slice"} {
+      continue
+    }
+    if {$master in $block_masters} {
       lappend macros [list $arrival $name]
     } else {
       lappend flops [list $arrival $name]
     }
   }
-  set sinks [expr {[llength $flops] + [llength $macros]}]
   if {[llength $flops] == 0} {
-    item FAIL "$clock insertion delay ($corner)" "no flip-flop on $clock"
-    item FAIL "$clock skew ($corner)" "no flip-flop on $clock"
-    return
+    error "no flip-flop on $clock"
   }
   if {$direct > 0} {
-    set figure "no clock tree: $direct of $sinks sinks hang on the port net $port_net"
-    item FAIL "$clock insertion delay ($corner)" $figure
-    item FAIL "$clock skew ($corner)" $figure
+    set sinks [expr {[llength $flops] + [llength $macros]}]
+    error "no clock tree: $direct of $sinks sinks hang on the port net $port_net"
+  }
+  return [list [lsort -real -index 0 $flops] [lsort -real -index 0 $macros]]
+}
+
+proc mean {sinks} {
+  set total 0.0
+  foreach sink $sinks {
+    set total [expr {$total + [lindex $sink 0]}]
+  }
+  return [expr {$total / [llength $sinks]}]
+}
+
+# Each slice's flip-flops at the top, as the top's arrival at the slice's clock pin
+# plus the earliest and the latest insertion inside the slice
+proc slice_sinks {clock corner} {
+  upvar #0 slice_reached reached
+  set sinks {}
+  set insertions [setting KVC_SLICE_INSERTION]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "kvc_slice"} {
+      continue
+    }
+    set name [$inst getName]
+    if {$insertions eq ""} {
+      error "no insertion delay from the slice's database for $name"
+    }
+    foreach insertion [split $insertions ";"] {
+      lassign $insertion slice_clock port earliest latest count earliest_pin latest_pin
+      set pin [get_pins -quiet $name/$port]
+      if {$pin eq ""} {
+        error "$name has no pin $port"
+      }
+      set clocks {}
+      foreach pin_clock [get_property $pin clocks] {
+        lappend clocks [get_property $pin_clock name]
+      }
+      if {$clock ni $clocks} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival]} {
+        error "no clock arrival at $name/$port"
+      }
+      set reached($name/$port) 1
+      lappend sinks [list [expr {$arrival + $earliest}] $name/$earliest_pin] \
+        [list [expr {$arrival + $latest}] $name/$latest_pin]
+      item INFO "$clock at $name ($corner)" [format "%.1f ps at %s, %.1f to %.1f ps at its %d flip-flops" \
+        $arrival $port [expr {$arrival + $earliest}] [expr {$arrival + $latest}] $count]
+    }
+  }
+  return $sinks
+}
+
+# Insertion delay and skew of one clock at this session's corner. A slice's skew
+# counts its SRAM clock pins with the flip-flops. The top's counts its own
+# flip-flops and the slices' at their own insertion, and lists the register files'
+# clock pins beside them.
+proc check_clock {level clock corner block_masters skew_limit insertion_limit} {
+  if {[catch {clock_sinks $clock $block_masters} found]} {
+    item FAIL "$clock insertion delay ($corner)" $found
+    item FAIL "$clock skew ($corner)" $found
     return
   }
+  lassign $found flops macros
 
-  set flops [lsort -real -index 0 $flops]
   lassign [lindex $flops 0] earliest earliest_pin
   lassign [lindex $flops end] latest latest_pin
-  set total 0.0
-  foreach flop $flops {
-    set total [expr {$total + [lindex $flop 0]}]
-  }
-  set mean [expr {$total / [llength $flops]}]
-  set skew [expr {$latest - $earliest}]
-
+  set flop_mean [mean $flops]
   set figure [format "%.1f ps latest, %.1f mean, %.1f earliest over %d flip-flops" \
-    $latest $mean $earliest [llength $flops]]
+    $latest $flop_mean $earliest [llength $flops]]
   if {$insertion_limit eq ""} {
     item INFO "$clock insertion delay ($corner)" "$figure, no limit in the specification"
   } else {
     judge [expr {$latest <= $insertion_limit}] "$clock insertion delay ($corner)" "$figure, budget $insertion_limit ps"
   }
-  set figure [format "%.1f ps (%s to %s)" $skew $earliest_pin $latest_pin]
-  if {$skew_limit eq ""} {
-    item INFO "$clock skew ($corner)" "$figure, no limit in the specification"
+
+  if {$level eq "kvc_slice"} {
+    set sinks [concat $flops $macros]
+    set scope [format "%d flip-flops and %d SRAM clock pins" [llength $flops] [llength $macros]]
   } else {
-    judge [expr {$skew <= $skew_limit}] "$clock skew ($corner)" "$figure, budget $skew_limit ps"
+    if {[catch {slice_sinks $clock $corner} slices]} {
+      item FAIL "$clock skew ($corner)" $slices
+      return
+    }
+    set sinks [concat $flops $slices]
+    set scope [format "%d flip-flops and %d slices" [llength $flops] [expr {[llength $slices] / 2}]]
   }
+  set sinks [lsort -real -index 0 $sinks]
+  lassign [lindex $sinks 0] earliest earliest_pin
+  lassign [lindex $sinks end] latest latest_pin
+  set skew [expr {$latest - $earliest}]
+  judge [expr {$skew <= $skew_limit}] "$clock skew ($corner)" \
+    [format "%.1f ps (%s to %s) over %s, budget %s ps" $skew $earliest_pin $latest_pin $scope $skew_limit]
+
   if {[llength $macros] > 0} {
     set macros [lsort -real -index 0 $macros]
     item INFO "$clock macro clock pins ($corner)" [format "%.1f to %.1f ps over %d pins, flip-flop mean %.1f" \
-      [lindex $macros 0 0] [lindex $macros end 0] [llength $macros] $mean]
+      [lindex $macros 0 0] [lindex $macros end 0] [llength $macros] $flop_mean]
   }
 }
 
@@ -221,10 +287,8 @@ proc budget {name} {
   return $value
 }
 
-proc check_clocks {level corner} {
-  set skew_limit [budget KVC_CLOCK_SKEW_PS]
-  set insertion_limit [budget KVC_CLOCK_INSERTION_PS]
-
+# Libraries, database, constraints and parasitics of one corner
+proc load_timing {level corner {label ""}} {
   foreach library [setting KVC_LIBS] {
     read_liberty $library
   }
@@ -246,9 +310,9 @@ proc check_clocks {level corner} {
     with_output_to_variable annotation { report_parasitic_annotation }
     regexp {Found (\d+) unannotated} $annotation -> unannotated
     regexp {Found (\d+) partially unannotated} $annotation -> partial
-    item INFO "parasitics ($corner)" "[file tail $spef], $unannotated drivers unannotated, $partial partly"
+    item INFO "parasitics$label ($corner)" "[file tail $spef], $unannotated drivers unannotated, $partial partly"
   } else {
-    item NOTE "parasitics ($corner)" "no SPEF given, estimated from placement"
+    item NOTE "parasitics$label ($corner)" "no SPEF given, estimated from placement"
     source $::env(KVC_WIRE_RC)
     estimate_parasitics -placement
   }
@@ -261,6 +325,14 @@ proc check_clocks {level corner} {
       }
     }
   }
+  return $block_masters
+}
+
+proc check_clocks {level corner} {
+  set skew_limit [limit KVC_CLOCK_SKEW_PS [dict get {kvc_slice 40 kvc_top 50} $level]]
+  set insertion_limit [budget KVC_CLOCK_INSERTION_PS]
+
+  set block_masters [load_timing $level $corner]
   set clocks {}
   foreach clock [all_clocks] {
     lappend clocks [get_property $clock name]
@@ -269,7 +341,51 @@ proc check_clocks {level corner} {
     item FAIL "clocks ($corner)" "the SDC defines none"
   }
   foreach clock [lsort $clocks] {
-    check_clock $clock $corner $block_masters $skew_limit $insertion_limit
+    check_clock $level $clock $corner $block_masters $skew_limit $insertion_limit
+  }
+
+  # A slice pin that no clock reaches would drop that slice from the skew
+  if {$level eq "kvc_top" && [setting KVC_SLICE_INSERTION] ne ""} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne "kvc_slice"} {
+        continue
+      }
+      foreach insertion [split [setting KVC_SLICE_INSERTION] ";"] {
+        set pin [$inst getName]/[lindex $insertion 1]
+        if {![info exists ::slice_reached($pin)]} {
+          item FAIL "slice clock pins ($corner)" "no clock reaches $pin"
+        }
+      }
+    }
+  }
+}
+
+# Earliest and latest insertion of the slice's flip-flops for the top's skew. The
+# clock ports drive ideal edges here, because the top's arrival at the slice's pin
+# already carries the driver and the wire up to it.
+proc slice_insertion {level corner} {
+  if {$level ne "kvc_slice"} {
+    error "insertion is measured on kvc_slice, not $level"
+  }
+  set ::kvc_port_drivers 0
+  set block_masters [load_timing $level $corner " of the slice"]
+  set clocks [all_clocks]
+  if {[llength $clocks] == 0} {
+    error "the slice's SDC defines no clock"
+  }
+  foreach clock $clocks {
+    set name [get_property $clock name]
+    set port [get_full_name [lindex [get_property $clock sources] 0]]
+    if {[catch {clock_sinks $name $block_masters} found]} {
+      item FAIL "slice $name insertion ($corner)" $found
+      continue
+    }
+    set flops [lindex $found 0]
+    lassign [lindex $flops 0] earliest earliest_pin
+    lassign [lindex $flops end] latest latest_pin
+    puts [list INSERTION $name $port $earliest $latest [llength $flops] $earliest_pin $latest_pin]
+    item INFO "slice $name insertion ($corner)" [format "%.1f to %.1f ps, mean %.1f, over %d flip-flops from an ideal edge at %s" \
+      $earliest $latest [mean $flops] [llength $flops] $port]
   }
 }
 
@@ -284,6 +400,7 @@ if {[catch {
   switch $part {
     cells { check_cells $level }
     clocks { check_clocks $level $corner }
+    insertion { slice_insertion $level $corner }
     default { error "unknown part '$part'" }
   }
 } message]} {

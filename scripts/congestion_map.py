@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-# Global-route overflow heatmap of kvc_top from the GCell dump of global_route_top.tcl
+# Global-route overflow or usage heatmap from the GCell dump of global_route_top.tcl
 #
-#   python3 scripts/congestion_map.py grt/gcells.txt grt/routed.def out.png --lef a.lef ...
+#   python3 scripts/congestion_map.py grt/gcells.txt grt/routed.def out.png --lef a.lef ... [--usage]
 
 import argparse
 import re
@@ -15,6 +15,8 @@ BAR_HEIGHT = 12
 
 def read_gcells(path):
     overflow = {}
+    capacity_sum = {}
+    usage_sum = {}
     grid_x = set()
     grid_y = set()
     with open(path) as handle:
@@ -28,7 +30,10 @@ def read_gcells(path):
             grid_x.update((int(x0), int(x1)))
             grid_y.update((int(y0), int(y1)))
             overflow[key] = overflow.get(key, 0) + max(0, int(usage) - int(capacity))
-    return dbu, sorted(grid_x), sorted(grid_y), overflow
+            capacity_sum[key] = capacity_sum.get(key, 0) + int(capacity)
+            usage_sum[key] = usage_sum.get(key, 0) + int(usage)
+    usage = {key: usage_sum[key] / capacity_sum[key] for key in capacity_sum if capacity_sum[key] > 0}
+    return dbu, sorted(grid_x), sorted(grid_y), overflow, usage
 
 
 def macro_boxes(def_path, lef_paths):
@@ -86,9 +91,13 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--scale", type=int, default=2)
     parser.add_argument("--saturate", type=int, default=8)
+    parser.add_argument("--usage", action="store_true", help="tracks used over tracks available, red at 100%%")
+    parser.add_argument("--run", default="", help="the run named in the caption")
     args = parser.parse_args()
 
-    dbu, grid_x, grid_y, overflow = read_gcells(args.gcells)
+    dbu, grid_x, grid_y, overflow, usage = read_gcells(args.gcells)
+    values = usage if args.usage else overflow
+    saturate = 1.0 if args.usage else args.saturate
     columns = len(grid_x) - 1
     rows = len(grid_y) - 1
     scale = args.scale
@@ -100,7 +109,7 @@ def main():
     pixels = [[(0, 0, 0)] * width for _ in range(height)]
     for row in range(rows):
         for column in range(columns):
-            shade = colour(overflow.get((grid_x[column], grid_y[row]), 0), args.saturate)
+            shade = colour(values.get((grid_x[column], grid_y[row]), 0), saturate)
             for dy in range(scale):
                 line = pixels[map_height - 1 - (row * scale + dy)]
                 line[column * scale:(column + 1) * scale] = [shade] * scale
@@ -126,20 +135,28 @@ def main():
 
     # Colour bar along the bottom, 0 to the saturation value left to right
     for x in range(width):
-        shade = colour(x / (width - 1) * args.saturate, args.saturate) if x else colour(0, 1)
+        shade = colour(x / (width - 1) * saturate, saturate) if x else colour(0, 1)
         for y in range(map_height + 2, height):
             pixels[y][x] = shade
 
     gcell = (grid_x[1] - grid_x[0]) / dbu
     total = sum(overflow.values())
-    hot = sorted(overflow.items(), key=lambda item: -item[1])[:5]
-    caption = (f"Global-route overflow per {gcell:.2f} um GCell, summed over the routing layers "
-               f"(black none, blue 1, red {args.saturate} or more; bar below 0 to {args.saturate}); "
-               f"slices outlined white, register files cyan; total overflow {total}")
+    hot = sorted(values.items(), key=lambda item: -item[1])[:5]
+    if args.usage:
+        caption = (f"Global-route usage per {gcell:.2f} um GCell, tracks used over tracks available summed "
+                   f"over the routing layers (black none, blue low, red 100% or more; bar below 0 to 100%); "
+                   f"slices outlined white, other macros cyan; total overflow {total}")
+    else:
+        caption = (f"Global-route overflow per {gcell:.2f} um GCell, summed over the routing layers "
+                   f"(black none, blue 1, red {args.saturate} or more; bar below 0 to {args.saturate}); "
+                   f"slices outlined white, register files cyan; total overflow {total}")
+    if args.run:
+        caption += f"; {args.run}"
     write_png(args.png, pixels, width, height, caption)
     print(caption)
     for (x, y), value in hot:
-        print(f"worst GCell at ({x / dbu:.2f}, {y / dbu:.2f}) um: overflow {value}")
+        figure = f"usage {100 * value:.0f}%" if args.usage else f"overflow {value}"
+        print(f"worst GCell at ({x / dbu:.2f}, {y / dbu:.2f}) um: {figure}")
 
 
 if __name__ == "__main__":

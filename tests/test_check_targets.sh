@@ -1,16 +1,19 @@
 #!/usr/bin/env bash
 # scripts/check_targets.sh must fail on bad inputs made from a good slice database
-# usage: test_check_targets.sh [SLICE_ODB]
+# usage: test_check_targets.sh [SLICE_ODB [SLICE_CTS_ODB]]
 set -u
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 odb=${1:-$root/build/kvc_slice/results/asap7/kvc_slice/base/3_place.odb}
+cts_odb=${2:-$(dirname "$odb")/4_cts.odb}
 check=$root/scripts/check_targets.sh
 
-if [ ! -r "$odb" ]; then
-  echo "test_check_targets: cannot read $odb"
-  exit 1
-fi
+for input in "$odb" "$cts_odb"; do
+  if [ ! -r "$input" ]; then
+    echo "test_check_targets: cannot read $input"
+    exit 1
+  fi
+done
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 errors=0
@@ -72,6 +75,20 @@ status=0
 KVC_FLOORPLAN_ODB=$(dirname "$odb")/2_floorplan.odb \
   bash "$check" --only floorplan kvc_slice "$work/broken.odb" > "$work/chain.log" 2>&1 || status=$?
 expect "chain broken at $(sed -n 's/^broken at //p' "$work/break.log")" "$work/chain.log" "^FAIL  scan chains stitched +15 of 16" $status
+
+# One flip-flop clocked late, from tests/cases
+KVC_IN=$cts_odb KVC_OUT=$work/late.odb timeout 600 openroad -exit -no_init -no_splash -threads 1 \
+  "$root/tests/cases/check_targets_skew_late_flop.tcl" > "$work/late_build.log" 2>&1
+late=$(sed -n 's/^late flop //p' "$work/late_build.log" | tr -d '\\')
+if [ -z "$late" ] || [ ! -r "$work/late.odb" ]; then
+  echo "not ok  could not delay a flip-flop's clock"
+  tail -5 "$work/late_build.log"
+  exit 1
+fi
+status=0
+bash "$check" --only clocks kvc_slice "$work/late.odb" > "$work/late.log" 2>&1 || status=$?
+pattern=$(printf '%s' "to $late/CLK) over" | sed 's/[][\.*^$()+?{}|]/\\&/g')
+expect "clock of $late delayed" "$work/late.log" "^FAIL  core_clk skew \(slow\) +[0-9.]+ ps \(.*$pattern.*budget 40 ps" $status
 
 if [ $errors -gt 0 ]; then
   echo "test_check_targets: $errors failed"
