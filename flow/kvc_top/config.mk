@@ -95,6 +95,6 @@ include $(KVC_FLOW)/kvc_top/backend.mk
 export MAX_ROUTING_LAYER = M7
 
 # Runs
-# Detailed routing of the top took 6,054 s at 8 threads (run 10); it runs alone at 12.
+# Detailed routing of the top took 6,054 s at 8 threads (run 10), so the top runs at 12.
 export NUM_CORES = 12
 export OR_SEED = 7
