@@ -212,11 +212,11 @@ $(KVC_SLICE)/finish.stamp: $(KVC_SLICE)/eco.stamp kvc-always
 
 $(KVC_TOP)/cts.stamp: $(KVC_TOP)/place.stamp kvc-always
 	$(call kvc_stage,$@,$< $(KVC_FLOW_DIR)/kvc_top/backend.mk $(KVC_SCRIPTS)/pre_cts.tcl $(KVC_SCRIPTS)/post_cts.tcl $(KVC_SCRIPTS)/macro_clock_buffers.tcl $(KVC_SCRIPTS)/scan_stitch_top.tcl $(KVC_SCRIPTS)/clock_balance.tcl $(KVC_SCRIPTS)/post_cts_top.tcl \
-	  $(KVC_SCRIPTS)/pre_cts_top.tcl $(KVC_SCRIPTS)/clone_clock_gates.tcl $(KVC_SCRIPTS)/repair_grt_top.tcl, \
+	  $(KVC_SCRIPTS)/pre_cts_top.tcl $(KVC_SCRIPTS)/clone_clock_gates.tcl, \
 	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) do-cts)
 
 $(KVC_TOP)/grt.stamp: $(KVC_TOP)/cts.stamp kvc-always
-	$(call kvc_stage,$@,$< $(KVC_FLOW_DIR)/kvc_top/route.mk, \
+	$(call kvc_stage,$@,$< $(KVC_FLOW_DIR)/kvc_top/route.mk $(KVC_SCRIPTS)/post_grt_top.tcl, \
 	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) do-grt)
 
 # The routed slice's edge strips blocked for the top's router (flow/scripts/pre_route_top.tcl)

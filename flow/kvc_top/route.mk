@@ -6,3 +6,6 @@
 # its hold repair took about 20 endpoints a minute for 2,709 endpoints and was stopped.
 # What is left goes to the hold ECO on the routed top (flow/scripts/eco_hold.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Design repair and setup repair after global route, without the stock hold pass
+export POST_GLOBAL_ROUTE_TCL = $(KVC_FLOW)/scripts/post_grt_top.tcl

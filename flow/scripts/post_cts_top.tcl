@@ -6,7 +6,3 @@ proc repair_timing_helper {args} {
   kvc_repair_timing_helper_stock -max_buffer_percent $::env(KVC_MAX_BUFFER_PERCENT) {*}$args
 }
 source [file join [file dirname [info script]] post_cts.tcl]
-
-if {[info exists ::env(KVC_GRT_HOLD_MARGIN)]} {
-  source [file join [file dirname [info script]] repair_grt_top.tcl]
-}
