@@ -30,6 +30,7 @@ model:
 	bash scripts/run_murphi.sh
 
 include flow/flow.mk
+include flow/revb.mk
 
 # Mutants, once every bench run passes
 signoff-mutants:

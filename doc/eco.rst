@@ -1,0 +1,122 @@
+==========================
+Revision B ECO
+==========================
+
+Revision B is the closed revision A layout of ``kvc_slice`` and ``kvc_top`` brought to the next
+stepping's sign-off rules by an ECO on the routed databases. Two figures change (pineapple-kvc
+Specification, Budgets):
+
+=================================== ============ ============
+item                                revision A   revision B
+=================================== ============ ============
+hold uncertainty, every clock       5 ps         10 ps
+hold uncertainty, between clocks    25 ps        30 ps
+setup uncertainty                   30 ps        30 ps
+maximum transition                  150 ps       120 ps
+=================================== ============ ============
+
+The stricter hold figure adds 5 ps to every hold check, so endpoints that revision A closed with
+less than 5 ps to spare miss again. The lower transition limit catches long nets behind small
+drivers, mostly hold delay cells placed away from their load and the leaf clock nets of the
+write-buffer slots in the slice.
+
+What stays
+==========
+
+The RTL, the SRAM and register-file placement, the pins and the clock tree are frozen, and
+revision A's RTL and scripts are not changed. At each level the ECO may add at most 4% of cell
+area and move at most 5% of the cells, and setup must keep zero WNS in every mode (pineapple-kvc
+Specification, Revision B). Cells may be added, resized or moved within that budget.
+
+=================== ==================================================================
+frozen item         how it is kept
+=================== ==================================================================
+RTL and logic       only buffers, delay cells and sizes change; registers keep names
+pins and ports      no port is buffered or moved
+SRAMs, slices       no step moves a macro; the budget check fails if one moved
+clock tree          clock nets and the buffers that drive them are set dont_touch;
+                    registers keep their size during setup repair
+other cells         locked during legalization, so only new and resized cells move
+=================== ==================================================================
+
+Sign-off's ``frozen`` check compares each level with the revision A database the ECO started
+from, keeping logic, ports, pins, outline and clock tree. ``scripts/check_eco_budget.sh`` measures
+the added cell area and the moved cells against the same database and fails above 4% or 5%.
+Taps, fill and decap are left out of both figures, since the ECO places fill again.
+
+The ECO
+=======
+
+Both levels run the same script, ``eco/revb.tcl``, in one OpenROAD session on four threads:
+
+#. Read revision A's routed database, the revision B constraints, and revision A's parasitics
+   as sign-off extracted them (the slow corner at maximum RC, the fast one at minimum RC). Where
+   the level's sign-off run is missing or older than the database, the flow's own extraction
+   serves both corners.
+#. Set dont_touch on the clock nets and on the buffers and inverters that drive them. Clock gates
+   stay free, since their enables are data loads that repair must be able to buffer.
+#. Remove the fill and open an incremental global route.
+#. Repair transition (``repair_design``), then setup with the registers held at their size,
+   then hold with a 3 ps margin (``repair_timing -hold``), then transition and hold once more.
+   Endpoints that hold repair leaves get a chain of up to four HB1xp67 delay cells in front of
+   them where setup has 40 ps to spare. Each hold repair may add buffers up to 10% of the
+   instances, which on the slice is about the 4% area budget in HB1xp67 cells. Clock gates
+   take back their own size if repair changed it.
+#. Lock every unchanged cell, legalize, and unlock them again.
+#. Remove the wires of every net on a new or resized cell, close the incremental global route,
+   and route in detail. If the router stops on a pin with no access point (DRT-1231), the nets of
+   the changed cells' neighbours are rerouted too and the router runs again.
+#. Place fill, connect the supplies, and write ``5_route.odb``. The flow's own finish and GDS
+   steps then write the database, netlist, SPEF and GDS.
+
+Transition repair runs twice, because the hold cells it puts in can themselves drive a load too
+far away. Setup repair gives every endpoint 10 ps to spare on the read parasitics, since the nets
+that the ECO changes keep revision A's wiring until they are routed again. For the same reason
+the transition report written after repair (``revb_slew_after.rpt``) still lists some nets that
+repair has split, and only the extraction after routing is a true count.
+
+The retry after DRT-1231 is expensive. The changed cells are spread over the whole slice, so
+their neighbours' nets are most of the slice's nets, and the second detailed route is close to a
+full one.
+
+Note that the ECO cannot mend a clock pin over 120 ps, because every clock net is dont_touch. In
+the routed slice before revision A's hold ECO, the leaf clock buffers of the write-buffer slots
+sit up to 40 um from the BUFx12 that drives them, and their inputs see about 250 ps at SS. Those
+pins need a change to the clock tree, which revision B freezes. The clock tree is also why hold at the top still depends on the
+slices' clock insertion as revision A left it, and the slice's hold margin of 3 ps does not cover
+the 4 to 6 ps by which hold inside a block reads worse in flat timing than alone.
+
+The slice goes first. Its revision B views (abstract, Liberty at each corner, netlist, SPEF and
+GDS) are written from its final database as in revision A. The top then reads them: its slice
+instances take the revision B abstract in place of revision A's, which the top's database
+still holds, and the top is timed with the revision B Liberty.
+
+Running it
+==========
+
+::
+
+    make slice-revb slice-revb-views slice-revb-check
+    make top-revb top-revb-check
+    signoff run signoff/kvc_slice_revb.toml --out build/signoff/kvc_slice_revb
+    signoff run signoff/kvc_top_revb.toml --out build/signoff/kvc_top_revb
+
+The results go to ``build/kvc_slice_revb`` and ``build/kvc_top_revb``, with revision A's
+database and synthesized netlist copied to ``reva/`` in each. ``KVC_REVA_STAGES=0`` takes
+revision A's results as they stand instead of bringing its stages up to date first.
+
+Results
+=======
+
+================================ ============== ==============
+item                             kvc_slice      kvc_top
+================================ ============== ==============
+cells added                      not yet run    not yet run
+added cell area                  not yet run    not yet run
+cells moved                      not yet run    not yet run
+nets rerouted                    not yet run    not yet run
+setup WNS, SS                    not yet run    not yet run
+hold WNS, FF                     not yet run    not yet run
+pins over 120 ps                 not yet run    not yet run
+sign-off verdict                 not yet run    not yet run
+================================ ============== ==============

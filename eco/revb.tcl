@@ -1,0 +1,341 @@
+# Revision B ECO on a routed revision A database (kvc_slice and kvc_top)
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+proc kvc_worst {} {
+  set out {}
+  foreach scene [sta::scenes] {
+    lappend out [format "%s setup %.1f hold %.1f" $scene \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+  return [join $out ", "]
+}
+
+proc kvc_slew_count {file} {
+  report_check_types -max_slew -violators > $file
+  set fh [open $file]
+  set count [regexp -all {\(VIOLATED\)} [read $fh]]
+  close $fh
+  return $count
+}
+
+# Signal nets on the pins of the given instances
+proc kvc_signal_nets {insts} {
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![$net isDoNotTouch]} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Revision A database, revision B constraints, sign-off parasitics
+read_db $::env(KVC_REVA_ODB)
+
+# Hardened blocks take their revision B abstract. The database keeps the one it was laid out
+# with, and a library of that name is not read again, so each file needs a name of its own.
+if {[info exists ::env(KVC_BLOCK_LEFS)]} {
+  foreach lef $::env(KVC_BLOCK_LEFS) {
+    set name [file rootname [file tail $lef]]
+    if {[[ord::get_db] findLib $name] ne "NULL"} {
+      error "revb: a library named $name is already in the database"
+    }
+    read_lef -library $lef
+    set library [[ord::get_db] findLib $name]
+    if {$library eq "NULL"} {
+      error "revb: $lef not read"
+    }
+    foreach master [$library getMasters] {
+      set swapped 0
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq [$master getName] && [$inst getMaster] ne $master} {
+          if {![$inst swapMaster $master]} {
+            error "revb: [$inst getName] does not take the abstract in $lef"
+          }
+          incr swapped
+        }
+      }
+      puts "revb: $swapped instances of [$master getName] take the abstract in $lef"
+    }
+  }
+}
+set ::clock_tree_built 1
+read_sdc $::env(KVC_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+foreach corner $::env(CORNERS) {
+  set spef $::env(KVC_SPEF_[string toupper $corner])
+  puts "revb: $corner corner parasitics from $spef"
+  read_spef -corner $corner $spef
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(REPORTS_DIR)
+puts "revb: revision A under revision B constraints: [kvc_worst] ps"
+puts "revb: [kvc_slew_count $reports/revb_slew_before.rpt] pins over the transition limit"
+
+# Starting point of every instance
+set start [dict create]
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  dict set start [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+}
+
+# Clock nets and the cells that drive them stay as they are. A clock gate's enable is a data
+# load, which repair_design stops on (RSZ-3006) when the gate is dont_touch, so gates are
+# left free and take their own size back after repair.
+set clock_nets [sta::find_all_clk_nets]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $net
+  }
+}
+set is_clock [dict create]
+foreach net $clock_nets {
+  dict set is_clock $net 1
+}
+set clock_cells {}
+set clock_gates {}
+foreach net [dict keys $is_clock] {
+  set_dont_touch [sta::find_net [$net getName]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set gate 0
+    foreach input [$inst getITerms] {
+      set input_net [$input getNet]
+      if {[$input isInputSignal] && $input_net ne "NULL" && ![dict exists $is_clock $input_net]} {
+        set gate 1
+      }
+    }
+    if {$gate} {
+      lappend clock_gates $inst
+    } else {
+      lappend clock_cells $inst
+    }
+  }
+}
+set clock_cells [lsort -unique $clock_cells]
+set clock_gates [lsort -unique $clock_gates]
+foreach inst $clock_cells {
+  set_dont_touch [sta::find_instance [$inst getName]]
+}
+puts "revb: [dict size $is_clock] clock nets and [llength $clock_cells] clock cells kept, [llength $clock_gates] clock gates"
+
+remove_fillers
+global_route -start_incremental
+
+# Transition, setup, then hold
+# The platform bars every *xp* cell. HB1xp67 is let back in for hold, as in the tree stage.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
+repair_design -slew_margin 5
+puts "revb: after transition repair: [kvc_worst] ps"
+
+# Registers keep their size in setup repair, so that the tree's sinks stay in place. Hold
+# repair needs them free: it puts no buffer in front of a load that is dont_touch.
+set registers {}
+foreach cell [all_registers -cells] {
+  if {![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+    lappend registers $cell
+  }
+}
+set_dont_touch $registers
+repair_timing -setup -setup_margin 10 -skip_last_gasp
+unset_dont_touch $registers
+puts "revb: after setup repair: [kvc_worst] ps"
+
+# Hold repair stops with an error at its buffer limit (RSZ-0060). What it has put in by then
+# stays, and the delay cells below take the rest.
+proc kvc_repair_hold {margin} {
+  if {[catch {repair_timing -hold -hold_margin $margin -setup_margin 5 -max_buffer_percent 10} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "revb: hold repair stopped at its buffer limit"
+  }
+}
+set hold_margin 3.0
+kvc_repair_hold $hold_margin
+puts "revb: after hold repair: [kvc_worst] ps"
+
+# Hold cells far from their loads break the transition limit, and mending that can cost hold
+repair_design -slew_margin 5
+kvc_repair_hold $hold_margin
+puts "revb: after the second round: [kvc_worst] ps"
+
+# Endpoints that hold repair left get a chain of delay cells in front of them, where setup
+# has room. repair_timing -hold stops short on a few endpoints in every round (RSZ-0064).
+set delay_cell HB1xp67_ASAP7_75t_R
+set cell_delay_fast 10.0
+set setup_reserve 40.0
+set max_cells 4
+set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max $hold_margin -sort_by_slack]
+set found {}
+foreach path_end $ends {
+  lappend found [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
+}
+set inserted 0
+set left 0
+foreach entry $found {
+  lassign $entry pin_name hold
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "" || $pin eq "NULL" || [get_property $pin direction] ne "input"} {
+    puts [format "revb: left %s: hold %.1f ps at a port" $pin_name $hold]
+    incr left
+    continue
+  }
+  set setup [get_property $pin slack_max]
+  if {$setup eq "" || $setup < $setup_reserve} {
+    puts [format "revb: left %s: hold %.1f ps, setup %s ps" $pin_name $hold $setup]
+    incr left
+    continue
+  }
+  set db_inst [sta::sta_to_db_inst [$pin instance]]
+  set iterm [$db_inst findITerm [lindex [split $pin_name /] end]]
+  lassign [$iterm getAvgXY] ok x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set count [expr {min($max_cells, int(ceil(($hold_margin - $hold) / $cell_delay_fast)))}]
+  set load_pins [list $pin_name]
+  for {set i 0} {$i < $count} {incr i} {
+    set name kvc_revb_hold_[incr inserted]
+    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $load_pins -location $location \
+      -buffer_name $name -net_name ${name}_net]
+    set load_pins [list "[get_full_name $buffer]/A"]
+  }
+}
+puts "revb: [llength $found] endpoints left by hold repair, $inserted delay cells put in, $left left"
+puts "revb: after delay cells: [kvc_worst] ps"
+puts "revb: [kvc_slew_count $reports/revb_slew_after.rpt] pins over the transition limit"
+
+foreach inst $clock_gates {
+  set master [lindex [dict get $start [$inst getName]] 0]
+  if {[[$inst getMaster] getName] ne $master} {
+    puts "revb: clock gate [$inst getName] back from [[$inst getMaster] getName] to $master"
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+}
+
+# Legalize with every unchanged cell locked, so that only new and resized cells move
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start $name] || [lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {200 40}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set added 0
+set resized 0
+set moved 0
+foreach inst $changed {
+  set name [$inst getName]
+  if {![dict exists $start $name]} {
+    incr added
+    continue
+  }
+  incr resized
+  lassign [dict get $start $name] master x y orient
+  lassign [$inst getLocation] new_x new_y
+  if {$new_x != $x || $new_y != $y || [$inst getOrient] ne $orient} {
+    incr moved
+  }
+}
+puts "revb: $added cells added, $resized resized, $moved of them moved"
+
+# Reroute the nets of new and changed cells
+set touched [lsort -unique [kvc_signal_nets $changed]]
+puts "revb: [llength $touched] nets to reroute"
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+
+set route_args [list -output_drc $reports/revb_drc.rpt -verbose 1]
+if {[info exists ::env(OR_SEED)]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+if {[catch {detailed_route {*}$route_args} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+
+  # A neighbour's wire can end on a pin whose access point a new cell has taken
+  # (DRT-1231). Their nets are rerouted as well, clock nets aside.
+  puts "revb: detailed routing stopped: $message"
+  set reach [expr {round(1.0 * $dbu)}]
+  set bin [expr {5 * $dbu}]
+  set boxes [dict create]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set expanded [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    lassign $expanded x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        dict lappend boxes "$bx,$by" $expanded
+      }
+    }
+  }
+  set neighbours {}
+  foreach other [$block getInsts] {
+    set obox [$other getBBox]
+    set hit 0
+    for {set bx [expr {[$obox xMin] / $bin}]} {!$hit && $bx <= [$obox xMax] / $bin} {incr bx} {
+      for {set by [expr {[$obox yMin] / $bin}]} {!$hit && $by <= [$obox yMax] / $bin} {incr by} {
+        if {![dict exists $boxes "$bx,$by"]} {
+          continue
+        }
+        foreach box [dict get $boxes "$bx,$by"] {
+          lassign $box x0 y0 x1 y1
+          if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend neighbours $other
+    }
+  }
+  set more [lsort -unique [kvc_signal_nets $neighbours]]
+  puts "revb: [llength $more] nets of neighbouring cells to reroute"
+  global_route -start_incremental
+  foreach net $more {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+puts "revb: done"

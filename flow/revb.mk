@@ -1,0 +1,117 @@
+# Revision B: hold and transition ECO on the routed revision A databases of both levels
+
+KVC_SLICE_REVB = $(KVC_BUILD)/kvc_slice_revb
+KVC_TOP_REVB = $(KVC_BUILD)/kvc_top_revb
+KVC_ECO_DIR = $(abspath $(KVC_FLOW_DIR)/../eco)
+KVC_SLICE_RESULTS = $(KVC_SLICE)/results/asap7/kvc_slice/base
+KVC_SLICE_REVB_RESULTS = $(KVC_SLICE_REVB)/results/asap7/kvc_slice/base
+KVC_TOP_REVB_RESULTS = $(KVC_TOP_REVB)/results/asap7/kvc_top/base
+
+# Routing results depend on the thread count, so revision B always runs on four
+KVC_REVB_CORES = 4
+
+# $(1) level
+kvc_revb_orfs = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(KVC_FLOW_DIR)/$(1)/config.mk \
+  WORK_HOME=$(KVC_BUILD)/$(1)_revb \
+  DONT_USE_CELLS="$(KVC_DONT_USE)" \
+  NUM_CORES=$(KVC_REVB_CORES) \
+  KVC_SDC=$(KVC_FLOW_DIR)/$(1)/$(1)_revb.sdc
+
+# Revision A's parasitics as sign-off extracted them (slow corner with maximum RC, fast with
+# minimum), from the whole sign-off run of that level. Where that run is missing or older than
+# the database, the flow's own extraction serves both corners.
+# $(1) level, $(2) sign-off corner
+kvc_revb_signoff_spef = $(firstword $(wildcard $(KVC_BUILD)/signoff/$(1)/parasitics/$(2).spef \
+  $(KVC_BUILD)/signoff/$(1)/parasitics/*$(2)*.spef))
+kvc_revb_spef = $$(spef="$(call kvc_revb_signoff_spef,$(1),$(2))"; \
+  results=$(KVC_BUILD)/$(1)/results/asap7/$(1)/base; \
+  if [ -n "$$spef" ] && [ "$$spef" -nt $$results/6_final.odb ]; then echo $$spef; else echo $$results/6_final.spef; fi)
+kvc_revb_spef_inputs = $(KVC_BUILD)/$(1)/results/asap7/$(1)/base/6_final.spef \
+  $(call kvc_revb_signoff_spef,$(1),SS) $(call kvc_revb_signoff_spef,$(1),FF)
+
+# Revision A's own stages are brought up to date first. With KVC_REVA_STAGES=0 its results
+# are taken as they stand, so that revision B can run beside a revision A build.
+KVC_REVA_STAGES ?= 1
+ifeq ($(KVC_REVA_STAGES),1)
+KVC_SLICE_REVA_STAMP = $(KVC_SLICE)/finish.stamp
+KVC_TOP_REVA_STAMP = $(KVC_TOP)/finish.stamp
+endif
+
+# $(1) level, $(2) revision B folder, $(3) slow SPEF, $(4) fast SPEF, $(5) more settings
+kvc_revb_eco = mkdir -p $(2)/reva && \
+  cp $(KVC_BUILD)/$(1)/results/asap7/$(1)/base/6_final.odb $(KVC_BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v $(2)/reva/ && \
+  KVC_REVA_ODB=$(2)/reva/6_final.odb KVC_SPEF_SLOW=$(3) KVC_SPEF_FAST=$(4) \
+    $(call kvc_revb_orfs,$(1)) $(5) RUN_SCRIPT=$(KVC_ECO_DIR)/revb.tcl RUN_LOG_NAME_STEM=5_4_revb run
+
+KVC_REVB_SCRIPTS = $(KVC_ECO_DIR)/revb.tcl $(KVC_FLOW_DIR)/revb.mk
+
+.PHONY: slice-revb slice-revb-views slice-revb-check top-revb top-revb-check
+slice-revb: $(KVC_SLICE_REVB)/finish.stamp
+slice-revb-views: $(KVC_SLICE_REVB)/views.stamp
+top-revb: $(KVC_TOP_REVB)/finish.stamp
+
+# kvc_slice
+$(KVC_SLICE_REVB)/eco.stamp: $(KVC_SLICE_REVA_STAMP) kvc-always
+	$(call kvc_stage,$@,$(KVC_SLICE_RESULTS)/6_final.odb $(KVC_SLICE_RESULTS)/1_2_yosys.v \
+	  $(call kvc_revb_spef_inputs,kvc_slice) $(KVC_REVB_SCRIPTS) \
+	  $(KVC_FLOW_DIR)/kvc_slice/kvc_slice.sdc $(KVC_FLOW_DIR)/kvc_slice/kvc_slice_revb.sdc, \
+	  $(call kvc_revb_eco,kvc_slice,$(KVC_SLICE_REVB),$(call kvc_revb_spef,kvc_slice,SS),$(call kvc_revb_spef,kvc_slice,FF),))
+
+$(KVC_SLICE_REVB)/finish.stamp: $(KVC_SLICE_REVB)/eco.stamp kvc-always
+	$(call kvc_stage,$@,$<, \
+	  $(call kvc_revb_orfs,kvc_slice) $(KVC_FINISH_STEPS))
+
+# Views for the top: abstract and Liberty at each corner, one corner a session, then the
+# netlist, parasitics and GDS beside them. The abstract is renamed apart from revision A's,
+# which the top's database still holds.
+$(KVC_SLICE_REVB)/views.stamp: $(KVC_SLICE_REVB)/finish.stamp kvc-always
+	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/write_views.tcl, \
+	  mkdir -p $(KVC_SLICE_REVB)/views && \
+	  for corner in slow fast typical; do \
+	    $(call kvc_revb_orfs,kvc_slice) CORNERS=$$corner KVC_VIEWS=$(KVC_SLICE_REVB)/views \
+	      KVC_VIEWS_FROM=final RUN_SCRIPT=$(KVC_SCRIPTS)/write_views.tcl \
+	      RUN_LOG_NAME_STEM=views_final_$$corner run || exit 1; \
+	  done && \
+	  cp $(KVC_SLICE_REVB)/views/kvc_slice.lef $(KVC_SLICE_REVB)/views/kvc_slice_revb.lef && \
+	  for kind in v spef gds; do \
+	    cp $(KVC_SLICE_REVB_RESULTS)/6_final.$$kind $(KVC_SLICE_REVB)/views/kvc_slice_revb.$$kind || exit 1; \
+	  done)
+
+# Budget against revision A, and routed timing from the flow's extraction
+slice-revb-check: $(KVC_SLICE_REVB)/finish.stamp
+	@status=0; \
+	bash $(KVC_FLOW_DIR)/../scripts/check_eco_budget.sh --lists $(KVC_SLICE_REVB)/budget \
+	  $(KVC_SLICE_REVB)/reva/6_final.odb $(KVC_SLICE_REVB_RESULTS)/6_final.odb > $(KVC_SLICE_REVB)/budget.txt || status=1; \
+	cat $(KVC_SLICE_REVB)/budget.txt; \
+	$(call kvc_revb_orfs,kvc_slice) KVC_REPORT=$(KVC_SLICE_REVB)/final_timing.rpt \
+	  RUN_SCRIPT=$(KVC_SCRIPTS)/report_final.tcl RUN_LOG_NAME_STEM=report_final run > /dev/null || status=1; \
+	head -n 9 $(KVC_SLICE_REVB)/final_timing.rpt; \
+	exit $$status
+
+# kvc_top
+# The top is timed with the slice's revision B Liberty, and its slice instances take the
+# revision B abstract in place of the one revision A was laid out with.
+KVC_TOP_REVB_SLICE = KVC_SLICE_VIEWS=$(KVC_SLICE_REVB)/views
+
+$(KVC_TOP_REVB)/eco.stamp: $(KVC_TOP_REVA_STAMP) $(KVC_SLICE_REVB)/views.stamp kvc-always
+	$(call kvc_stage,$@,$(KVC_TOP_RESULTS)/6_final.odb $(KVC_TOP_RESULTS)/1_2_yosys.v \
+	  $(call kvc_revb_spef_inputs,kvc_top) $(KVC_SLICE_REVB)/views.stamp $(KVC_REVB_SCRIPTS) \
+	  $(KVC_FLOW_DIR)/kvc_top/kvc_top.sdc $(KVC_FLOW_DIR)/kvc_top/kvc_top_revb.sdc, \
+	  $(call kvc_revb_eco,kvc_top,$(KVC_TOP_REVB),$(call kvc_revb_spef,kvc_top,SS),$(call kvc_revb_spef,kvc_top,FF), \
+	    $(KVC_TOP_REVB_SLICE) KVC_BLOCK_LEFS=$(KVC_SLICE_REVB)/views/kvc_slice_revb.lef))
+
+$(KVC_TOP_REVB)/finish.stamp: $(KVC_TOP_REVB)/eco.stamp kvc-always
+	$(call kvc_stage,$@,$<, \
+	  $(call kvc_revb_orfs,kvc_top) $(KVC_TOP_REVB_SLICE) \
+	    ADDITIONAL_GDS=$(KVC_SLICE_REVB)/views/kvc_slice_revb.gds $(KVC_FINISH_STEPS))
+
+top-revb-check: $(KVC_TOP_REVB)/finish.stamp
+	@status=0; \
+	bash $(KVC_FLOW_DIR)/../scripts/check_eco_budget.sh --lists $(KVC_TOP_REVB)/budget \
+	  $(KVC_TOP_REVB)/reva/6_final.odb $(KVC_TOP_REVB_RESULTS)/6_final.odb > $(KVC_TOP_REVB)/budget.txt || status=1; \
+	cat $(KVC_TOP_REVB)/budget.txt; \
+	$(call kvc_revb_orfs,kvc_top) $(KVC_TOP_REVB_SLICE) KVC_REPORT=$(KVC_TOP_REVB)/final_timing.rpt \
+	  RUN_SCRIPT=$(KVC_SCRIPTS)/report_final.tcl RUN_LOG_NAME_STEM=report_final run > /dev/null || status=1; \
+	head -n 9 $(KVC_TOP_REVB)/final_timing.rpt; \
+	exit $$status
