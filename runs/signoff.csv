@@ -2,18 +2,18 @@ name,figure,value
 kvc_slice,bench_cycles,7021
 kvc_slice,bench_hit_latency_cycles,10
 kvc_slice,bench_lookups_mps,900.1
-kvc_slice,cell_area_um2,3766.89
-kvc_slice,core_area_um2,14729.2
-kvc_slice,die_area_um2,15267.8
+kvc_slice,cell_area_um2,3780.32
+kvc_slice,core_area_um2,14689.5
+kvc_slice,die_area_um2,15227.6
 kvc_slice,excepted_endpoints,0
 kvc_slice,exceptions,2
-kvc_slice,hold_slack_ns,0.000411
+kvc_slice,hold_slack_ns,-0.032852
 kvc_slice,period_ns,1.111
-kvc_slice,power_mw,47.6967
-kvc_slice,setup_slack_ns,-0.016314
-kvc_slice,synth_cells,15158
+kvc_slice,power_mw,47.7091
+kvc_slice,setup_slack_ns,0.001317
+kvc_slice,synth_cells,15078
 kvc_slice,timed_endpoints,25916
-kvc_slice,wire_length_um,211169
+kvc_slice,wire_length_um,207468
 kvc_top,bench_cycles,7021
 kvc_top,bench_hit_latency_cycles,10
 kvc_top,bench_lookups_mps,900.1
