@@ -24,6 +24,25 @@ export SETUP_SLACK_MARGIN = 30
 # Run 9's leaf clock buffers behind the ICGx1 gates of the write-buffer slots saw 0.20 ns of
 # slew at SS (flow/scripts/pre_cts.tcl).
 export KVC_ICG_MASTER = ICGx4_ASAP7_75t_R
+# Each slot gate drove about 415 registers along the whole strip, through up to 55 um of
+# level-3 wire (flow/scripts/pre_cts.tcl).
+export KVC_ICG_CLONE_SPAN = 45
+
+# Leaves more than KVC_BALANCE_TOLERANCE ps ahead of the 90th percentile at SS are delayed by
+# a buffer or two (flow/scripts/clock_balance.tcl, tree mode).
+# The port registers' branch is left as the builder made it: it launches S0, whose key
+# compare drives the SRAM address.
+export KVC_BALANCE_CLOCKS = core_clk
+export KVC_BALANCE_KEEP = kvc_port_*
+export KVC_BALANCE_MODE = tree
+export KVC_BALANCE_QUANTILE = 0.90
+export KVC_BALANCE_TOLERANCE = 8
+export KVC_BALANCE_STAGE_PS = 15
+export KVC_BALANCE_MAX_STAGES = 3
+export KVC_BALANCE_LOAD_BUFFER = BUFx12_ASAP7_75t_L
+export KVC_BALANCE_BUFFER = BUFx12_ASAP7_75t_L
+
+export KVC_LEAF_BUFFER_REACH = 15
 
 export KVC_PORT_BUFFER = BUFx4_ASAP7_75t_R
 

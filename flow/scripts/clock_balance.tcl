@@ -123,6 +123,19 @@ proc kvc_balance::loads {net} {
   return [list $sinks $children]
 }
 
+# Branches named in KVC_BALANCE_KEEP keep their arrival, and no net above them is delayed
+proc kvc_balance::kept {net} {
+  if {![info exists ::env(KVC_BALANCE_KEEP)]} {
+    return 0
+  }
+  foreach pattern $::env(KVC_BALANCE_KEEP) {
+    if {[string match $pattern [$net getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Shortfall below each net: the smallest one of the sinks it reaches
 proc kvc_balance::collect {net target shortfall_var} {
   upvar $shortfall_var shortfall
@@ -139,6 +152,10 @@ proc kvc_balance::collect {net target shortfall_var} {
     }
   }
   foreach child $children {
+    if {[kept $child]} {
+      set smallest 0.0
+      continue
+    }
     set below [collect $child $target shortfall]
     if {$below ne "" && ($smallest eq "" || $below < $smallest)} {
       set smallest $below
@@ -226,7 +243,9 @@ proc kvc_balance::apply {net added shortfall_var report_var} {
     }
   }
   foreach child $children {
-    apply $child $added shortfall report
+    if {![kept $child]} {
+      apply $child $added shortfall report
+    }
   }
 }
 

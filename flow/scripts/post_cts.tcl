@@ -37,6 +37,55 @@ if {[info exists ::env(KVC_MACRO_CLOCK_BUFFER)]} {
   source [file join [file dirname [info script]] macro_clock_buffers.tcl]
 }
 
+# Leaf clock buffers at their flip-flops
+# The builder left some leaf buffers of the slot gates' copies up to 73 um from their
+# flip-flops, and their nets broke the slew limit. A leaf buffer further than
+# KVC_LEAF_BUFFER_REACH um from the centre of its flip-flops moves there.
+if {[info exists ::env(KVC_LEAF_BUFFER_REACH)]} {
+  set reach [expr {round($::env(KVC_LEAF_BUFFER_REACH) * [$block getDbUnitsPerMicron])}]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || [llength $sinks] == 0 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set x 0
+    set y 0
+    set leaf 1
+    foreach iterm $sinks {
+      if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+      lassign [$iterm getAvgXY] found sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    if {!$leaf} {
+      continue
+    }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      [$driver getInst] setLocation $x $y
+      incr moved
+    }
+  }
+  puts "post_cts: $moved leaf clock buffers moved to their flip-flops"
+}
+
 # The platform bars every *xp* cell. The smallest hold delay cell is let back in, and
 # the larger ones stay out: HB4xp67 took 250 ps a stage at the slow corner, and strings of
 # them on paths shared with the SRAM write data broke setup by 540 ps.

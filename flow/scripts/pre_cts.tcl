@@ -127,3 +127,84 @@ if {[info exists ::env(KVC_ICG_MASTER)]} {
   }
   puts "pre_cts: $resized clock gates resized to $::env(KVC_ICG_MASTER)"
 }
+
+# Clock gates cloned by the place of their registers
+# A write-buffer slot's registers lie along the whole logic strip, so the builder hung up to
+# 55 um of level-3 wire below each slot gate, at 0.18 ns of slew and with the slots' leaves
+# far from the ungated ones. Each gate's registers are split in halves along the longer side
+# until a group spans at most KVC_ICG_CLONE_SPAN um, and each group gets a copy of the gate
+# at its centre, on the same clock, enable and test enable.
+proc kvc_split_sinks {sinks span} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $span || [llength $sinks] < 8} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [kvc_split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [kvc_split_sinks [lrange $sorted $half end] $span]]
+}
+
+if {[info exists ::env(KVC_ICG_CLONE_SPAN)]} {
+  set span [expr {round($::env(KVC_ICG_CLONE_SPAN) * [$block getDbUnitsPerMicron])}]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set cloned 0
+  foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    set groups [kvc_split_sinks $sinks $span]
+    set copy 0
+    foreach group $groups {
+      set x 0
+      set y 0
+      foreach sink $group {
+        incr x [lindex $sink 1]
+        incr y [lindex $sink 2]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      if {$copy == 0} {
+        $gate setLocation $x $y
+        incr copy
+        continue
+      }
+      set name "[$gate getName]_copy$copy"
+      set clone [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_copy$copy"]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      incr copy
+      incr cloned
+    }
+  }
+  puts "pre_cts: [llength $gates] clock gates, $cloned copies for groups over $::env(KVC_ICG_CLONE_SPAN) um"
+}
