@@ -42,7 +42,10 @@ export KVC_BALANCE_MAX_STAGES = 3
 export KVC_BALANCE_LOAD_BUFFER = BUFx12_ASAP7_75t_L
 export KVC_BALANCE_BUFFER = BUFx12_ASAP7_75t_L
 
+export KVC_HOLD_CELL_REACH = 5
 export KVC_LEAF_BUFFER_REACH = 15
+# The channels are 6 um wide and full at their north end, so the second try reaches along them
+export KVC_LEGALIZE_REACH = 10 3 8 40
 
 export KVC_PORT_BUFFER = BUFx4_ASAP7_75t_R
 

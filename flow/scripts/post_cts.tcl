@@ -106,7 +106,68 @@ if {[info exists ::env(KVC_BALANCE_CLOCKS)]} {
 repair_design_helper
 repair_timing_helper
 
-# The logic strip below the SRAM row is nearly full, and with the default reach of
-# 27 um some hold buffers and upsized cells found no site.
-detailed_placement -max_displacement {1500 200}
+# Hold cells beside their endpoints
+# Hold repair puts its delay cells at the driver, so an HB1xp67 was left driving up to 60 um
+# of wire to its endpoint, at up to 0.21 ns of slew. Each chain of them is moved onto its
+# endpoint, the driver's net takes the length instead, and hold is repaired again for what
+# the shorter wire no longer delays.
+if {[info exists ::env(KVC_HOLD_CELL_REACH)]} {
+  set reach [expr {round($::env(KVC_HOLD_CELL_REACH) * [$block getDbUnitsPerMicron])}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    set cell $inst
+    set endpoint ""
+    while {$endpoint eq ""} {
+      set loads {}
+      foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} {
+        break
+      }
+      set next [[lindex $loads 0] getInst]
+      if {[string match hold* [$next getName]]} {
+        set cell $next
+      } else {
+        set endpoint [lindex $loads 0]
+      }
+    }
+    if {$endpoint eq ""} {
+      continue
+    }
+    lassign [$endpoint getAvgXY] found x y
+    lassign [$inst getLocation] inst_x inst_y
+    if {abs($x - $inst_x) + abs($y - $inst_y) > $reach} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "post_cts: $moved hold cells moved onto their endpoints"
+  estimate_parasitics -placement
+  repair_timing_helper -hold
+}
+
+# Legalization
+# The logic strip below the SRAM row is the fullest part of the slice. With the default
+# reach of 27 um some hold buffers and upsized cells found no site there, so a run may
+# name short reaches to try in turn (KVC_LEGALIZE_REACH, x and y in um) before a long one.
+# With the long reach alone, hold cells had ended up to 60 um from their endpoints.
+set legalized 0
+if {[info exists ::env(KVC_LEGALIZE_REACH)]} {
+  foreach {reach_x reach_y} $::env(KVC_LEGALIZE_REACH) {
+    if {![catch {detailed_placement -max_displacement [list $reach_x $reach_y]} message]} {
+      set legalized 1
+      break
+    }
+    puts "post_cts: no legal place within $reach_x by $reach_y um ($message)"
+  }
+}
+if {!$legalized} {
+  detailed_placement -max_displacement {1500 200}
+}
 check_placement -verbose
