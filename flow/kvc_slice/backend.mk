@@ -13,14 +13,13 @@ export KVC_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export KVC_MACRO_CLOCK_PINS = clk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(KVC_FLOW)/scripts/post_cts.tcl
-# Run 9 signed off 23 ps short of setup at SS with no setup margin: routing without repair
-# at global route costs a few tens of picoseconds. It also missed hold at FF by 14 ps on 34
-# endpoints with a margin of 10. A hold margin of 30 (run 10, stopped at global route) put
-# in 10,790 hold buffers against run 9's 3,192, and global routing then kept about 12,000
-# overflowing gcells through 20 extra iterations in the logic strip. So the hold margin
-# stays at 10, and the few misses left after routing go to the ECO stage.
+# A hold margin of 30 (run 10, stopped at global route) put in 10,790 hold buffers and
+# global routing then overflowed in the logic strip, so it stays at 10, and the few misses
+# left after routing go to the ECO stage. Setup is repaired again at global route, and the
+# S0 key to SRAM address paths lost 30 to 40 ps from there to the routed extraction (runs
+# 10 and 12), so both repairs work to 60 ps.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 30
+export SETUP_SLACK_MARGIN = 60
 # Run 9's leaf clock buffers behind the ICGx1 gates of the write-buffer slots saw 0.20 ns of
 # slew at SS (flow/scripts/pre_cts.tcl).
 export KVC_ICG_MASTER = ICGx4_ASAP7_75t_R
