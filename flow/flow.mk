@@ -131,7 +131,7 @@ $(KVC_TOP)/report.stamp: $(KVC_TOP)/place.stamp kvc-always
 # Clock tree, routing and GDS
 # Global routing is a stage of its own, so that congestion and timing are judged there
 # before detailed routing starts.
-.PHONY: slice-cts slice-grt slice-route slice-repair slice-eco slice-finish top-cts top-grt top-route top-eco top-finish
+.PHONY: slice-cts slice-grt slice-route slice-eco slice-finish top-cts top-grt top-route top-eco top-finish
 slice-cts: $(KVC_SLICE)/cts.stamp
 slice-grt: $(KVC_SLICE)/grt.stamp
 slice-route: $(KVC_SLICE)/route.stamp
@@ -147,46 +147,20 @@ KVC_ROUTE_STEPS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 KVC_FINISH_STEPS = do-finish do-gds
 
 $(KVC_SLICE)/cts.stamp: $(KVC_SLICE)/place.stamp kvc-always
-	$(call kvc_stage,$@,$< $(KVC_FLOW_DIR)/kvc_slice/backend.mk $(KVC_SCRIPTS)/pre_cts.tcl $(KVC_SCRIPTS)/post_cts.tcl $(KVC_SCRIPTS)/macro_clock_buffers.tcl $(KVC_SCRIPTS)/scan_stitch.tcl, \
+	$(call kvc_stage,$@,$< $(KVC_FLOW_DIR)/kvc_slice/backend.mk $(KVC_SCRIPTS)/pre_cts.tcl $(KVC_SCRIPTS)/post_cts.tcl $(KVC_SCRIPTS)/macro_clock_buffers.tcl $(KVC_SCRIPTS)/scan_stitch.tcl $(KVC_SCRIPTS)/clock_balance.tcl, \
 	  $(call kvc_orfs,kvc_slice) do-cts)
 
 $(KVC_SLICE)/grt.stamp: $(KVC_SLICE)/cts.stamp kvc-always
 	$(call kvc_stage,$@,$< $(KVC_FLOW_DIR)/kvc_slice/route.mk, \
 	  $(call kvc_orfs,kvc_slice) do-grt)
 
-# The routed database is kept as 5_3_fillcell_routed.odb for the repair stage.
 $(KVC_SLICE)/route.stamp: $(KVC_SLICE)/grt.stamp kvc-always
 	$(call kvc_stage,$@,$<, \
-	  $(call kvc_orfs,kvc_slice) $(KVC_ROUTE_STEPS) && \
-	  cp $(KVC_SLICE)/results/asap7/kvc_slice/base/5_3_fillcell.odb \
-	    $(KVC_SLICE)/results/asap7/kvc_slice/base/5_3_fillcell_routed.odb)
-
-# Slew and setup repair on the routed slice: reads 5_3_fillcell_routed.odb and writes
-# 5_3_fillcell.odb (flow/scripts/eco_repair_slice.tcl). It stays out of the chain until the
-# hold ECO after it routes clean: in run 11 that ECO stopped with DRT-1231, and a whole
-# reroute after it ended at 3,287 violations. KVC_SLICE_REPAIR=1 puts it in.
-KVC_SLICE_REPAIR ?= 0
-ifeq ($(KVC_SLICE_REPAIR),1)
-KVC_SLICE_ECO_INPUT = $(KVC_SLICE)/repair.stamp
-KVC_SLICE_ECO_START = true
-else
-KVC_SLICE_ECO_INPUT = $(KVC_SLICE)/route.stamp
-KVC_SLICE_ECO_START = cp $(KVC_SLICE)/results/asap7/kvc_slice/base/5_3_fillcell_routed.odb \
-  $(KVC_SLICE)/results/asap7/kvc_slice/base/5_3_fillcell.odb
-endif
-
-slice-repair: $(KVC_SLICE)/repair.stamp
-$(KVC_SLICE)/repair.stamp: $(KVC_SLICE)/route.stamp kvc-always
-	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/eco_repair_slice.tcl, \
-	  for step in extract analyze edit; do \
-	    $(call kvc_orfs,kvc_slice) KVC_ECO_STEP=$$step RUN_SCRIPT=$(KVC_SCRIPTS)/eco_repair_slice.tcl \
-	      RUN_LOG_NAME_STEM=5_3_repair_$$step run || exit 1; \
-	  done)
+	  $(call kvc_orfs,kvc_slice) $(KVC_ROUTE_STEPS))
 
 # Hold ECO on the routed database: reads 5_3_fillcell.odb and writes 5_route.odb
-$(KVC_SLICE)/eco.stamp: $(KVC_SLICE_ECO_INPUT) kvc-always
-	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/eco_hold.tcl, \
-	  $(KVC_SLICE_ECO_START) && \
+$(KVC_SLICE)/eco.stamp: $(KVC_SLICE)/route.stamp kvc-always
+	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/eco_hold.tcl $(KVC_SCRIPTS)/eco_reroute.tcl, \
 	  for step in extract analyze edit; do \
 	    $(call kvc_orfs,kvc_slice) KVC_ECO_STEP=$$step RUN_SCRIPT=$(KVC_SCRIPTS)/eco_hold.tcl \
 	      RUN_LOG_NAME_STEM=5_4_eco_hold_$$step run || exit 1; \
@@ -222,7 +196,7 @@ KVC_TOP_ECO_LIST = $(KVC_TOP)/results/asap7/kvc_top/base/5_4_eco_hold.txt
 # renamed apart from their ports (flow/scripts/port_nets_top.tcl).
 KVC_TOP_RESULTS = $(KVC_TOP)/results/asap7/kvc_top/base
 $(KVC_TOP)/eco.stamp: $(KVC_TOP)/route.stamp $(KVC_SLICE_FINAL_VIEWS).stamp kvc-always
-	$(call kvc_stage,$@,$< $(KVC_SLICE_FINAL_VIEWS).stamp $(KVC_SCRIPTS)/eco_hold.tcl $(KVC_SCRIPTS)/port_nets_top.tcl $(KVC_FLOW_DIR)/kvc_top/eco.mk, \
+	$(call kvc_stage,$@,$< $(KVC_SLICE_FINAL_VIEWS).stamp $(KVC_SCRIPTS)/eco_hold.tcl $(KVC_SCRIPTS)/eco_reroute.tcl $(KVC_SCRIPTS)/port_nets_top.tcl $(KVC_FLOW_DIR)/kvc_top/eco.mk, \
 	  for step in extract analyze edit; do \
 	    if [ $$step = edit ]; then \
 	      echo "eco: $$(wc -l < $(KVC_TOP_ECO_LIST)) endpoints listed; the worst $(KVC_TOP_ECO_MAX_ENDPOINTS) taken"; \

@@ -9,8 +9,8 @@
 # touched nets incrementally, fills, and writes 5_route.odb for the finish stage.
 #
 # Following 'signoff help closing', ECOs: remove_fillers, global_route -start_incremental,
-# the edits, detailed_placement with the other cells locked, dbWire_destroy on each touched
-# net, global_route -end_incremental, detailed_route, fill, global_connect.
+# the edits, detailed_placement with the other cells locked, then the reroute of
+# flow/scripts/eco_reroute.tcl, fill and global_connect.
 #
 # Three sessions (KVC_ECO_STEP): 'extract' writes the routed database's SPEF, 'analyze'
 # reads it and lists the endpoints with the number of delay cells each needs, and 'edit' puts
@@ -144,62 +144,14 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets of the new cells' neighbours are rerouted too. Left in place, a neighbour's wire
-# ended on a pin whose access point the new cell had taken, and detailed_route stopped with
-# DRT-1231 (run 10's slice, u_wbuf/g_slot[0].key[26]/SE), as 'signoff help closing' warns.
-set reach [expr {round(1.0 * $dbu)}]
-set bin [expr {5 * $dbu}]
-set boxes [dict create]
+set changed {}
 foreach inst [$block getInsts] {
-  if {![string match kvc_eco_hold_* [$inst getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set expanded [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  lassign $expanded x0 y0 x1 y1
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      dict lappend boxes "$bx,$by" $expanded
-    }
+  if {[string match kvc_eco_hold_* [$inst getName]]} {
+    lappend changed $inst
   }
 }
-foreach other [$block getInsts] {
-  set obox [$other getBBox]
-  set hit 0
-  for {set bx [expr {[$obox xMin] / $bin}]} {!$hit && $bx <= [$obox xMax] / $bin} {incr bx} {
-    for {set by [expr {[$obox yMin] / $bin}]} {!$hit && $by <= [$obox yMax] / $bin} {incr by} {
-      if {![dict exists $boxes "$bx,$by"]} {
-        continue
-      }
-      foreach box [dict get $boxes "$bx,$by"] {
-        lassign $box x0 y0 x1 y1
-        if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
-          set hit 1
-          break
-        }
-      }
-    }
-  }
-  if {!$hit} {
-    continue
-  }
-  foreach iterm [$other getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend touched $net
-    }
-  }
-}
-puts "eco_hold: [llength [lsort -unique $touched]] nets to reroute"
-
-foreach net [lsort -unique $touched] {
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+source [file join [file dirname [info script]] eco_reroute.tcl]
+kvc_eco_reroute $changed $touched $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 
 # Fill and supplies as the fill stage made them
 filler_placement $::env(FILL_CELLS)

@@ -92,7 +92,7 @@ slice, the scan shift simulation of the placed slice and its test on a broken co
 | `cases` | regenerates `tests/cases` from the reference model |
 | `xcheck` | the four-state Icarus check |
 | `signoff-function`, `signoff-mutants` | sign-off's function checks on the RTL |
-| `slice-synth` to `slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-finish`, `slice-views`, `slice-report` | the slice flow stages (`slice-eco` is the hold ECO on the routed slice; `KVC_SLICE_REPAIR=1` puts the slew and setup repair of run 11 ahead of it) |
+| `slice-synth` to `slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-finish`, `slice-views`, `slice-report` | the slice flow stages (`slice-eco` is the hold ECO on the routed slice) |
 | `top-synth` to `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-finish`, `top-views`, `top-report` | the top flow stages (`KVC_SLICE_VIEWS_FROM=grt` starts the top from the globally routed slice; from `top-eco` on, the routed slice's views are read) |
 | `handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `power-sources` | `signoff/kvc_top.power.toml` from the routed top |
