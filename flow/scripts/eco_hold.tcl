@@ -130,10 +130,11 @@ foreach entry $entries {
 }
 puts "eco_hold: [llength $entries] endpoints, $inserted delay cells"
 
-# Only the new cells move
+# Only the new cells move. insert_buffer names a cell in the hierarchy of its load, so
+# those in front of SRAM pins are called u_value_low_way1/kvc_eco_hold_<N> and the like.
 set locked {}
 foreach inst [$block getInsts] {
-  if {![string match kvc_eco_hold_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![string match *kvc_eco_hold_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -146,7 +147,7 @@ check_placement -verbose
 
 set changed {}
 foreach inst [$block getInsts] {
-  if {[string match kvc_eco_hold_* [$inst getName]]} {
+  if {[string match *kvc_eco_hold_* [$inst getName]]} {
     lappend changed $inst
   }
 }
