@@ -154,12 +154,22 @@ pattern missed them, locked them where they were put, on the SRAM pins, and left
 illegal. The pattern now matches any hierarchy. The unchanged flow's ECO, whose endpoints were
 flip-flop pins, did not meet this.
 
+The corrected edit legalized the 38 cells and rerouted 693 nets (the unchanged flow's ECO
+rerouted 8,224), but detailed routing stopped once more on a scan enable pin far from any
+new cell::
+
+    [ERROR DRT-1231] Pin u_wbuf/g_slot\[7\].value\[1\]$_DFF_P_/SE does not have access point
+
+The retry in ``flow/scripts/eco_reroute.tcl`` did not take it, because the Tcl error carries
+only the code ``DRT-1231`` and not the message with the pin, so the script rethrew it. The pin
+name must be read from the router's log instead. Both failures so far were on a scan enable
+pin, whose net spans the slice and is rerouted whole when one of its pins neighbours a new cell.
+
 What did not run
 ----------------
 
-The session ended with the corrected hold ECO running. Its reroute
-(``flow/scripts/eco_reroute.tcl``), finish, views and the whole sign-off run have not run on
-this layout, so the slice has no sign-off figures from this run. The build folder was started
+The hold ECO has not completed, so finish, views and the whole sign-off run have not run on
+this layout, and the slice has no sign-off figures from this run. The build folder was started
 from the other build's synthesis and placement, and the tree, global-route and routing stamps
 were written again after comment-only edits to ``flow/scripts/post_cts.tcl`` and
 ``flow/kvc_slice/backend.mk`` and after ``flow/scripts/clock_balance.tcl`` joined the tree
