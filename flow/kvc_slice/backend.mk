@@ -13,17 +13,38 @@ export KVC_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export KVC_MACRO_CLOCK_PINS = clk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(KVC_FLOW)/scripts/post_cts.tcl
-# Run 9 signed off 23 ps short of setup at SS with no setup margin: routing without repair
-# at global route costs a few tens of picoseconds. It also missed hold at FF by 14 ps on 34
-# endpoints with a margin of 10. A hold margin of 30 (run 10, stopped at global route) put
-# in 10,790 hold buffers against run 9's 3,192, and global routing then kept about 12,000
-# overflowing gcells through 20 extra iterations in the logic strip. So the hold margin
-# stays at 10, and the few misses left after routing go to the ECO stage.
+# A hold margin of 30 (run 10, stopped at global route) put in 10,790 hold buffers and
+# global routing then overflowed in the logic strip, so it stays at 10, and the few misses
+# left after routing go to the ECO stage. Setup is repaired again at global route, and the
+# S0 key to SRAM address paths lost 30 to 40 ps from there to the routed extraction (runs
+# 10 and 12), so both repairs work to 60 ps.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 30
+export SETUP_SLACK_MARGIN = 60
 # Run 9's leaf clock buffers behind the ICGx1 gates of the write-buffer slots saw 0.20 ns of
 # slew at SS (flow/scripts/pre_cts.tcl).
 export KVC_ICG_MASTER = ICGx4_ASAP7_75t_R
+# Each slot gate drove about 415 registers along the whole strip, through up to 55 um of
+# level-3 wire (flow/scripts/pre_cts.tcl).
+export KVC_ICG_CLONE_SPAN = 45
+
+# Leaves more than KVC_BALANCE_TOLERANCE ps ahead of the 90th percentile at SS are delayed by
+# a buffer or two (flow/scripts/clock_balance.tcl, tree mode).
+# The port registers' branch is left as the builder made it: it launches S0, whose key
+# compare drives the SRAM address.
+export KVC_BALANCE_CLOCKS = core_clk
+export KVC_BALANCE_KEEP = kvc_port_*
+export KVC_BALANCE_MODE = tree
+export KVC_BALANCE_QUANTILE = 0.90
+export KVC_BALANCE_TOLERANCE = 8
+export KVC_BALANCE_STAGE_PS = 15
+export KVC_BALANCE_MAX_STAGES = 3
+export KVC_BALANCE_LOAD_BUFFER = BUFx12_ASAP7_75t_L
+export KVC_BALANCE_BUFFER = BUFx12_ASAP7_75t_L
+
+export KVC_HOLD_CELL_REACH = 5
+export KVC_LEAF_BUFFER_REACH = 15
+# The channels are 6 um wide and full at their north end, so the second try reaches along them
+export KVC_LEGALIZE_REACH = 10 3 8 40
 
 export KVC_PORT_BUFFER = BUFx4_ASAP7_75t_R
 

@@ -37,6 +37,55 @@ if {[info exists ::env(KVC_MACRO_CLOCK_BUFFER)]} {
   source [file join [file dirname [info script]] macro_clock_buffers.tcl]
 }
 
+# Leaf clock buffers at their flip-flops
+# The builder left some leaf buffers of the slot gates' copies up to 73 um from their
+# flip-flops, and their nets broke the slew limit. A leaf buffer further than
+# KVC_LEAF_BUFFER_REACH um from the centre of its flip-flops moves there.
+if {[info exists ::env(KVC_LEAF_BUFFER_REACH)]} {
+  set reach [expr {round($::env(KVC_LEAF_BUFFER_REACH) * [$block getDbUnitsPerMicron])}]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || [llength $sinks] == 0 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set x 0
+    set y 0
+    set leaf 1
+    foreach iterm $sinks {
+      if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+      lassign [$iterm getAvgXY] found sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    if {!$leaf} {
+      continue
+    }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      [$driver getInst] setLocation $x $y
+      incr moved
+    }
+  }
+  puts "post_cts: $moved leaf clock buffers moved to their flip-flops"
+}
+
 # The platform bars every *xp* cell. The smallest hold delay cell is let back in, and
 # the larger ones stay out: HB4xp67 took 250 ps a stage at the slow corner, and strings of
 # them on paths shared with the SRAM write data broke setup by 540 ps.
@@ -57,7 +106,68 @@ if {[info exists ::env(KVC_BALANCE_CLOCKS)]} {
 repair_design_helper
 repair_timing_helper
 
-# The logic strip below the SRAM row is nearly full, and with the default reach of
-# 27 um some hold buffers and upsized cells found no site.
-detailed_placement -max_displacement {1500 200}
+# Hold cells beside their endpoints
+# Hold repair puts its delay cells at the driver, so an HB1xp67 was left driving up to 60 um
+# of wire to its endpoint, at up to 0.21 ns of slew. Each chain of them is moved onto its
+# endpoint, the driver's net takes the length instead, and hold is repaired again for what
+# the shorter wire no longer delays.
+if {[info exists ::env(KVC_HOLD_CELL_REACH)]} {
+  set reach [expr {round($::env(KVC_HOLD_CELL_REACH) * [$block getDbUnitsPerMicron])}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    set cell $inst
+    set endpoint ""
+    while {$endpoint eq ""} {
+      set loads {}
+      foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} {
+        break
+      }
+      set next [[lindex $loads 0] getInst]
+      if {[string match hold* [$next getName]]} {
+        set cell $next
+      } else {
+        set endpoint [lindex $loads 0]
+      }
+    }
+    if {$endpoint eq ""} {
+      continue
+    }
+    lassign [$endpoint getAvgXY] found x y
+    lassign [$inst getLocation] inst_x inst_y
+    if {abs($x - $inst_x) + abs($y - $inst_y) > $reach} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "post_cts: $moved hold cells moved onto their endpoints"
+  estimate_parasitics -placement
+  repair_timing_helper -hold
+}
+
+# Legalization
+# The logic strip below the SRAM row is the fullest part of the slice. With the default
+# reach of 27 um some hold buffers and upsized cells found no site there, so a run may
+# name short reaches to try in turn (KVC_LEGALIZE_REACH, x and y in um) before a long one.
+# With the long reach alone, hold cells had ended up to 60 um from their endpoints.
+set legalized 0
+if {[info exists ::env(KVC_LEGALIZE_REACH)]} {
+  foreach {reach_x reach_y} $::env(KVC_LEGALIZE_REACH) {
+    if {![catch {detailed_placement -max_displacement [list $reach_x $reach_y]} message]} {
+      set legalized 1
+      break
+    }
+    puts "post_cts: no legal place within $reach_x by $reach_y um ($message)"
+  }
+}
+if {!$legalized} {
+  detailed_placement -max_displacement {1500 200}
+}
 check_placement -verbose
