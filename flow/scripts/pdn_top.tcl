@@ -14,9 +14,11 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# One VDD and one VSS strap every 5.4 um. At 10.8 um run 11 dropped 2.95% (VDD) and 3.01% (VSS)
-# inside u_slice_nw, where each slice's current reaches its M6 pins only at the M7 crossings.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
+# One VDD and one VSS strap every 5.4 um, at half run 11's width. At 10.8 um run 11 dropped
+# 2.95% (VDD) inside u_slice_nw, where each slice's current reaches its M6 pins only at the M7
+# crossings. Straps of run 11's width every 5.4 um kept run 12's global route in overflow
+# for an hour, and these take about the M7 tracks that run 11's did.
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.128 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -19,7 +19,8 @@
 | 10 | 96e149a | kvc_top | detailed route, 0 violations | -0.135 (GR) | -6.43 (GR) | -0.095 (GR, FF) | 0 | 0 router violations | | run10-both-levels.rst |
 | 11 | 944a37e | kvc_slice | run 10's GDS, whole sign-off again (SIGNOFF OPEN); repair ECO on a copy, not taken | -0.016 | -0.032 (sign-off) | +0.0004 | 0 | 0 | 3,767 | run11-top-signoff.rst |
 | 11 | 944a37e | kvc_top | GDS without hold ECO (layout of fb2ac57), whole sign-off (SIGNOFF OPEN), flat timing | -0.104 | -4.21 (sign-off) | -0.071 (FF) | 0 | 0 | 8,150 | run11-top-signoff.rst |
-| 12 | see record | kvc_slice | detailed route, 0 violations; hold ECO of 38 cells stopped with DRT-1231 | +0.030 (flow SPEF) | | -0.0018 (flow SPEF, FF) | 0 | 0 router violations | | run12-slice-closure.rst |
+| 12 | 84c3724 | kvc_slice | run 11's flow rebuilt: GDS without hold ECO, whole sign-off (SIGNOFF OPEN) | +0.001 | 0.000 (sign-off) | -0.033 (FF) | 0 | 0 | 3,780 | run12-top-tree.rst |
+| 12 | 207d092 | kvc_slice | closure flow: detailed route, 0 violations; hold ECO of 38 cells stopped with DRT-1231 | +0.030 (flow SPEF) | | -0.0018 (flow SPEF, FF) | 0 | 0 router violations | | run12-slice-closure.rst |
 
 Runs 6 to 9 were made in a session whose commits did not land. Its files were committed again as
 d553f30, df8c5c3 and 0342b61, so the commits named for those runs are not in this history.
