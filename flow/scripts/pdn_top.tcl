@@ -16,8 +16,9 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # One VDD and one VSS strap every 5.4 um, at half run 11's width. At 10.8 um run 11 dropped
 # 2.95% (VDD) inside u_slice_nw, where each slice's current reaches its M6 pins only at the M7
-# crossings. Straps of run 11's width every 5.4 um kept run 12's global route in overflow
-# for an hour, and these take about the M7 tracks that run 11's did.
+# crossings. With straps of run 11's width every 5.4 um, run 12's global route was still in
+# overflow iterations after an hour (its tree was new too), so these keep to about the M7
+# tracks that run 11's straps took.
 add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.128 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
