@@ -118,7 +118,7 @@ at the ``axil_aclk`` root. Hold repair fixed 8,125 endpoints with 8,331 hold buf
 
 Global routing did not converge. After pin access (312 s) the router ran its 30 extra
 iterations to remove overflow and started them again, 79 in all, and switched off the
-non-default rule of clock nets one by one to make room (``GRT-0273``). The stage was stopped
+non-default rule of four clock nets to make room (``GRT-0273``). The stage was stopped
 after about an hour, before the repair after global route had run. Three things were new at
 once: M7 straps of run 11's width at half its pitch, which take about twice the M7 tracks over
 the band, the 237 gate copies and their leaf nets, and a tree stage whose repair left 8,331
