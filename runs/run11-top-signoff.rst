@@ -135,7 +135,9 @@ Across the slice boundaries the worst setup path is a slice chain's last flip-fl
 ``u_slice_ne``'s ``sres_version`` into the top's return register (-0.033 ns). The first flat run,
 before the scan output nets were renamed, read -7e35 ns on every slice chain.
 
-On the routed top, ``scripts/scan_shift.sh`` passed 96 of 96 chains (461 s),
+On the routed top, ``scripts/scan_shift.sh`` passed 96 of 96 chains (461 s), chain 76 with its
+lock-up latch from ``axil_aclk`` to ``core_clk`` included (the ``axil_aclk`` leaves' mean is 22 ps
+after ``core_clk``'s at SS and 15 ps before it at FF),
 ``scripts/check_floorplan.sh`` passed 25 of 25 items and ``scripts/check_targets.sh`` 9 of 9:
 
 ==========================  =================================================
