@@ -161,15 +161,38 @@ new cell::
     [ERROR DRT-1231] Pin u_wbuf/g_slot\[7\].value\[1\]$_DFF_P_/SE does not have access point
 
 The retry in ``flow/scripts/eco_reroute.tcl`` did not take it, because the Tcl error carries
-only the code ``DRT-1231`` and not the message with the pin, so the script rethrew it. The pin
-name must be read from the router's log instead. Both failures so far were on a scan enable
-pin, whose net spans the slice and is rerouted whole when one of its pins neighbours a new cell.
+only the code ``DRT-1231`` and not the message with the pin, so the script rethrew it.
+
+The cause of DRT-1231
+---------------------
+
+The failing pins are not near the new cells. The router cuts a wire where its routing window
+ends, on a gcell line (570 nm apart here), and the database keeps the cut. In the slice of run
+11's flow, ``stored_value_low[121]`` reaches ``s3_value[121]/D`` on M2 in two pieces that meet
+at x = 84.930 um, which is gcell line 149, inside the pin (84.902 to 85.054 um), while the pin's
+only access point lies at 84.933 um, across the line. An incremental detailed route whose window
+ends on that line then holds the end of the wire on the pin but none of its access points, and
+stops. The error came in the pass whose windows end on that line (pass 2), in the hold ECO and in
+the revision B ECO alike. A scan of the routed slice found 24 nets whose wires end on a gcell
+line inside one of their own pins.
+
+On a copy of that routed slice, an ECO of three delay cells at least 20 um from all 24 pins
+stopped with the same DRT-1231 on ``s3_value[121]/D`` in pass 2 (147 nets rerouted). With the
+24 split nets rerouted as well, it ended with no violation (594, 165, 147, 1 and 0 after the
+passes, 61 minutes at 2 threads). ``flow/scripts/eco_reroute.tcl`` now scans every signal wire
+for such splits and reroutes those nets with the rest, and the retry on the error is dropped.
+The neighbour rule (every net within 1 um of a new cell) is kept, though it does not address
+this cause; whether it can go was not tested.
+
+The slice's ECO then ran with the scan on this run's layout: 38 delay cells, 28 split nets,
+717 nets in all. Its detailed route had 2,166, 1,202, 972 and 785 violations after its first
+four passes when this record was written.
 
 What did not run
 ----------------
 
-The hold ECO has not completed, so finish, views and the whole sign-off run have not run on
-this layout, and the slice has no sign-off figures from this run. The build folder was started
+The hold ECO had not completed when this record was written, so finish, views and the whole
+sign-off run had not run on this layout, and the slice has no sign-off figures from this run. The build folder was started
 from the other build's synthesis and placement, and the tree, global-route and routing stamps
 were written again after comment-only edits to ``flow/scripts/post_cts.tcl`` and
 ``flow/kvc_slice/backend.mk`` and after ``flow/scripts/clock_balance.tcl`` joined the tree
