@@ -86,6 +86,10 @@ slice through placement with its views and the top's synthesis, the floorplan ch
 slice, the scan shift simulation of the placed slice and its test on a broken copy, and
 `signoff run --early` at both levels. `.ci/run` installs what it needs and calls it.
 
+In a fresh clone with an empty HOME, `.ci/run` passed in 2,223 s on commit c35d555 (run 12), on
+a machine that was routing a slice at the same time. It has not been timed on an idle machine,
+and the 20 minutes aimed at stays open (`signoff/pending`, `ci_time`).
+
 ## Make targets
 
 | target | does |
@@ -95,6 +99,8 @@ slice, the scan shift simulation of the placed slice and its test on a broken co
 | `cases` | regenerates `tests/cases` from the reference model |
 | `xcheck` | the four-state Icarus check |
 | `signoff-function`, `signoff-mutants` | sign-off's function checks on the RTL |
+| `formal-mutants` | unbounded proofs that the two surviving mutants are equivalent (about 20 minutes) |
+| `slice-revb`, `top-revb`, `slice-revb-check`, `top-revb-check` | revision B ECO of each level and its area and moved-cell budget check |
 | `slice-synth` to `slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-finish`, `slice-views`, `slice-report` | the slice flow stages (`slice-eco` is the hold ECO on the routed slice) |
 | `top-synth` to `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-finish`, `top-views`, `top-report` | the top flow stages (`KVC_SLICE_VIEWS_FROM=grt` starts the top from the globally routed slice; from `top-eco` on, the routed slice's views are read) |
 | `handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels in `build/handoff` |
