@@ -166,13 +166,13 @@ KVC_SLICE_RESULTS = $(KVC_SLICE)/results/asap7/kvc_slice/base
 KVC_SLICE_ECO_LIST = $(KVC_SLICE_RESULTS)/5_4_eco_hold.txt
 $(KVC_SLICE)/eco.stamp: $(KVC_SLICE)/route.stamp kvc-always
 	$(call kvc_stage,$@,$< $(KVC_SCRIPTS)/eco_hold.tcl $(KVC_SCRIPTS)/eco_reroute.tcl $(KVC_FLOW_DIR)/kvc_slice/eco.mk, \
-	  for step in extract analyze edit; do \
+	  for step in extract analyze swap edit; do \
 	    if [ $$step = edit ]; then \
 	      echo "eco: $$(wc -l < $(KVC_SLICE_ECO_LIST)) endpoints listed; the worst $(KVC_SLICE_ECO_MAX_ENDPOINTS) taken"; \
 	      head -n $(KVC_SLICE_ECO_MAX_ENDPOINTS) $(KVC_SLICE_ECO_LIST) > $(KVC_SLICE_ECO_LIST).taken && \
 	      cp $(KVC_SLICE_ECO_LIST) $(KVC_SLICE_ECO_LIST).all && mv $(KVC_SLICE_ECO_LIST).taken $(KVC_SLICE_ECO_LIST) || exit 1; \
 	      if [ ! -s $(KVC_SLICE_ECO_LIST) ]; then \
-	        cp $(KVC_SLICE_RESULTS)/5_3_fillcell.odb $(KVC_SLICE_RESULTS)/5_route.odb || exit 1; \
+	        cp $(KVC_SLICE_RESULTS)/5_4_eco_swap.odb $(KVC_SLICE_RESULTS)/5_route.odb || exit 1; \
 	        continue; \
 	      fi; \
 	    fi; \
@@ -212,13 +212,13 @@ KVC_TOP_ECO_LIST = $(KVC_TOP)/results/asap7/kvc_top/base/5_4_eco_hold.txt
 KVC_TOP_RESULTS = $(KVC_TOP)/results/asap7/kvc_top/base
 $(KVC_TOP)/eco.stamp: $(KVC_TOP)/route.stamp $(KVC_SLICE_FINAL_VIEWS).stamp kvc-always
 	$(call kvc_stage,$@,$< $(KVC_SLICE_FINAL_VIEWS).stamp $(KVC_SCRIPTS)/eco_hold.tcl $(KVC_SCRIPTS)/eco_reroute.tcl $(KVC_SCRIPTS)/port_nets_top.tcl $(KVC_FLOW_DIR)/kvc_top/eco.mk, \
-	  for step in extract analyze edit; do \
+	  for step in extract analyze swap edit; do \
 	    if [ $$step = edit ]; then \
 	      echo "eco: $$(wc -l < $(KVC_TOP_ECO_LIST)) endpoints listed; the worst $(KVC_TOP_ECO_MAX_ENDPOINTS) taken"; \
 	      head -n $(KVC_TOP_ECO_MAX_ENDPOINTS) $(KVC_TOP_ECO_LIST) > $(KVC_TOP_ECO_LIST).taken && \
 	      cp $(KVC_TOP_ECO_LIST) $(KVC_TOP_ECO_LIST).all && mv $(KVC_TOP_ECO_LIST).taken $(KVC_TOP_ECO_LIST) || exit 1; \
 	      if [ ! -s $(KVC_TOP_ECO_LIST) ]; then \
-	        cp $(KVC_TOP_RESULTS)/5_3_fillcell.odb $(KVC_TOP_RESULTS)/5_route.odb || exit 1; \
+	        cp $(KVC_TOP_RESULTS)/5_4_eco_swap.odb $(KVC_TOP_RESULTS)/5_route.odb || exit 1; \
 	        continue; \
 	      fi; \
 	    fi; \

@@ -12,13 +12,18 @@
 # the edits, detailed_placement with the other cells locked, then the reroute of
 # flow/scripts/eco_reroute.tcl, fill and global_connect.
 #
-# Three sessions (KVC_ECO_STEP): 'extract' writes the routed database's SPEF, 'analyze'
-# reads it and lists the endpoints with the number of delay cells each needs, and 'edit' puts
-# them in. Timing queries in the session that had extracted, and insert_buffer after
+# Four sessions (KVC_ECO_STEP): 'extract' writes the routed database's SPEF, 'analyze'
+# reads it and lists the endpoints under the swap target, 'swap' slows cells on their paths
+# by threshold voltage where setup allows (no wire changes) and lists what is still under the
+# hold target with the number of delay cells each needs, and 'edit' puts those in. Timing queries in the session that had extracted, and insert_buffer after
 # read_spef, crashed OpenSTA (signals 11 and 6).
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+if {$::env(KVC_ECO_STEP) eq "edit"} {
+  load_design 5_4_eco_swap.odb 5_route.sdc
+} else {
+  load_design 5_3_fillcell.odb 5_route.sdc
+}
 
 # Settings (ps)
 set hold_target 4.0
@@ -27,6 +32,10 @@ set setup_reserve 40.0
 set cell_delay_fast 10.0
 set max_cells 4
 set delay_cell HB1xp67_ASAP7_75t_R
+# Threshold-voltage swaps: setup slack a swapped cell keeps at the slow corner, and rounds
+set swap_setup_reserve 60.0
+set swap_hold_target 8.0
+set swap_rounds 4
 
 set block [ord::get_db_block]
 set list_file $::env(RESULTS_DIR)/5_4_eco_hold.txt
@@ -39,6 +48,65 @@ proc kvc_eco_worst {} {
       [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
   }
   return [join $out ", "]
+}
+
+# Drivers of the pins over their transition limit move to a faster threshold voltage (RVT to
+# LVT, LVT to SLVT) where the hold slack through them stays at hold_floor; same pins and
+# outline, so no wire changes.
+proc kvc_eco_slew_swaps {hold_floor} {
+  set faster {R L L SL}
+  for {set round 1} {$round <= 3} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+        continue
+      }
+      set pin [sta::find_pin $pin_name]
+      if {$pin eq "" || $pin eq "NULL"} {
+        continue
+      }
+      if {[get_property $pin direction] ne "output"} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+          continue
+        }
+        set pin [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        if {$pin eq ""} {
+          continue
+        }
+      }
+      dict set drivers [get_full_name $pin] 1
+    }
+    set swaps 0
+    foreach pin_name [dict keys $drivers] {
+      set pin [sta::find_pin $pin_name]
+      set inst [$pin instance]
+      set master [get_property $inst ref_name]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base vt] || [regexp {^(ICG|fakeram)} $master]} {
+        puts "eco_hold: slew at $pin_name: driver $master left"
+        continue
+      }
+      set hold [get_property $pin slack_min]
+      if {$hold ne "" && $hold < $hold_floor} {
+        puts "eco_hold: slew at $pin_name: hold $hold ps, left"
+        continue
+      }
+      set target_master [[ord::get_db] findMaster ${base}[dict get $faster $vt]]
+      if {$target_master eq "NULL"} {
+        continue
+      }
+      [sta::sta_to_db_inst $inst] swapMaster $target_master
+      incr swaps
+    }
+    source $::env(KVC_SDC)
+    puts "eco_hold: slew round $round: [dict size $drivers] drivers, $swaps swapped to a faster threshold voltage, [sta::max_slew_violation_count] pins over the limit"
+    if {$swaps == 0} {
+      break
+    }
+  }
 }
 
 set eco_spef $::env(RESULTS_DIR)/5_4_eco_extracted.spef
@@ -56,7 +124,7 @@ if {$::env(KVC_ECO_STEP) eq "analyze"} {
   puts "eco_hold: routed and extracted: [kvc_eco_worst] ps"
 
   set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max $hold_target -sort_by_slack]
+    -slack_max $swap_hold_target -sort_by_slack]
   # The path ends die at the next timing query, so they are read out first
   set found {}
   foreach path_end $ends {
@@ -83,8 +151,118 @@ if {$::env(KVC_ECO_STEP) eq "analyze"} {
     incr listed
   }
   close $fh
-  puts "eco_hold: [llength $found] endpoints under $hold_target ps, $listed listed, $skipped left"
+  puts "eco_hold: [llength $found] endpoints under $swap_hold_target ps, $listed listed, $skipped left"
   puts "eco_hold: analysis done"
+  exit 0
+}
+
+# Swap: before any cell goes in, cells on each listed endpoint's fastest path move to a slower
+# threshold voltage (SLVT to LVT, LVT to RVT) where the worst setup slack through them keeps
+# swap_setup_reserve. The flavours of one cell differ in the threshold-voltage layer alone, with
+# the same pins and outline, so the routed wires stand and no cell moves. The endpoints still
+# under the target stay listed for the edit; with none left, the swapped database is the result.
+if {$::env(KVC_ECO_STEP) eq "swap"} {
+  set ::clock_tree_built 1
+  source $::env(KVC_SDC)
+  read_spef $eco_spef
+  puts "eco_hold: before the swaps: [kvc_eco_worst] ps"
+  report_check_types -max_slew -max_capacitance -violators
+  kvc_eco_slew_swaps $swap_hold_target
+  set fh [open $list_file]
+  set entries [split [string trim [read $fh]] "\n"]
+  close $fh
+  set slower {SL L L R}
+  set swapped 0
+  for {set round 1} {$round <= $swap_rounds} {incr round} {
+    # The pins of each endpoint's fastest path, endpoint first, read out before any change
+    set paths {}
+    foreach entry $entries {
+      if {$entry eq ""} {
+        continue
+      }
+      set pin_name [lindex $entry 0]
+      set ends [find_timing_paths -path_delay min -to [sta::find_pin $pin_name] -group_path_count 1 \
+        -endpoint_path_count 1]
+      set pins {}
+      foreach path_end $ends {
+        if {[$path_end slack] * 1e12 >= $swap_hold_target} {
+          continue
+        }
+        foreach pin [[$path_end path] pins] {
+          lappend pins [get_full_name $pin]
+        }
+      }
+      if {$pins ne ""} {
+        lappend paths $pins
+      }
+    }
+    set round_swaps 0
+    foreach pins $paths {
+      # Walk back from the endpoint to the launching register, and swap the first cell allowed
+      foreach pin_name [lrange $pins 1 end] {
+        set pin [sta::find_pin $pin_name]
+        set inst [$pin instance]
+        set master [get_property $inst ref_name]
+        # The launching register's output is the last pin taken; its clock pin ends the walk
+        if {[regexp {^(ICG|fakeram)} $master]} {
+          break
+        }
+        if {[get_property $pin direction] ne "output"} {
+          if {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
+            break
+          }
+          continue
+        }
+        if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base vt]} {
+          continue
+        }
+        set setup [get_property $pin slack_max]
+        if {$setup eq "" || $setup < $swap_setup_reserve} {
+          continue
+        }
+        # Through the database, whose change the timing engine follows for every corner
+        set target_master [[ord::get_db] findMaster ${base}[dict get $slower $vt]]
+        if {$target_master eq "NULL"} {
+          continue
+        }
+        [sta::sta_to_db_inst $inst] swapMaster $target_master
+        incr round_swaps
+        break
+      }
+    }
+    incr swapped $round_swaps
+    # A swapped cell loses the exceptions that the constraints put on its pins (the session's
+    # setup read -1.13 ns after the first round, the written database +30 ps), so they are read again
+    source $::env(KVC_SDC)
+    puts "eco_hold: swap round $round: [llength $paths] endpoints under $swap_hold_target ps, $round_swaps cells swapped: [kvc_eco_worst] ps"
+    if {$round_swaps == 0} {
+      break
+    }
+  }
+  kvc_eco_slew_swaps $swap_hold_target
+  # What is left for the delay cells
+  file copy -force $list_file $list_file.before_swap
+  set fh [open $list_file w]
+  set left 0
+  foreach entry $entries {
+    if {$entry eq ""} {
+      continue
+    }
+    set pin_name [lindex $entry 0]
+    set pin [sta::find_pin $pin_name]
+    set hold [expr {[get_property $pin slack_min]}]
+    set setup [get_property $pin slack_max]
+    if {$hold < $hold_target} {
+      set cells [expr {min($max_cells, int(ceil(($hold_target - $hold) / $cell_delay_fast)))}]
+      puts $fh [list $pin_name $cells [format %.1f $hold] [format %.1f $setup]]
+      incr left
+    }
+  }
+  close $fh
+  puts "eco_hold: $swapped cells swapped to a slower threshold voltage, $left endpoints left under $hold_target ps"
+  report_check_types -max_slew -max_capacitance -violators
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_swap.odb
+  puts "eco_hold: swap done"
   exit 0
 }
 
