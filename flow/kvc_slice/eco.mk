@@ -5,3 +5,7 @@
 # sizes stopped with DRT-1231 until the reroute took in the nets split on a pin
 # (flow/scripts/eco_reroute.tcl).
 KVC_SLICE_ECO_MAX_ENDPOINTS = 40
+
+# Drivers of nets over the transition limit after the swaps that the edit takes (a larger
+# size or a buffer). The swapped run 13 slice had two (three pins, 150.6 to 154.1 ps at SS).
+KVC_SLICE_ECO_MAX_SLEW_DRIVERS = 10

@@ -5,3 +5,7 @@
 # enable pin. A whole reroute of the top takes about 100 minutes, so this pass takes none,
 # and the top's hold misses stay listed.
 KVC_TOP_ECO_MAX_ENDPOINTS = 0
+
+# Transition drivers the edit takes: none, as for the delay cells; the top repairs
+# transition after global route (flow/scripts/post_grt_top.tcl).
+KVC_TOP_ECO_MAX_SLEW_DRIVERS = 0

@@ -39,6 +39,9 @@ set swap_rounds 4
 
 set block [ord::get_db_block]
 set list_file $::env(RESULTS_DIR)/5_4_eco_hold.txt
+set slew_file $::env(RESULTS_DIR)/5_4_eco_slew.txt
+# Buffer put after a transition driver that has no larger size
+set slew_buffer BUFx4_ASAP7_75t_SL
 
 proc kvc_eco_worst {} {
   set out {}
@@ -53,32 +56,41 @@ proc kvc_eco_worst {} {
 # Drivers of the pins over their transition limit move to a faster threshold voltage (RVT to
 # LVT, LVT to SLVT) where the hold slack through them stays at hold_floor; same pins and
 # outline, so no wire changes.
+# The driver pins of the nets with a pin over its transition limit
+proc kvc_eco_slew_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      error "eco_hold: no pin $pin_name in the slew report"
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      set pin [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+      if {$pin eq ""} {
+        continue
+      }
+    }
+    dict set drivers [get_full_name $pin] 1
+  }
+  return [dict keys $drivers]
+}
+
 proc kvc_eco_slew_swaps {hold_floor} {
   set faster {R L L SL}
   for {set round 1} {$round <= 3} {incr round} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators
-    set text [sta::redirect_string_end]
     set drivers {}
-    foreach line [split $text "\n"] {
-      if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
-        continue
-      }
-      set pin [sta::find_pin $pin_name]
-      if {$pin eq "" || $pin eq "NULL"} {
-        continue
-      }
-      if {[get_property $pin direction] ne "output"} {
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} {
-          continue
-        }
-        set pin [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
-        if {$pin eq ""} {
-          continue
-        }
-      }
-      dict set drivers [get_full_name $pin] 1
+    foreach pin_name [kvc_eco_slew_drivers] {
+      dict set drivers $pin_name 1
     }
     set swaps 0
     foreach pin_name [dict keys $drivers] {
@@ -261,6 +273,12 @@ if {$::env(KVC_ECO_STEP) eq "swap"} {
   close $fh
   puts "eco_hold: $swapped cells swapped to a slower threshold voltage, $left endpoints left under $hold_target ps"
   report_check_types -max_slew -max_capacitance -violators
+  # Drivers still over the transition limit, for the edit: a larger size, or a buffer
+  set fh [open $slew_file w]
+  foreach pin_name [kvc_eco_slew_drivers] {
+    puts $fh [list $pin_name [get_property [[sta::find_pin $pin_name] instance] ref_name]]
+  }
+  close $fh
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_swap.odb
   puts "eco_hold: swap done"
   exit 0
@@ -308,11 +326,65 @@ foreach entry $entries {
 }
 puts "eco_hold: [llength $entries] endpoints, $inserted delay cells"
 
+# Transition drivers: the next size of the same cell and flavour, or a buffer beside the
+# driver that takes all its loads
+set fh [open $slew_file]
+set slew_entries [split [string trim [read $fh]] "\n"]
+close $fh
+set resized {}
+set slew_buffers 0
+foreach entry $slew_entries {
+  if {$entry eq ""} {
+    continue
+  }
+  lassign $entry pin_name
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    error "eco_hold: no pin $pin_name"
+  }
+  set inst [$pin instance]
+  set db_inst [sta::sta_to_db_inst $inst]
+  set master [get_property $inst ref_name]
+  set net [get_nets -of_objects $pin]
+  lappend touched [sta::sta_to_db_net $net]
+  set larger ""
+  if {[regexp {^(.*)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> function size suffix vt]} {
+    for {set next [expr {$size + 1}]} {$next <= 2 * $size && $larger eq ""} {incr next} {
+      foreach candidate [list ${function}x${next}_ASAP7_75t_$vt ${function}x${next}f_ASAP7_75t_$vt] {
+        if {[[ord::get_db] findMaster $candidate] ne "NULL"} {
+          set larger $candidate
+          break
+        }
+      }
+    }
+  }
+  if {$larger ne ""} {
+    puts "eco_hold: slew driver $pin_name: $master to $larger"
+    replace_cell $inst [lindex [get_lib_cells $larger] 0]
+    lappend resized $db_inst
+    continue
+  }
+  set loads {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    lappend loads [get_full_name $load]
+  }
+  set iterm [$db_inst findITerm [lindex [split $pin_name /] end]]
+  lassign [$iterm getAvgXY] found x y
+  set name kvc_eco_slew_[incr slew_buffers]
+  set buffer [insert_buffer -buffer_cell $slew_buffer -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $name -net_name ${name}_net]
+  lappend touched [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
+  puts "eco_hold: slew driver $pin_name ($master): $slew_buffer [get_full_name $buffer] on [llength $loads] loads"
+}
+puts "eco_hold: [llength $resized] transition drivers resized, $slew_buffers buffers"
+
 # Only the new cells move. insert_buffer names a cell in the hierarchy of its load, so
 # those in front of SRAM pins are called u_value_low_way1/kvc_eco_hold_<N> and the like.
 set locked {}
 foreach inst [$block getInsts] {
-  if {![string match *kvc_eco_hold_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![string match *kvc_eco_* [$inst getName]] && [lsearch -exact $resized $inst] < 0 \
+        && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -323,9 +395,9 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-set changed {}
+set changed $resized
 foreach inst [$block getInsts] {
-  if {[string match *kvc_eco_hold_* [$inst getName]]} {
+  if {[string match *kvc_eco_* [$inst getName]]} {
     lappend changed $inst
   }
 }
