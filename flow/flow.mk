@@ -64,7 +64,7 @@ kvc-always:
 slice-synth: $(KVC_SLICE)/synth.stamp
 slice-floorplan: $(KVC_SLICE)/floorplan.stamp
 slice-place: $(KVC_SLICE)/place.stamp
-slice-views: $(KVC_SLICE_VIEWS_STAMP)
+slice-views: $(KVC_SLICE_VIEWS_DIR).content
 
 $(KVC_SLICE)/synth.stamp: kvc-always
 	$(call kvc_stage,$@,$(KVC_SLICE_RTL) $(KVC_FLOW_DIR)/kvc_slice/config.mk $(KVC_FLOW_DIR)/kvc_slice/kvc_slice.sdc \
@@ -92,6 +92,21 @@ $(1).stamp: $(2) kvc-always
 	  done)
 endef
 $(eval $(call kvc_slice_views_rule,$(KVC_SLICE)/views,$(KVC_SLICE)/finish.stamp,final))
+
+# What the top's stages hash in place of the views' stamp: a change to the slice that leaves
+# its abstract and Liberty files as they were (a threshold-voltage swap inside it, say) then
+# does not start the top again; only the top's GDS merge follows the slice's GDS. The file
+# holds the stamp under which the views' present content was first written, and
+# views.outhash the hash of that content.
+$(KVC_SLICE)/%.content: $(KVC_SLICE)/%.stamp kvc-always
+	@views="$(addprefix $(KVC_SLICE)/$*/,kvc_slice.lef kvc_slice_slow.lib kvc_slice_fast.lib kvc_slice_typical.lib)"; \
+	for view in $$views; do test -s $$view || { echo "$(notdir $@): $$view missing"; exit 1; }; done; \
+	sum=$$(cat $$views | sha256sum | cut -d' ' -f1); \
+	if [ -f $@ ] && [ -f $(KVC_SLICE)/$*.outhash ] && [ "$$(cat $(KVC_SLICE)/$*.outhash)" = "$$sum" ]; then \
+	  echo "$(notdir $@): views unchanged"; \
+	else \
+	  cp $< $@ && echo "$$sum" > $(KVC_SLICE)/$*.outhash && echo "$(notdir $@): views changed"; \
+	fi
 $(eval $(call kvc_slice_views_rule,$(KVC_SLICE)/views_grt,$(KVC_SLICE)/grt.stamp,grt))
 $(eval $(call kvc_slice_views_rule,$(KVC_SLICE)/views_placed,$(KVC_SLICE)/place.stamp,place))
 
@@ -100,7 +115,7 @@ top-synth: $(KVC_TOP)/synth.stamp
 top-floorplan: $(KVC_TOP)/floorplan.stamp
 top-place: $(KVC_TOP)/place.stamp
 
-$(KVC_TOP)/synth.stamp: $(KVC_SLICE_VIEWS_STAMP) kvc-always
+$(KVC_TOP)/synth.stamp: $(KVC_SLICE_VIEWS_DIR).content kvc-always
 	$(call kvc_stage,$@,$< $(KVC_TOP_RTL) $(KVC_FLOW_DIR)/kvc_top/config.mk $(KVC_FLOW_DIR)/kvc_top/kvc_top.sdc \
 	  $(KVC_SCRIPTS)/wire_rc.tcl, \
 	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) do-yosys-canonicalize do-yosys do-1_synth)
@@ -158,9 +173,10 @@ $(KVC_SLICE)/route.stamp: $(KVC_SLICE)/grt.stamp kvc-always
 	$(call kvc_stage,$@,$<, \
 	  $(call kvc_orfs,kvc_slice) $(KVC_ROUTE_STEPS))
 
-# Hold ECO on the routed database: reads 5_3_fillcell.odb and writes 5_route.odb. It takes
-# the worst KVC_SLICE_ECO_MAX_ENDPOINTS of the analysis' list; with none, the routed
-# database goes on as it is.
+# Hold and transition ECO on the routed database: reads 5_3_fillcell.odb and writes
+# 5_route.odb. Threshold-voltage swaps come first and change no wire; the delay cells then
+# take the worst KVC_SLICE_ECO_MAX_ENDPOINTS of what is left, and transition drivers still
+# over the limit get a larger size or a buffer. With neither, the swapped database goes on.
 include $(KVC_FLOW_DIR)/kvc_slice/eco.mk
 KVC_SLICE_RESULTS = $(KVC_SLICE)/results/asap7/kvc_slice/base
 KVC_SLICE_ECO_LIST = $(KVC_SLICE_RESULTS)/5_4_eco_hold.txt
@@ -171,7 +187,10 @@ $(KVC_SLICE)/eco.stamp: $(KVC_SLICE)/route.stamp kvc-always
 	      echo "eco: $$(wc -l < $(KVC_SLICE_ECO_LIST)) endpoints listed; the worst $(KVC_SLICE_ECO_MAX_ENDPOINTS) taken"; \
 	      head -n $(KVC_SLICE_ECO_MAX_ENDPOINTS) $(KVC_SLICE_ECO_LIST) > $(KVC_SLICE_ECO_LIST).taken && \
 	      cp $(KVC_SLICE_ECO_LIST) $(KVC_SLICE_ECO_LIST).all && mv $(KVC_SLICE_ECO_LIST).taken $(KVC_SLICE_ECO_LIST) || exit 1; \
-	      if [ ! -s $(KVC_SLICE_ECO_LIST) ]; then \
+	      slew=$(KVC_SLICE_RESULTS)/5_4_eco_slew.txt; \
+	      echo "eco: $$(wc -l < $$slew) transition drivers listed; the first $(KVC_SLICE_ECO_MAX_SLEW_DRIVERS) taken"; \
+	      cp $$slew $$slew.all && head -n $(KVC_SLICE_ECO_MAX_SLEW_DRIVERS) $$slew.all > $$slew || exit 1; \
+	      if [ ! -s $(KVC_SLICE_ECO_LIST) ] && [ ! -s $(KVC_SLICE_RESULTS)/5_4_eco_slew.txt ]; then \
 	        cp $(KVC_SLICE_RESULTS)/5_4_eco_swap.odb $(KVC_SLICE_RESULTS)/5_route.odb || exit 1; \
 	        continue; \
 	      fi; \
@@ -210,14 +229,17 @@ KVC_TOP_ECO_LIST = $(KVC_TOP)/results/asap7/kvc_top/base/5_4_eco_hold.txt
 # With none taken, the routed database goes on as it is. The scan output nets are then
 # renamed apart from their ports (flow/scripts/port_nets_top.tcl).
 KVC_TOP_RESULTS = $(KVC_TOP)/results/asap7/kvc_top/base
-$(KVC_TOP)/eco.stamp: $(KVC_TOP)/route.stamp $(KVC_SLICE_FINAL_VIEWS).stamp kvc-always
-	$(call kvc_stage,$@,$< $(KVC_SLICE_FINAL_VIEWS).stamp $(KVC_SCRIPTS)/eco_hold.tcl $(KVC_SCRIPTS)/eco_reroute.tcl $(KVC_SCRIPTS)/port_nets_top.tcl $(KVC_FLOW_DIR)/kvc_top/eco.mk, \
+$(KVC_TOP)/eco.stamp: $(KVC_TOP)/route.stamp $(KVC_SLICE_FINAL_VIEWS).content kvc-always
+	$(call kvc_stage,$@,$< $(KVC_SLICE_FINAL_VIEWS).content $(KVC_SCRIPTS)/eco_hold.tcl $(KVC_SCRIPTS)/eco_reroute.tcl $(KVC_SCRIPTS)/port_nets_top.tcl $(KVC_FLOW_DIR)/kvc_top/eco.mk, \
 	  for step in extract analyze swap edit; do \
 	    if [ $$step = edit ]; then \
 	      echo "eco: $$(wc -l < $(KVC_TOP_ECO_LIST)) endpoints listed; the worst $(KVC_TOP_ECO_MAX_ENDPOINTS) taken"; \
 	      head -n $(KVC_TOP_ECO_MAX_ENDPOINTS) $(KVC_TOP_ECO_LIST) > $(KVC_TOP_ECO_LIST).taken && \
 	      cp $(KVC_TOP_ECO_LIST) $(KVC_TOP_ECO_LIST).all && mv $(KVC_TOP_ECO_LIST).taken $(KVC_TOP_ECO_LIST) || exit 1; \
-	      if [ ! -s $(KVC_TOP_ECO_LIST) ]; then \
+	      slew=$(KVC_TOP_RESULTS)/5_4_eco_slew.txt; \
+	      echo "eco: $$(wc -l < $$slew) transition drivers listed; the first $(KVC_TOP_ECO_MAX_SLEW_DRIVERS) taken"; \
+	      cp $$slew $$slew.all && head -n $(KVC_TOP_ECO_MAX_SLEW_DRIVERS) $$slew.all > $$slew || exit 1; \
+	      if [ ! -s $(KVC_TOP_ECO_LIST) ] && [ ! -s $(KVC_TOP_RESULTS)/5_4_eco_slew.txt ]; then \
 	        cp $(KVC_TOP_RESULTS)/5_4_eco_swap.odb $(KVC_TOP_RESULTS)/5_route.odb || exit 1; \
 	        continue; \
 	      fi; \
