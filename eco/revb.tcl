@@ -261,8 +261,19 @@ foreach inst $changed {
 }
 puts "revb: $added cells added, $resized resized, $moved of them moved"
 
-# Reroute the nets of new and changed cells
-set touched [lsort -unique [kvc_signal_nets $changed]]
+# Reroute the nets of new and changed cells, and of every net whose stored wire is cut on a
+# gcell line inside one of its own pins (kvc_eco_split_nets in flow/scripts/eco_reroute.tcl),
+# which leaves the next routing window a pin without access point (DRT-1231). Clock nets keep
+# their wires. The hold ECO's further rule, every net within a micron of a changed cell, is
+# left out here: on the run 13 slice it took 6,435 nets for 166 changed cells.
+source [file join [file dirname [file normalize [info script]]] .. flow scripts eco_reroute.tcl]
+set touched [kvc_signal_nets $changed]
+foreach net [kvc_eco_split_nets] {
+  if {[$net getSigType] ne "CLOCK" && ![dict exists $is_clock $net] && ![$net isDoNotTouch]} {
+    lappend touched $net
+  }
+}
+set touched [lsort -unique $touched]
 puts "revb: [llength $touched] nets to reroute"
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
@@ -275,61 +286,7 @@ set route_args [list -output_drc $reports/revb_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-
-  # A neighbour's wire can end on a pin whose access point a new cell has taken
-  # (DRT-1231). Their nets are rerouted as well, clock nets aside.
-  puts "revb: detailed routing stopped: $message"
-  set reach [expr {round(1.0 * $dbu)}]
-  set bin [expr {5 * $dbu}]
-  set boxes [dict create]
-  foreach inst $changed {
-    set box [$inst getBBox]
-    set expanded [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    lassign $expanded x0 y0 x1 y1
-    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-        dict lappend boxes "$bx,$by" $expanded
-      }
-    }
-  }
-  set neighbours {}
-  foreach other [$block getInsts] {
-    set obox [$other getBBox]
-    set hit 0
-    for {set bx [expr {[$obox xMin] / $bin}]} {!$hit && $bx <= [$obox xMax] / $bin} {incr bx} {
-      for {set by [expr {[$obox yMin] / $bin}]} {!$hit && $by <= [$obox yMax] / $bin} {incr by} {
-        if {![dict exists $boxes "$bx,$by"]} {
-          continue
-        }
-        foreach box [dict get $boxes "$bx,$by"] {
-          lassign $box x0 y0 x1 y1
-          if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
-            set hit 1
-            break
-          }
-        }
-      }
-    }
-    if {$hit} {
-      lappend neighbours $other
-    }
-  }
-  set more [lsort -unique [kvc_signal_nets $neighbours]]
-  puts "revb: [llength $more] nets of neighbouring cells to reroute"
-  global_route -start_incremental
-  foreach net $more {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route {*}$route_args
-}
+detailed_route {*}$route_args
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
