@@ -3,6 +3,8 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 PYTHON ?= python3
 BUILD := build
+# Cores for sign-off's checks in the test targets (CI time)
+SIGNOFF_JOBS ?= $(shell nproc)
 
 .PHONY: all test test-model test-flow test-early check-floorplan model cases xcheck signoff-function signoff-mutants formal-mutants scan-shift scan-shift-final power-sources signoff signoff-own clean
 
@@ -22,8 +24,8 @@ xcheck:
 
 # Sign-off function checks on the RTL (each run gets its own output folder)
 signoff-function:
-	signoff run signoff/kvc_slice.toml --only lock,design,bench,coverage --out $(BUILD)/signoff_ci/kvc_slice
-	signoff run signoff/kvc_top.toml --only lock,design,bench,coverage --out $(BUILD)/signoff_ci/kvc_top
+	signoff run signoff/kvc_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out $(BUILD)/signoff_ci/kvc_slice
+	signoff run signoff/kvc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out $(BUILD)/signoff_ci/kvc_top
 
 # Protocol model check, outside CI
 model:
@@ -34,7 +36,7 @@ include flow/revb.mk
 
 # Mutants, once every bench run passes
 signoff-mutants:
-	signoff run signoff/kvc_top.toml --only mutants --out $(BUILD)/signoff_ci/kvc_top_mutants
+	signoff run signoff/kvc_top.toml -j $(SIGNOFF_JOBS) --only mutants --out $(BUILD)/signoff_ci/kvc_top_mutants
 
 # Proofs that the two surviving mutants are equivalent, outside CI (about 20 minutes)
 formal-mutants:
@@ -75,8 +77,10 @@ power-sources: top-finish
 
 # Constraints and taps of each level before routing
 test-early: test-flow
-	signoff run signoff/kvc_slice.toml --early $(KVC_SLICE)/results/asap7/kvc_slice/base/3_place.odb
-	signoff run signoff/kvc_top.toml --early $(KVC_TOP)/results/asap7/kvc_top/base/1_2_yosys.v
+	signoff run signoff/kvc_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_ci/kvc_slice_early \
+	  --early $(KVC_SLICE)/results/asap7/kvc_slice/base/3_place.odb
+	signoff run signoff/kvc_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_ci/kvc_top_early \
+	  --early $(KVC_TOP)/results/asap7/kvc_top/base/1_2_yosys.v
 
 test: test-model xcheck signoff-function signoff-mutants test-flow check-floorplan-slice scan-shift test-early
 
