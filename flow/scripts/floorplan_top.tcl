@@ -72,8 +72,10 @@ puts [format "floorplan_top: core %.3f x %.3f um, die %.3f x %.3f um, band %.3f 
 # Register files
 # Four facing pairs across the west end of the band, banks 2r and 2r+1 of sketch
 # row r together: the even bank mirrored (MY) with its pins east, the odd bank
-# upright with its pins west. The first pair leaves room for the request
-# registers and the hash at the west edge.
+# upright with its pins west. The first pair leaves KVC_REGFILE_WEST um for the
+# request registers and the hash at the west edge, where the request, AXI-Lite and
+# scan inputs enter: with 20 um, global route overflowed in that strip alone
+# (run 13: 5,325 of 5,329 overflow units west of x = 25 um, y 135 to 185 um).
 set regfile_master [[dict get $regfiles 0] getMaster]
 set regfile_width [expr {[$regfile_master getWidth] / double($dbu)}]
 set regfile_height [expr {[$regfile_master getHeight] / double($dbu)}]
@@ -82,7 +84,7 @@ set regfile_gap $::env(KVC_REGFILE_GAP)
 # The register files' M4 pins are in phase with their origin, 48 nm apart, so their y
 # is a multiple of the M4 pitch.
 set regfile_y [snap [expr {($band_bottom + $band_top - $regfile_height) / 2.0}] 0.048]
-set x [expr {$margin + 20.0}]
+set x [expr {$margin + $::env(KVC_REGFILE_WEST)}]
 set channels {}
 foreach pair {0 1 2 3} {
   set west [dict get $regfiles [expr {2 * $pair}]]
