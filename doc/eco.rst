@@ -63,9 +63,11 @@ Both levels run the same script, ``eco/revb.tcl``, in one OpenROAD session on fo
    instances, which on the slice is about the 4% area budget in HB1xp67 cells. Clock gates
    take back their own size if repair changed it.
 #. Lock every unchanged cell, legalize, and unlock them again.
-#. Remove the wires of every net on a new or resized cell, close the incremental global route,
-   and route in detail. If the router stops on a pin with no access point (DRT-1231), the nets of
-   the changed cells' neighbours are rerouted too and the router runs again.
+#. Remove the wires of every net on a new or resized cell and of every net whose stored wire
+   is cut on a gcell line inside one of its own pins (the scan ``kvc_eco_split_nets`` of
+   ``flow/scripts/eco_reroute.tcl``, which the hold ECO of revision A shares), clock nets aside,
+   close the incremental global route, and route in detail. Such a cut wire leaves the next
+   routing window a pin without access point, and the router then stopped with DRT-1231.
 #. Place fill, connect the supplies, and write ``5_route.odb``. The flow's own finish and GDS
    steps then write the database, netlist, SPEF and GDS.
 
@@ -75,9 +77,9 @@ that the ECO changes keep revision A's wiring until they are routed again. For t
 the transition report written after repair (``revb_slew_after.rpt``) still lists some nets that
 repair has split, and only the extraction after routing is a true count.
 
-The retry after DRT-1231 is expensive. The changed cells are spread over the whole slice, so
-their neighbours' nets are most of the slice's nets, and the second detailed route is close to a
-full one.
+An earlier version rerouted, after a DRT-1231, the nets of every cell within a micron of a
+changed cell as well. On the run 13 slice that took 6,435 nets for 166 changed cells, close to a
+whole detailed route, and it was dropped once the split wires were found to be the cause.
 
 Note that the ECO cannot mend a clock pin over 120 ps, because every clock net is dont_touch. In
 the routed slice before revision A's hold ECO, the leaf clock buffers of the write-buffer slots

@@ -105,3 +105,38 @@ passes are as slow as in run 12's 38-cell ECO, whose counts after the same passe
 (452 and 483 of 1,546), that is at pin access around the rerouted nets, not at the two
 cells. Why the first passes of an incremental route take as long as those of a whole route
 was not found in this run.
+
+Sign-off of the edited slice (run 13c)
+--------------------------------------
+
+A whole run on the edited slice (commit 6b246a1's flow, 13b) was stopped once ``slack`` and
+``electrical`` had passed, because both failed only on their now empty pending rows; the rows
+(and ``slice_eco_route``) were removed in commit baeb84c and the whole run was started again
+(``signoff run signoff/kvc_slice.toml --record -j 3``, 2,666 s, machine shared with the top's
+tree stage and the revision B ECO):
+
+    SIGNOFF PASS kvc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  ==================
+figure (sign-off)           run 13c
+==========================  ==================
+setup WNS, SS, func         +0.030 ns (TNS 0)
+setup WNS, SS, shift        +5.609 ns
+hold WNS, SS / TT / FF      +0.022 / +0.015 / +0.008 ns
+clock skew, port skew       0.044 ns, 0.018 ns
+clock slew                  51.5 ps
+clock insertion, SS         0.342 ns
+pins over the slew limit    0
+IR drop                     0.65% (4.58 mV)
+DRC, router violations      0, 0
+die area, cell area         15,227.6 um2, 3,762.3 um2
+placed cells                21,399
+power                       48.6 mW
+mutants                     96.7%
+==========================  ==================
+
+The project's own checks on the same database (``scripts/check_targets.sh`` with the flow's
+SPEF): 7 passed, 1 failed. Utilization 55.90%, 2,842 hold buffers (175.8 um2, 4.67% of the cell
+area), SLVT 8.65%, 16 chains of 367 and 368 flip-flops. The plan's skew budget is missed at SS:
+47.2 ps over the flip-flops and SRAM clock pins against 40 ps (33.0 ps at FF), between a slot 6
+and a slot 2 register of the write buffer. It stays listed (``slice_skew_budget``).
