@@ -9,3 +9,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # Design repair and setup repair after global route, without the stock hold pass
 export POST_GLOBAL_ROUTE_TCL = $(KVC_FLOW)/scripts/post_grt_top.tcl
+
+# Run 13 (register files 50 um from the west edge): the stock 30 congestion iterations took the
+# overflow from 320 units to 7, all of one unit, over the last register files (x = 141 and
+# 158 um), still falling (16, 9, 7 at iterations 25, 30 and the end), and the stage stopped with
+# GRT-0116. The top gets 60.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
