@@ -71,3 +71,36 @@ The fix taken into the next run
 from the west edge, 50 um in ``flow/kvc_top/config.mk``, so that the inputs, the request
 registers and their hold buffers have 50 um of the band's full height before the first
 register file. The row then ends at about x = 164 um, across the channel between the slices.
+
+The top with the register files 50 um from the west edge
+--------------------------------------------------------
+
+The top was built again from synthesis with that floorplan (commit 61fd54f, 12 threads, the
+run 13b slice views). Synthesis took 134 s, the floorplan 239 s, placement 1,430 s and the tree
+stage 1,330 s. The tree stage copied the same 36 gates into 237, met the 72 gating checks that
+missed before its repair (+7.6 ps at placement parasitics), repaired hold on 5,933 endpoints with
+9,917 buffers (10,493 cells named ``hold*`` in the database), and balanced:
+
+    clock_balance: core_clk, slow, after   11329 sinks, min 616.4 mean 733.8 max 779.5 ps
+    clock_balance: core_clk, fast, after   11329 sinks, min 328.2 mean 388.6 max 419.6 ps
+    clock_balance: axil_aclk, slow, after    155 sinks, min 726.6 mean 728.4 max 729.8 ps
+    clock_balance:   axil_aclk   31 buffers   574.8 ps
+
+Global routing (25 minutes, 30 congestion iterations) left the west strip without overflow
+from the fifth iteration on:
+
+==============  =====  =====  =====  =====  =====  =====  =====
+iteration       5      10     15     20     25     30     end
+==============  =====  =====  =====  =====  =====  =====  =====
+overflow units  320    66     35     15     16     9      7
+west strip      16     0      0      0      0      0      0
+==============  =====  =====  =====  =====  =====  =====  =====
+
+The seven units left (one each) lie in the columns x = 141.4 and 157.9 um between y = 104.9
+and 153.3 um, over the last pair of register files, which now reach x = 164 um, past the
+channel between the slices. The flow stops on any overflow (``GRT-0116``), so the stage failed.
+Since the overflow was still falling, ``flow/kvc_top/route.mk`` now gives the top 60
+iterations, and the global route was started again from the same tree stage; moving the row's
+east end back west of the channel (a west strip of about 35 um) is the next step if that does
+not converge. The top's repair after global route, detailed routing and sign-off have not run
+on this floorplan.

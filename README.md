@@ -8,13 +8,15 @@ two `fakeram7_256x32` each) under `kvc_top` (eight `fakeregfile_128x64` for the 
 
 ![kvc_slice after routing](doc/images/kvc_slice_routed.png)
 
-**Status: not signed off.** Run 12 rebuilt both levels on a new machine. The slice built with
-run 11's flow signs off OPEN on hold (-0.033 ns at FF, 175 endpoints) and slew (84 pins). The
-committed slice flow (write-buffer gates copied by location, repair at global route) reaches
--1.8 ps of hold on 38 endpoints after routing, in the flow's extraction, but its hold ECO does
-not route yet (DRT-1231), so it has no sign-off run. The top was rebuilt from the routed slice
-with cloned clock gates and M7 straps every 5.4 um, and had not finished routing when this
-session closed, so the top's figures below are still run 11's. Every open item is in
+**Status: `kvc_slice` signed off (run 13c, SIGNOFF PASS); `kvc_top` not signed off.** Run 13
+closed the slice: its hold ECO now moves cells on the short paths to a slower threshold voltage
+(same pins and outline, so no wire changes) and sizes or buffers the last two slow-edge drivers,
+and the slice's whole sign-off run passes (setup +0.030 ns at SS, hold +0.008 ns at FF, no slew
+miss, DRC 0, IR drop 0.65%). Its own skew budget is still missed at SS (47.2 ps against 40 ps,
+`slice_skew_budget`). The top's global route overflowed in the 20 um strip west of the register
+files; with the row 50 um from the west edge the overflow fell from over 5,000 units to 7, and
+the top was in global routing again (60 iterations) when this session landed, so the top's
+figures below are still run 11's. Revision B has not had a sign-off run. Every open item is in
 `signoff/pending`. RTL freeze is declared at commit 5fb3a94, with one later change to the
 slice's checks (see `doc/spec.rst`, RTL freeze).
 
@@ -26,19 +28,22 @@ slice's checks (see `doc/spec.rst`, RTL freeze).
 | read-hit latency | at most 13 cycles | 10 cycles | same run |
 | coverage | 90% of lines and branches | passes at both levels | sign-off `coverage`, commit 5fb3a94 |
 | mutants (top bench) | 26 of 30, 14 of 20 in control logic | 28 of 30; survivors 23 and 25 proven equivalent (`make formal-mutants`, run 12) | sign-off `mutants`, commit 5fb3a94 |
-| slice setup WNS, SS | 0 | +0.001 ns | run 12 (run 11's flow), `runs/signoff.csv` |
-| slice hold WNS, FF | 0 | -0.033 ns, 175 endpoints, no hold ECO (open); -1.8 ps on 38 endpoints with the committed flow, flow's extraction | run 12 |
-| slice DRC, router violations | none | 0 and 0 | run 12 |
-| slice IR drop | at most 1.0% | 0.61% | run 12 |
-| slice power, workload | | 47.7 mW, 41.5 mW of it in the SRAMs | run 12 |
-| slice cells | about 15,000, corrected from 24,000 | 15,158 synthesized, 22,028 routed | run 9 |
+| slice setup WNS, SS | 0 | +0.030 ns (func), +5.609 ns (shift) | run 13c, commit 03b52d6, `runs/signoff.csv` |
+| slice hold WNS, FF | 0 | +0.008 ns (+0.022 ns at SS, +0.015 ns at TT); 187 cells moved to a slower threshold voltage, no delay cell | run 13c |
+| slice DRC, router violations | none | 0 and 0 | run 13c |
+| slice IR drop | at most 1.0% | 0.65% (4.58 mV) | run 13c |
+| slice slew | at most 0.15 ns | no pin over, in func and shift at SS, TT and FF | run 13c, sign-off `electrical` |
+| slice clock skew | at most 40 ps at SS over flip-flops and SRAM clock pins | 47.2 ps at SS, 33.0 ps at FF (open); sign-off's skew 0.044 ns | run 13c, `scripts/check_targets.sh` |
+| slice die, cell area | die at most 15,300 um2 | 15,227.6 um2, cells 3,762.3 um2 | run 13c |
+| slice power, workload | | 48.6 mW | run 13c |
+| slice cells | about 15,000, corrected from 24,000 | 15,078 synthesized, 21,399 placed and routed | run 13c, sign-off `size` and `placement` |
 | top cells (own logic) | about 41,000, corrected from the first plan of 16,000 at first synthesis; sign-off bar 48,000 | 40,962 at synthesis (run 2), 38,816 in the final netlist | run 11, sign-off `size` |
-| slice utilization | 56% | 55.63% scan netlist | run 9, `scripts/check_targets.sh` |
-| hold buffers | at most 10% of cell area | slice 4.93% (3,151 cells, 185.8 um2); top 6.50%, 5.48% with the four slices | runs 10 and 11, `scripts/check_targets.sh` |
-| SLVT cells | at most 35% | slice 9.19%; top 10.11%, 9.55% with the four slices | runs 10 and 11, `scripts/check_targets.sh` |
+| slice utilization | 56% | 55.90% scan netlist | run 13c, `scripts/check_targets.sh` |
+| hold buffers | at most 10% of cell area | slice 4.67% (2,842 cells, 175.8 um2, run 13c); top 6.50%, 5.48% with the four slices (run 11) | `scripts/check_targets.sh` |
+| SLVT cells | at most 35% | slice 8.65% (run 13c); top 10.11%, 9.55% with the four slices (run 11) | `scripts/check_targets.sh` |
 | channel between slices | at most 10 um | 5.02 um | run 11, `scripts/check_floorplan.sh` on the routed top |
 | scan chains | at most 400, within 10% | 96 at the top, 358 to 368 flip-flops (1.028), one lock-up latch; 96 of 96 shift in the routed top | run 11, `scripts/scan_shift.sh` |
-| top global route | no overflow | 0 after the clock tree (run 8); 13,231 at a 55 um band (run 7) | `doc/images/kvc_top_congestion.png` |
+| top global route | no overflow | 7 units after 30 iterations with the register files 50 um from the west edge, over 5,000 at 20 um (run 13); 0 in run 8 | `runs/run13-top-congestion.rst` |
 | top setup WNS, SS | 0 | -0.104 ns, TNS -4.21 ns (78 endpoints) (open) | run 11, `runs/signoff.csv` |
 | top hold WNS | 0 | -0.055 ns at SS, -0.071 ns at FF (TNS -58.3 ns), no hold ECO (open) | run 11 |
 | flat timing, both netlists | 0 | setup -0.104 ns, hold -0.083 ns at SS and -0.074 ns at FF (open) | run 11, `scripts/flat_timing.sh` |
@@ -47,8 +52,8 @@ slice's checks (see `doc/spec.rst`, RTL freeze).
 | top IR drop | at most 2.0% | 2.95% on VDD, 3.01% on VSS (open) | run 11 |
 | top DRC | none | 0 in the judged rules, deck on 174 of the die's 868 windows | run 11 |
 
-Slice clock figures (run 10, slow corner, final SPEF, `scripts/check_targets.sh`): insertion 0.338 ns
-at the mean, skew 81 ps. At the top, the axil_aclk tree's mean is within 5 ps of core_clk's at SS and
+Slice clock figures (run 13c, final SPEF, `scripts/check_targets.sh`): insertion 0.366 ns at the mean at
+SS (0.219 ns at FF), skew 47.2 ps at SS and 33.0 ps at FF. At the top, the axil_aclk tree's mean is within 5 ps of core_clk's at SS and
 14 ps at FF (run 10, tree stage). The slice's write buffer has 8 entries. The credit loop at a SET
 every second request needs at least 7 (pineapple-kvc Specification, Flow control and credits), and
 8, the largest allowed, brings the slice nearest its planned 24,000 cells.

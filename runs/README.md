@@ -21,6 +21,10 @@
 | 11 | 944a37e | kvc_top | GDS without hold ECO (layout of fb2ac57), whole sign-off (SIGNOFF OPEN), flat timing | -0.104 | -4.21 (sign-off) | -0.071 (FF) | 0 | 0 | 8,150 | run11-top-signoff.rst |
 | 12 | 84c3724 | kvc_slice | run 11's flow rebuilt: GDS without hold ECO, whole sign-off (SIGNOFF OPEN) | +0.001 | 0.000 (sign-off) | -0.033 (FF) | 0 | 0 | 3,780 | run12-top-tree.rst |
 | 12 | 207d092 | kvc_slice | closure flow: detailed route, 0 violations; hold ECO of 38 cells stopped with DRT-1231 | +0.030 (flow SPEF) | | -0.0018 (flow SPEF, FF) | 0 | 0 router violations | | run12-slice-closure.rst |
+| 13 | f189f16 | kvc_slice | swap ECO on run 12's routed slice (no wire change), GDS, whole sign-off (13a: SIGNOFF FAIL on a stale pending row, else OPEN on 3 slew pins) | +0.030 | 0.000 (sign-off) | +0.008 (FF) | 0 | 0 | 3,762 | run13-slice-signoff.rst |
+| 13 | baeb84c | kvc_slice | swap ECO and transition edit (2 cells, 157 nets rerouted to 0 violations), GDS, whole sign-off (13c: SIGNOFF PASS) | +0.030 | 0.000 (sign-off) | +0.008 (FF) | 0 | 0 | 3,762 | run13-slice-signoff.rst |
+| 13 | f189f16 | kvc_top | tree stage, global route stopped in its third round of iterations; E1 without gate copies likewise | | | | 5,000 to 16,000 units, 99.9% in the 20 um west strip | not routed | | run13-top-congestion.rst |
+| 13 | 61fd54f | kvc_top | register files 50 um from the west edge: tree stage, global route ended with 7 units after 30 iterations (GRT-0116) | | | | 320 to 7 | not routed | | run13-top-congestion.rst |
 
 Runs 6 to 9 were made in a session whose commits did not land. Its files were committed again as
 d553f30, df8c5c3 and 0342b61, so the commits named for those runs are not in this history.
