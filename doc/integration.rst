@@ -25,7 +25,7 @@ item                                                 figure
 ``axil_aclk`` period, mode func                      2.222 ns
 period of both clock ports, mode shift               10 ns
 skew between the two clock ports, either direction   at most 20 ps
-clock insertion delay inside a slice, slow corner     0.338 ns (mean)
+clock insertion delay inside a slice, slow corner     0.366 ns (mean)
 clock insertion delay of the block, slow corner      0.670 ns (mean)
 ==================================================== ==================
 
@@ -33,7 +33,8 @@ The skew limit holds at the block boundary in every mode, scan shift included, w
 block's constraints add it to the setup and hold uncertainty of every path between the two clocks in both
 modes, so any larger skew is not covered by sign-off. Both figures are the mean clock arrival at the
 flip-flops from the clock pin, measured on the routed layouts with their extracted parasitics
-(``scripts/check_targets.sh``). The slice's is from run 10, with 81 ps of skew. The block's is over the top's
+(``scripts/check_targets.sh``). The slice's is from run 13c, the signed-off slice: 0.338 to 0.386 ns at the
+slow corner (47.2 ps of skew) and 0.219 ns at the mean at the fast corner (0.203 to 0.236 ns). The block's is over the top's
 own ``core_clk`` flip-flops in run 11, which arrive between 0.591 and 0.807 ns (0.351 to 0.498 ns at the fast
 corner, mean 0.404 ns). Its ``axil_aclk`` flip-flops arrive at 0.692 ns on average (0.390 ns at the fast
 corner). Note that the port budgets below count from the mean clock arrival at the block's registers, not
@@ -81,7 +82,7 @@ with one M8 strap of each net every 21.6 um, four times the M7 pitch. The die's 
 apart than that. ``scripts/power_sources.tcl`` writes these points from the routed top for sign-off's IR analysis.
 With M7 straps every 10.8 um, sign-off measured 2.95% on VDD and 3.01% on VSS at the top (run 11), worst inside
 ``u_slice_nw``, so the M7 pitch was halved in run 12; the feed rule above is unchanged by it. Inside a slice, sign-off measured
-0.56% on the routed slice with the workload's 47.7 mW (run 9). The two shares make up the
+0.65% (4.58 mV) on the signed-off slice with the workload's 48.6 mW (run 13c). The two shares make up the
 block's whole budget of 3% per rail, and the drop in the die's own grid above the M7 feed points is outside it.
 
 Pins and port timing
@@ -146,9 +147,9 @@ written from the routed slice with the flow's extracted parasitics. Each corner 
 written in its own session, because with several corners loaded every view would take the slow
 clock-to-output. The views are written from the slice's constraints without port drivers, since the model
 would otherwise count the driver into every arc. The view carries the slice's clock insertion as its clock
-tree path, which the top's clock tree balances against. The top's layout (run 10) was started from views
-of the globally routed slice, whose clock reaches its flip-flops 6 to 13 ps later than the routed slice's.
-The top's hold ECO, finish and views read the routed slice's views. The top's slack leaves out the paths
+tree path, which the top's clock tree balances against. Run 10's top was started from views of the globally routed slice, whose clock reaches its flip-flops 6 to
+13 ps later than the routed slice's; since run 13 the top is laid out from the routed slice's own views. The
+top's hold ECO, finish and views read the routed slice's views. The top's slack leaves out the paths
 inside the slices, and flat timing (``scripts/flat_timing.sh``) covers them, with both netlists and each
 copy's SPEF.
 
