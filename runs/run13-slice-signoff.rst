@@ -140,3 +140,32 @@ SPEF): 7 passed, 1 failed. Utilization 55.90%, 2,842 hold buffers (175.8 um2, 4.
 area), SLVT 8.65%, 16 chains of 367 and 368 flip-flops. The plan's skew budget is missed at SS:
 47.2 ps over the flip-flops and SRAM clock pins against 40 ps (33.0 ps at FF), between a slot 6
 and a slot 2 register of the write buffer. It stays listed (``slice_skew_budget``).
+
+Revision B of the slice, first attempt
+--------------------------------------
+
+``make slice-revb KVC_REVA_STAGES=0`` ran ``eco/revb.tcl`` on the signed-off slice (4 threads)
+with sign-off's parasitics of run 13c. Under the revision B constraints revision A read setup
++30.2 ps at SS and hold -1.8 ps at FF, and 277 pins were over 120 ps. Transition repair,
+setup repair with the registers held, and hold repair (3 ps margin) gave, on those parasitics,
+setup +10.1 ps and hold +3.1 ps. They added 155 cells and resized 7 (1 moved), and left 14 pins
+over the limit. 301 nets were rerouted (new and resized cells' nets and the split nets). The
+detailed route reached 0 violations (2,700, 568, 538 ... 0), and the stage took 7,542 s;
+finish took 211 s.
+
+Its whole sign-off run (``signoff run signoff/kvc_slice_revb.toml --record -j 8``) gave
+SIGNOFF FAIL, 26 passed:
+
+- ``slack``: setup -0.215 ns at SS in func, ``s0_key[81]`` to ``u_value_high_way0/u_macro/we_in``;
+  65 of 12,757 endpoints miss, 6.086 ns in all. The ECO's own estimate before routing had been
+  +10.1 ps, so the routed nets of the repaired paths are much slower than the read parasitics
+  of revision A's wires said.
+- ``electrical``: 95 pins over 0.12 ns at SS, 36 at TT and 3 at FF. The worst are clock-gate
+  enables, ``u_meta_capture_gate/u_icg/ENA`` at 0.329 ns and ``u_key_capture_gate/u_icg_copy1/ENA``
+  at 0.327 ns.
+- ``goals``: setup slack not negative, missed.
+
+This is the first of the three attempts that the issue asks for. Neither cause was read in this
+session. Afterwards ``make slice-revb-check`` started the revision B ECO again instead of only
+checking its result, so its stamp had not matched; that run was stopped, and the budget check
+(``scripts/check_eco_budget.sh``) has not run on this result.

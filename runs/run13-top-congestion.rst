@@ -104,3 +104,15 @@ iterations, and the global route was started again from the same tree stage; mov
 east end back west of the channel (a west strip of about 35 um) is the next step if that does
 not converge. The top's repair after global route, detailed routing and sign-off have not run
 on this floorplan.
+
+With 60 iterations the global route converged: no overflow after 32 iterations (1,127 s, pin
+access 315 s), 38.6% of the resources in use, M2 52%, M7 6%. The repair after global route
+(``flow/scripts/post_grt_top.tcl``) then took 3,254 s, 2,670 s of it in ``repair_design``, and
+ended with::
+
+    worst slack max -1612.1
+    worst slack min -82.6
+
+(ps, global-route parasitics). A setup miss of 1.6 ns is not "timing nearly met", so the
+detailed route that the make target had started was stopped at once. The path behind the
+-1.6 ns was not read in this session; the database is ``5_1_grt.odb`` of the top's build.

@@ -15,8 +15,10 @@ and the slice's whole sign-off run passes (setup +0.030 ns at SS, hold +0.008 ns
 miss, DRC 0, IR drop 0.65%). Its own skew budget is still missed at SS (47.2 ps against 40 ps,
 `slice_skew_budget`). The top's global route overflowed in the 20 um strip west of the register
 files; with the row 50 um from the west edge the overflow fell from over 5,000 units to 7, and
-the top was in global routing again (60 iterations) when this session landed, so the top's
-figures below are still run 11's. Revision B has not had a sign-off run. Every open item is in
+with 60 iterations the top's global route converged with no overflow, but the repair after it
+left setup at -1.6 ns (global-route estimate), so detailed routing was stopped and the top's
+figures below are still run 11's. Revision B of the slice had its first whole sign-off run:
+SIGNOFF FAIL on setup (-0.215 ns at SS) and on 95 pins over 0.12 ns (`runs/run13-slice-signoff.rst`). Every open item is in
 `signoff/pending`. RTL freeze is declared at commit 5fb3a94, with one later change to the
 slice's checks (see `doc/spec.rst`, RTL freeze).
 
@@ -43,7 +45,7 @@ slice's checks (see `doc/spec.rst`, RTL freeze).
 | SLVT cells | at most 35% | slice 8.65% (run 13c); top 10.11%, 9.55% with the four slices (run 11) | `scripts/check_targets.sh` |
 | channel between slices | at most 10 um | 5.02 um | run 11, `scripts/check_floorplan.sh` on the routed top |
 | scan chains | at most 400, within 10% | 96 at the top, 358 to 368 flip-flops (1.028), one lock-up latch; 96 of 96 shift in the routed top | run 11, `scripts/scan_shift.sh` |
-| top global route | no overflow | 7 units after 30 iterations with the register files 50 um from the west edge, over 5,000 at 20 um (run 13); 0 in run 8 | `runs/run13-top-congestion.rst` |
+| top global route | no overflow | 0 after 32 iterations with the register files 50 um from the west edge (over 5,000 units at 20 um) | run 13, commit 1f7ee36, `runs/run13-top-congestion.rst` |
 | top setup WNS, SS | 0 | -0.104 ns, TNS -4.21 ns (78 endpoints) (open) | run 11, `runs/signoff.csv` |
 | top hold WNS | 0 | -0.055 ns at SS, -0.071 ns at FF (TNS -58.3 ns), no hold ECO (open) | run 11 |
 | flat timing, both netlists | 0 | setup -0.104 ns, hold -0.083 ns at SS and -0.074 ns at FF (open) | run 11, `scripts/flat_timing.sh` |

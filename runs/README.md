@@ -25,6 +25,8 @@
 | 13 | baeb84c | kvc_slice | swap ECO and transition edit (2 cells, 157 nets rerouted to 0 violations), GDS, whole sign-off (13c: SIGNOFF PASS) | +0.030 | 0.000 (sign-off) | +0.008 (FF) | 0 | 0 | 3,762 | run13-slice-signoff.rst |
 | 13 | f189f16 | kvc_top | tree stage, global route stopped in its third round of iterations; E1 without gate copies likewise | | | | 5,000 to 16,000 units, 99.9% in the 20 um west strip | not routed | | run13-top-congestion.rst |
 | 13 | 61fd54f | kvc_top | register files 50 um from the west edge: tree stage, global route ended with 7 units after 30 iterations (GRT-0116) | | | | 320 to 7 | not routed | | run13-top-congestion.rst |
+| 13 | 1f7ee36 | kvc_top | same tree stage, 60 iterations: global route with no overflow; repair after it left setup -1.612 ns (GR), detailed route stopped | -1.612 (GR) | | -0.083 (GR) | 0 (32 iterations) | not routed | | run13-top-congestion.rst |
+| 13 | 61fd54f | kvc_slice_revb | revision B ECO (155 cells added, 7 resized), GDS, whole sign-off (SIGNOFF FAIL: slack, electrical, goals) | -0.215 | -6.09 (sign-off) | | 0 | 0 | | run13-slice-signoff.rst |
 
 Runs 6 to 9 were made in a session whose commits did not land. Its files were committed again as
 d553f30, df8c5c3 and 0342b61, so the commits named for those runs are not in this history.
