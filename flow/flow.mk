@@ -209,7 +209,7 @@ $(KVC_TOP)/cts.stamp: $(KVC_TOP)/place.stamp kvc-always
 	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) do-cts)
 
 $(KVC_TOP)/grt.stamp: $(KVC_TOP)/cts.stamp kvc-always
-	$(call kvc_stage,$@,$< $(KVC_FLOW_DIR)/kvc_top/route.mk $(KVC_SCRIPTS)/post_grt_top.tcl, \
+	$(call kvc_stage,$@,$< $(KVC_FLOW_DIR)/kvc_top/route.mk $(KVC_SCRIPTS)/pre_grt_top.tcl $(KVC_SCRIPTS)/post_grt_top.tcl, \
 	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) do-grt)
 
 # The routed slice's edge strips blocked for the top's router (flow/scripts/pre_route_top.tcl)

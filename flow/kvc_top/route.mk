@@ -7,6 +7,9 @@
 # What is left goes to the hold ECO on the routed top (flow/scripts/eco_hold.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Layer capacity for the global route
+export PRE_GLOBAL_ROUTE_TCL = $(KVC_FLOW)/scripts/pre_grt_top.tcl
+
 # Design repair and setup repair after global route, without the stock hold pass
 export POST_GLOBAL_ROUTE_TCL = $(KVC_FLOW)/scripts/post_grt_top.tcl
 
