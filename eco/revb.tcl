@@ -68,6 +68,13 @@ if {[info exists ::env(KVC_BLOCK_LEFS)]} {
 set ::clock_tree_built 1
 read_sdc $::env(KVC_SDC)
 source $::env(LAYER_PARASITICS_FILE)
+remove_fillers
+global_route -start_incremental
+
+# Global-route estimates go in first and the SPEF over them. With the SPEF alone the resizer
+# has no estimate to fall back on (EST-0027), and every net that it made or changed was timed
+# without its wire. The estimate must follow global_route -start_incremental (EST-0104).
+estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
   set spef $::env(KVC_SPEF_[string toupper $corner])
   puts "revb: $corner corner parasitics from $spef"
@@ -82,9 +89,14 @@ puts "revb: [kvc_slew_count $reports/revb_slew_before.rpt] pins over the transit
 
 # Starting point of every instance
 set start [dict create]
+set start_area 0.0
 foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
-  dict set start [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+  set master [$inst getMaster]
+  dict set start [$inst getName] [list [$master getName] $x $y [$inst getOrient]]
+  if {![$master isFiller]} {
+    set start_area [expr {$start_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
 }
 
 # Clock nets and the cells that drive them stay as they are. A clock gate's enable is a data
@@ -130,14 +142,14 @@ foreach inst $clock_cells {
 }
 puts "revb: [dict size $is_clock] clock nets and [llength $clock_cells] clock cells kept, [llength $clock_gates] clock gates"
 
-remove_fillers
-global_route -start_incremental
-
 # Transition, setup, then hold
-# The platform bars every *xp* cell. HB1xp67 is let back in for hold, as in the tree stage.
+# The platform bars every *xp* cell. HB1xp67 is let back in for hold repair alone: as a slew
+# or wire buffer it drove 14 fF at 0.33 ns and added 0.1 ns a stage on setup paths.
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
-repair_design -slew_margin 5
+set delay_cells [get_lib_cells */HB1xp67_ASAP7_75t_*]
+set slew_margin 10
+set setup_margin 20
+repair_design -slew_margin $slew_margin
 puts "revb: after transition repair: [kvc_worst] ps"
 
 # Registers keep their size in setup repair, so that the tree's sinks stay in place. Hold
@@ -148,28 +160,33 @@ foreach cell [all_registers -cells] {
     lappend registers $cell
   }
 }
-set_dont_touch $registers
-repair_timing -setup -setup_margin 10 -skip_last_gasp
-unset_dont_touch $registers
+proc kvc_repair_setup {registers margin} {
+  set_dont_touch $registers
+  repair_timing -setup -setup_margin $margin -skip_last_gasp
+  unset_dont_touch $registers
+}
+kvc_repair_setup $registers $setup_margin
 puts "revb: after setup repair: [kvc_worst] ps"
 
 # Hold repair stops with an error at its buffer limit (RSZ-0060). What it has put in by then
 # stays, and the delay cells below take the rest.
-proc kvc_repair_hold {margin} {
-  if {[catch {repair_timing -hold -hold_margin $margin -setup_margin 5 -max_buffer_percent 10} message]} {
+proc kvc_repair_hold {margin setup_margin delay_cells} {
+  unset_dont_use $delay_cells
+  if {[catch {repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_buffer_percent 10} message]} {
     if {![string match *RSZ-0060* $message]} {
       error $message
     }
     puts "revb: hold repair stopped at its buffer limit"
   }
+  set_dont_use $delay_cells
 }
 set hold_margin 3.0
-kvc_repair_hold $hold_margin
+kvc_repair_hold $hold_margin $setup_margin $delay_cells
 puts "revb: after hold repair: [kvc_worst] ps"
 
 # Hold cells far from their loads break the transition limit, and mending that can cost hold
-repair_design -slew_margin 5
-kvc_repair_hold $hold_margin
+repair_design -slew_margin $slew_margin
+kvc_repair_hold $hold_margin $setup_margin $delay_cells
 puts "revb: after the second round: [kvc_worst] ps"
 
 # Endpoints that hold repair left get a chain of delay cells in front of them, where setup
@@ -186,6 +203,7 @@ foreach path_end $ends {
 }
 set inserted 0
 set left 0
+unset_dont_use $delay_cells
 foreach entry $found {
   lassign $entry pin_name hold
   set pin [sta::find_pin $pin_name]
@@ -213,39 +231,122 @@ foreach entry $found {
     set load_pins [list "[get_full_name $buffer]/A"]
   }
 }
+set_dont_use $delay_cells
 puts "revb: [llength $found] endpoints left by hold repair, $inserted delay cells put in, $left left"
 puts "revb: after delay cells: [kvc_worst] ps"
-puts "revb: [kvc_slew_count $reports/revb_slew_after.rpt] pins over the transition limit"
 
-foreach inst $clock_gates {
-  set master [lindex [dict get $start [$inst getName]] 0]
-  if {[[$inst getMaster] getName] ne $master} {
-    puts "revb: clock gate [$inst getName] back from [[$inst getMaster] getName] to $master"
-    $inst swapMaster [[ord::get_db] findMaster $master]
+# Setup once more, judged after hold repair
+kvc_repair_setup $registers $setup_margin
+puts "revb: after the last setup repair: [kvc_worst] ps"
+
+# Legalize with every unchanged cell locked, so that only new and resized cells move. Clock
+# gates take their own size back first.
+proc kvc_legalize {start clock_gates} {
+  foreach inst $clock_gates {
+    set master [lindex [dict get $start [$inst getName]] 0]
+    if {[[$inst getMaster] getName] ne $master} {
+      puts "revb: clock gate [$inst getName] back from [[$inst getMaster] getName] to $master"
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name] && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {200 40}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+kvc_legalize $start $clock_gates
+puts "revb: legalized: [kvc_worst] ps"
+puts "revb: [kvc_slew_count $reports/revb_slew_legal.rpt] pins over the transition limit"
+
+# Legalizing moves new cells up to 25 um from where repair put them. One more round on the
+# moved cells' wires, and a second legalization.
+repair_design -slew_margin $slew_margin
+kvc_repair_setup $registers $setup_margin
+kvc_repair_hold $hold_margin $setup_margin $delay_cells
+
+# repair_design leaves a few drivers over the limit, such as the buffer on the output port
+# wb_urgent (136 ps at SS). Each of them takes the next larger size of its own cell.
+report_check_types -max_slew -violators > $reports/revb_slew_round.rpt
+set fh [open $reports/revb_slew_round.rpt]
+set slew_report [read $fh]
+close $fh
+set drivers {}
+foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $slew_report] {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    set net [get_nets -quiet $pin_name]
+  } else {
+    set net [get_nets -quiet -of_objects $pin]
+  }
+  if {$net eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    lappend drivers [get_full_name [get_cells -of_objects $driver]]
   }
 }
+foreach name [lsort -unique $drivers] {
+  set db_inst [$block findInst $name]
+  if {$db_inst eq "NULL" || [$db_inst isDoNotTouch] || [lsearch -exact $clock_gates $db_inst] >= 0} {
+    continue
+  }
+  set cell [[$db_inst getMaster] getName]
+  if {![regexp {^([A-Z0-9]+)x[0-9a-z]+(_ASAP7_75t_[A-Z]+)$} $cell -> family vt]} {
+    continue
+  }
+  set area [get_property [lindex [get_lib_cells */$cell] 0] area]
+  set next ""
+  set next_area 0.0
+  foreach candidate [get_lib_cells */${family}x*${vt}] {
+    set candidate_name [get_name $candidate]
+    set allowed 1
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $candidate_name]} {
+        set allowed 0
+      }
+    }
+    set candidate_area [get_property $candidate area]
+    if {$allowed && $candidate_area > $area && ($next eq "" || $candidate_area < $next_area)} {
+      set next $candidate_name
+      set next_area $candidate_area
+    }
+  }
+  if {$next ne ""} {
+    puts "revb: $name from $cell to $next"
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$next] 0]
+  }
+}
+kvc_legalize $start $clock_gates
+puts "revb: after the round on legal cells: [kvc_worst] ps"
+puts "revb: [kvc_slew_count $reports/revb_slew_after.rpt] pins over the transition limit"
 
-# Legalize with every unchanged cell locked, so that only new and resized cells move
 set changed {}
-set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start $name] || [lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
   }
 }
-detailed_placement -max_displacement {200 40}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
 set added 0
 set resized 0
 set moved 0
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isFiller]} {
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
 foreach inst $changed {
   set name [$inst getName]
   if {![dict exists $start $name]} {
@@ -260,6 +361,8 @@ foreach inst $changed {
   }
 }
 puts "revb: $added cells added, $resized resized, $moved of them moved"
+puts [format "revb: cell area %.2f um2 from %.2f, %.2f%% added" $area $start_area \
+  [expr {100.0 * ($area - $start_area) / $start_area}]]
 
 # Reroute the nets of new and changed cells, and of every net whose stored wire is cut on a
 # gcell line inside one of its own pins (kvc_eco_split_nets in flow/scripts/eco_reroute.tcl),

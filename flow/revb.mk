@@ -18,17 +18,34 @@ kvc_revb_orfs = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefil
   NUM_CORES=$(KVC_REVB_CORES) \
   KVC_SDC=$(KVC_FLOW_DIR)/$(1)/$(1)_revb.sdc
 
-# Revision A's parasitics as sign-off extracted them (slow corner with maximum RC, fast with
-# minimum), from the whole sign-off run of that level. Where that run is missing or older than
-# the database, the flow's own extraction serves both corners.
+# Revision A's parasitics: sign-off's (slow corner with maximum RC, fast with minimum) from the
+# whole sign-off run of that level, or with KVC_REVB_PARASITICS=flow the flow's own extraction
+# for both corners. The choice is made here and nowhere else. Sign-off's files must be newer
+# than revision A's database, else the stage stops instead of falling back to the flow's.
+KVC_REVB_PARASITICS ?= signoff
+
 # $(1) level, $(2) sign-off corner
-kvc_revb_signoff_spef = $(firstword $(wildcard $(KVC_BUILD)/signoff/$(1)/parasitics/$(2).spef \
+ifeq ($(KVC_REVB_PARASITICS),flow)
+kvc_revb_spef = $(KVC_BUILD)/$(1)/results/asap7/$(1)/base/6_final.spef
+else
+kvc_revb_spef = $(firstword $(wildcard $(KVC_BUILD)/signoff/$(1)/parasitics/$(2).spef \
   $(KVC_BUILD)/signoff/$(1)/parasitics/*$(2)*.spef))
-kvc_revb_spef = $$(spef="$(call kvc_revb_signoff_spef,$(1),$(2))"; \
-  results=$(KVC_BUILD)/$(1)/results/asap7/$(1)/base; \
-  if [ -n "$$spef" ] && [ "$$spef" -nt $$results/6_final.odb ]; then echo $$spef; else echo $$results/6_final.spef; fi)
-kvc_revb_spef_inputs = $(KVC_BUILD)/$(1)/results/asap7/$(1)/base/6_final.spef \
-  $(call kvc_revb_signoff_spef,$(1),SS) $(call kvc_revb_signoff_spef,$(1),FF)
+endif
+
+# $(1) level, $(2) slow SPEF, $(3) fast SPEF
+kvc_revb_spef_check = test -n "$(2)" && test -n "$(3)" || { echo "revb: no $(KVC_REVB_PARASITICS) parasitics for $(1)"; exit 1; }; \
+  for spef in $(2) $(3); do \
+    test "$$spef" -nt $(KVC_BUILD)/$(1)/results/asap7/$(1)/base/6_final.odb || \
+      { echo "revb: $$spef is older than revision A's database"; exit 1; }; \
+  done
+
+# Digest of the parasitics the stage reads. Every extraction writes a new *DATE line, which is
+# left out, so that a sign-off rerun on the same database does not start the ECO again.
+# $(1) level, $(2) digest file
+kvc_revb_spef_digest = @mkdir -p $(dir $(2)); \
+  sum=$$(for spef in $(call kvc_revb_spef,$(1),SS) $(call kvc_revb_spef,$(1),FF); do \
+    echo "$$spef"; grep -v '^\*DATE' "$$spef"; done | sha256sum | cut -d' ' -f1); \
+  if [ ! -f $(2) ] || [ "$$(cat $(2))" != "$$sum" ]; then echo "$$sum" > $(2); fi
 
 # Revision A's own stages are brought up to date first. With KVC_REVA_STAGES=0 its results
 # are taken as they stand, so that revision B can run beside a revision A build.
@@ -39,7 +56,8 @@ KVC_TOP_REVA_STAMP = $(KVC_TOP)/finish.stamp
 endif
 
 # $(1) level, $(2) revision B folder, $(3) slow SPEF, $(4) fast SPEF, $(5) more settings
-kvc_revb_eco = mkdir -p $(2)/reva && \
+kvc_revb_eco = $(call kvc_revb_spef_check,$(1),$(3),$(4)) && \
+  mkdir -p $(2)/reva && \
   cp $(KVC_BUILD)/$(1)/results/asap7/$(1)/base/6_final.odb $(KVC_BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v $(2)/reva/ && \
   KVC_REVA_ODB=$(2)/reva/6_final.odb KVC_SPEF_SLOW=$(3) KVC_SPEF_FAST=$(4) \
     $(call kvc_revb_orfs,$(1)) $(5) RUN_SCRIPT=$(KVC_ECO_DIR)/revb.tcl RUN_LOG_NAME_STEM=5_4_revb run
@@ -52,9 +70,12 @@ slice-revb-views: $(KVC_SLICE_REVB)/views.stamp
 top-revb: $(KVC_TOP_REVB)/finish.stamp
 
 # kvc_slice
-$(KVC_SLICE_REVB)/eco.stamp: $(KVC_SLICE_REVA_STAMP) kvc-always
+$(KVC_SLICE_REVB)/parasitics.sum: $(KVC_SLICE_REVA_STAMP) kvc-always
+	$(call kvc_revb_spef_digest,kvc_slice,$@)
+
+$(KVC_SLICE_REVB)/eco.stamp: $(KVC_SLICE_REVA_STAMP) $(KVC_SLICE_REVB)/parasitics.sum kvc-always
 	$(call kvc_stage,$@,$(KVC_SLICE_RESULTS)/6_final.odb $(KVC_SLICE_RESULTS)/1_2_yosys.v \
-	  $(call kvc_revb_spef_inputs,kvc_slice) $(KVC_REVB_SCRIPTS) \
+	  $(KVC_SLICE_REVB)/parasitics.sum $(KVC_REVB_SCRIPTS) \
 	  $(KVC_FLOW_DIR)/kvc_slice/kvc_slice.sdc $(KVC_FLOW_DIR)/kvc_slice/kvc_slice_revb.sdc, \
 	  $(call kvc_revb_eco,kvc_slice,$(KVC_SLICE_REVB),$(call kvc_revb_spef,kvc_slice,SS),$(call kvc_revb_spef,kvc_slice,FF),))
 
@@ -94,9 +115,12 @@ slice-revb-check: $(KVC_SLICE_REVB)/finish.stamp
 # revision B abstract in place of the one revision A was laid out with.
 KVC_TOP_REVB_SLICE = KVC_SLICE_VIEWS=$(KVC_SLICE_REVB)/views
 
-$(KVC_TOP_REVB)/eco.stamp: $(KVC_TOP_REVA_STAMP) $(KVC_SLICE_REVB)/views.stamp kvc-always
+$(KVC_TOP_REVB)/parasitics.sum: $(KVC_TOP_REVA_STAMP) kvc-always
+	$(call kvc_revb_spef_digest,kvc_top,$@)
+
+$(KVC_TOP_REVB)/eco.stamp: $(KVC_TOP_REVA_STAMP) $(KVC_TOP_REVB)/parasitics.sum $(KVC_SLICE_REVB)/views.stamp kvc-always
 	$(call kvc_stage,$@,$(KVC_TOP_RESULTS)/6_final.odb $(KVC_TOP_RESULTS)/1_2_yosys.v \
-	  $(call kvc_revb_spef_inputs,kvc_top) $(KVC_SLICE_REVB)/views.stamp $(KVC_REVB_SCRIPTS) \
+	  $(KVC_TOP_REVB)/parasitics.sum $(KVC_SLICE_REVB)/views.stamp $(KVC_REVB_SCRIPTS) \
 	  $(KVC_FLOW_DIR)/kvc_top/kvc_top.sdc $(KVC_FLOW_DIR)/kvc_top/kvc_top_revb.sdc, \
 	  $(call kvc_revb_eco,kvc_top,$(KVC_TOP_REVB),$(call kvc_revb_spef,kvc_top,SS),$(call kvc_revb_spef,kvc_top,FF), \
 	    $(KVC_TOP_REVB_SLICE) KVC_BLOCK_LEFS=$(KVC_SLICE_REVB)/views/kvc_slice_revb.lef))
