@@ -8,19 +8,20 @@ two `fakeram7_256x32` each) under `kvc_top` (eight `fakeregfile_128x64` for the 
 
 ![kvc_slice after routing](doc/images/kvc_slice_routed.png)
 
-**Status: `kvc_slice` signed off (run 13c, SIGNOFF PASS); `kvc_top` not signed off.** Run 13
-closed the slice: its hold ECO now moves cells on the short paths to a slower threshold voltage
-(same pins and outline, so no wire changes) and sizes or buffers the last two slow-edge drivers,
-and the slice's whole sign-off run passes (setup +0.030 ns at SS, hold +0.008 ns at FF, no slew
-miss, DRC 0, IR drop 0.65%). Its own skew budget is still missed at SS (47.2 ps against 40 ps,
-`slice_skew_budget`). The top's global route overflowed in the 20 um strip west of the register
-files; with the row 50 um from the west edge the overflow fell from over 5,000 units to 7, and
-with 60 iterations the top's global route converged with no overflow, but the repair after it
-left setup at -1.6 ns (global-route estimate), so detailed routing was stopped and the top's
-figures below are still run 11's. Revision B of the slice had its first whole sign-off run:
-SIGNOFF FAIL on setup (-0.215 ns at SS) and on 95 pins over 0.12 ns (`runs/run13-slice-signoff.rst`). Every open item is in
-`signoff/pending`. RTL freeze is declared at commit 5fb3a94, with one later change to the
-slice's checks (see `doc/spec.rst`, RTL freeze).
+**Status: `kvc_slice` revision A signed off (run 13c, SIGNOFF PASS); `kvc_top` and revision B
+not signed off.** The slice's whole sign-off passes (setup +0.030 ns at SS, hold +0.008 ns at FF,
+no slew miss, DRC 0, IR drop 0.65%); its own skew budget is still missed at SS (47.2 ps against
+40 ps, `slice_skew_budget`). The top's -1.6 ns after global route in run 13 came from detours of
+up to 500 um that the router took to clear 320 overflow units over the register-file row, which
+blocks M1 to M4 over half the band's height. With 10% adjustment on M4 to M7 in place of 25%
+(run 14) the top routes globally in 3 iterations with 15% less wire, and repair there ends at
++13.9 ps setup and -30.9 ps hold. Its detailed route had 3,516 violations after three passes at
+landing and was still running, so the top's signed-off figures below are still run 11's. The
+second revision B attempt at the slice (run 14) meets setup in every mode (+0.0044 ns at SS) and
+leaves one hold endpoint at -0.19 ps at FF and one output port (`wb_urgent`) at 152 ps against
+120 ps (`runs/run14-slice-revb.rst`). Every open item is in `signoff/pending`. RTL freeze is
+declared at commit 5fb3a94, with one later change to the slice's checks (see `doc/spec.rst`, RTL
+freeze).
 
 ## Targets and results
 
@@ -45,11 +46,12 @@ slice's checks (see `doc/spec.rst`, RTL freeze).
 | SLVT cells | at most 35% | slice 8.65% (run 13c); top 10.11%, 9.55% with the four slices (run 11) | `scripts/check_targets.sh` |
 | channel between slices | at most 10 um | 5.02 um | run 11, `scripts/check_floorplan.sh` on the routed top |
 | scan chains | at most 400, within 10% | 96 at the top, 358 to 368 flip-flops (1.028), one lock-up latch; 96 of 96 shift in the routed top | run 11, `scripts/scan_shift.sh` |
-| top global route | no overflow | 0 after 32 iterations with the register files 50 um from the west edge (over 5,000 units at 20 um) | run 13, commit 1f7ee36, `runs/run13-top-congestion.rst` |
+| top global route | no overflow | 0 after 3 iterations, 657,575 um of wire, setup +13.9 ps and hold -30.9 ps after repair (global-route estimate) | run 14, commit 1883c35, `runs/run14-top.rst` |
 | top setup WNS, SS | 0 | -0.104 ns, TNS -4.21 ns (78 endpoints) (open) | run 11, `runs/signoff.csv` |
 | top hold WNS | 0 | -0.055 ns at SS, -0.071 ns at FF (TNS -58.3 ns), no hold ECO (open) | run 11 |
 | flat timing, both netlists | 0 | setup -0.104 ns, hold -0.083 ns at SS and -0.074 ns at FF (open) | run 11, `scripts/flat_timing.sh` |
 | top detailed route | no violation | 0 violations after 6,054 s | run 10 |
+| slice revision B | setup not negative in every mode, hold with 10 ps uncertainty, transition at most 120 ps, at most 4% area added and 5% of cells moved | setup +0.0044 ns (func) and +5.609 ns (shift) at SS; hold -0.00019 ns at FF on one endpoint (open); `wb_urgent` 152 ps at SS (open); 272 cells added, 12 resized, 9 moved (0.04%), 33.45 um2 (0.89%) | run 14, commit b695783, `runs/run14-slice-revb.rst` |
 | top power, workload | | 265.3 mW, each slice at its own run's 47.7 mW | run 11 |
 | top IR drop | at most 2.0% | 2.95% on VDD, 3.01% on VSS (open) | run 11 |
 | top DRC | none | 0 in the judged rules, deck on 174 of the die's 868 windows | run 11 |
