@@ -59,8 +59,11 @@ stage time                      4,901 s            858 s
 Detailed route
 --------------
 
-Detailed routing started from this database at 15:07 UTC (12 threads). The first pass left
-25,628 violations after 47 minutes, the next ones 4,544 and 3,516, most of them on M2 and M3
-(end-of-line keep-out 1,047 on M2, metal spacing 492 on M3, recheck 326 on M2). The router's
-wire came to 557,769 um. The run was going on at landing; its result is not part of this
-record.
+Detailed routing started from this database at 15:07 UTC (12 threads) and ended with no
+violation after 11,531 s. The first pass left 25,628 violations after 47 minutes, the next ones
+4,544, 3,516, 205, 56 and then 3 for several passes (metal spacing on M3) before 0. Most of
+the early ones were on M2 and M3 (end-of-line keep-out 1,047 on M2, metal spacing 492 on M3,
+recheck 326 on M2 after the third pass). The router's wire came to 557,918 um.
+
+At the 6-hour mark the top's ECO (threshold-voltage swaps only), finish and sign-off had been
+started on this route and had not ended.

@@ -15,8 +15,9 @@ no slew miss, DRC 0, IR drop 0.65%); its own skew budget is still missed at SS (
 up to 500 um that the router took to clear 320 overflow units over the register-file row, which
 blocks M1 to M4 over half the band's height. With 10% adjustment on M4 to M7 in place of 25%
 (run 14) the top routes globally in 3 iterations with 15% less wire, and repair there ends at
-+13.9 ps setup and -30.9 ps hold. Its detailed route had 3,516 violations after three passes at
-landing and was still running, so the top's signed-off figures below are still run 11's. The
++13.9 ps setup and -30.9 ps hold. Its detailed route then ended with no violation (11,531 s); the
+ECO, finish and sign-off on it were running at landing, so the top's signed-off figures below
+are still run 11's. The
 second revision B attempt at the slice (run 14) meets setup in every mode (+0.0044 ns at SS) and
 leaves one hold endpoint at -0.19 ps at FF and one output port (`wb_urgent`) at 152 ps against
 120 ps (`runs/run14-slice-revb.rst`). Every open item is in `signoff/pending`. RTL freeze is
