@@ -65,5 +65,8 @@ violation after 11,531 s. The first pass left 25,628 violations after 47 minutes
 the early ones were on M2 and M3 (end-of-line keep-out 1,047 on M2, metal spacing 492 on M3,
 recheck 326 on M2 after the third pass). The router's wire came to 557,918 um.
 
-At the 6-hour mark the top's ECO (threshold-voltage swaps only), finish and sign-off had been
-started on this route and had not ended.
+The top's ECO on this route (extract, analyze, swap; 973 s) moved 459 cells to a slower
+threshold voltage and left 47 endpoints under its 4 ps hold target and 3 pins over the slew
+limit in the flow's extraction. The top's ECO settings take no delay cell and no transition
+driver, so the routed database went on unchanged in its wires. At the 6-hour mark the finish
+stage and the top's sign-off had not ended.
