@@ -61,7 +61,7 @@ flow routed: hold FF           not run             -0.000 ns (-0.2 ps)
 sign-off setup SS func         -0.215 ns           +0.0044 ns
 sign-off hold SS / FF          +0.017 / +0.001 ns  +0.017 / -0.00019 ns
 sign-off slew SS / TT / FF     95 / 36 / 3         1 / 1 / 1 (wb_urgent)
-sign-off verdict               FAIL (26 passed)    none yet; slack OPEN (34 of 36)
+sign-off verdict               FAIL (26 passed)    OPEN (26 passed)
 =============================  ==================  ==================
 
 Failed or unchecked
@@ -81,8 +81,10 @@ Failed or unchecked
   size, structure, design, frozen, lvs, equiv, parasitics and corners had passed, electrical
   was OPEN on wb_urgent in both modes at SS, TT and FF, and slack was OPEN (34 of 36 items;
   hold/func/FF and hold/shift/FF under kvc_slice_revb:slack). drc, bench, gatesim, mutants,
-  power and ir were not judged. The whole run was started again at 18:04 UTC and was going on
-  at landing, so this attempt has no verdict yet.
+  power and ir were not judged. The whole run was started again at 18:04 UTC (-j 4,
+  --record) and ended in 2,470 s with SIGNOFF OPEN: 26 checks passed (drc, lvs, equiv, frozen,
+  routing, ir, power, bench, gatesim and mutants among them), and slack, electrical and goals
+  are open under the three kvc_slice_revb rows.
 - The ECO's pre-route estimate still reads about 17 ps of setup high against the routed
   result (+21.0 against +4.4). The global-route estimate does not show the detours that
   the router takes around the 474 rerouted nets and their neighbours.

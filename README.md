@@ -52,7 +52,7 @@ freeze).
 | top hold WNS | 0 | -0.055 ns at SS, -0.071 ns at FF (TNS -58.3 ns), no hold ECO (open) | run 11 |
 | flat timing, both netlists | 0 | setup -0.104 ns, hold -0.083 ns at SS and -0.074 ns at FF (open) | run 11, `scripts/flat_timing.sh` |
 | top detailed route | no violation | 0 violations after 6,054 s | run 10 |
-| slice revision B | setup not negative in every mode, hold with 10 ps uncertainty, transition at most 120 ps, at most 4% area added and 5% of cells moved | setup +0.0044 ns (func) and +5.609 ns (shift) at SS; hold -0.00019 ns at FF on one endpoint (open); `wb_urgent` 152 ps at SS (open); 272 cells added, 12 resized, 9 moved (0.04%), 33.45 um2 (0.89%) | run 14, commit b695783, `runs/run14-slice-revb.rst` |
+| slice revision B | setup not negative in every mode, hold with 10 ps uncertainty, transition at most 120 ps, at most 4% area added and 5% of cells moved | SIGNOFF OPEN (26 passed): setup +0.0044 ns (func) and +5.609 ns (shift) at SS; hold -0.00019 ns at FF on one endpoint (open); `wb_urgent` 152 ps at SS (open); 272 cells added, 12 resized, 9 moved (0.04%), 33.45 um2 (0.89%); DRC 0 | run 14, commit b695783, `runs/run14-slice-revb.rst` |
 | top power, workload | | 265.3 mW, each slice at its own run's 47.7 mW | run 11 |
 | top IR drop | at most 2.0% | 2.95% on VDD, 3.01% on VSS (open) | run 11 |
 | top DRC | none | 0 in the judged rules, deck on 174 of the die's 868 windows | run 11 |
