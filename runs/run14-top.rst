@@ -68,5 +68,57 @@ recheck 326 on M2 after the third pass). The router's wire came to 557,918 um.
 The top's ECO on this route (extract, analyze, swap; 973 s) moved 459 cells to a slower
 threshold voltage and left 47 endpoints under its 4 ps hold target and 3 pins over the slew
 limit in the flow's extraction. The top's ECO settings take no delay cell and no transition
-driver, so the routed database went on unchanged in its wires. At the 6-hour mark the finish
-stage and the top's sign-off had not ended.
+driver, so the routed database went on unchanged in its wires. The finish stage took 540 s.
+
+Sign-off and own checks
+-----------------------
+
+The top's whole sign-off ran on this GDS (``signoff run signoff/kvc_top.toml -j 10 --record``,
+flow of commit 9195a5f), with the slice's run 13c sign-off (SIGNOFF PASS) as the level below.
+Passed: lock, placement, size, design, grid, structure, parasitics, corners, crossings, equiv,
+lvs, bench, power, coverage, exceptions, constrained, sdc, gatesim, mutants and rtl. The
+checks macros and clocks failed only because nothing failed under their pending rows any more
+(``kvc_top:macros``, ``kvc_top:clocks``), which were removed: the top laid out from the routed
+slice's views matches them, and the rebuilt tree meets sign-off's port skew and clock slew.
+Open: slack and electrical (below), ir (below) and routing (one M3 corner-spacing violation
+between ``net20411`` and ``u_req_in/_0112_`` at 36.351, 164.097 um, where the router had
+ended with none). In this run the ir check stopped on VDD because
+``signoff/kvc_top.power.toml`` still held run 11's feed points, one of which lies on no strap
+of the present grid; VSS read 3.46%. The feed points were written again from this database
+(``scripts/power_sources.tcl``: 738 on VDD and 672 on VSS, one on each M7 strap under each M8
+strap of the 21.6 um grid) and ``signoff run --only ir`` read 2.27% on VDD and 2.46% on VSS,
+worst inside ``u_slice_nw`` (run 11: 2.95% and 3.01%). The whole run ended after 3,189 s with SIGNOFF FAIL (21 passed; failed: macros, clocks,
+levels, routing, drc; open: ir, slack, electrical). levels failed, like macros and clocks, only
+on its stale pending row: the top names the slice's passing run 13c, so ``kvc_top:levels`` was
+removed too. drc found one M3.S.6 marker (corner-to-corner spacing) at the same place as the
+routing violation, listed as ``kvc_top:drc``. goals passed. Sign-off's figures: setup
++0.024 ns at SS, hold -0.034 ns, die 82,920.8 um2, cell area 8,414.0 um2, 557,918 um of wire,
+271.2 mW. With the rows brought to this run the same results read SIGNOFF OPEN.
+
+Setup passes in both modes at SS, TT and FF. Hold misses 96 of 25,576 endpoints at SS
+(-0.034 ns, TNS -0.53 ns), 30 at TT (-0.018 ns) and 36 at FF (-0.0087 ns), in func and shift
+alike. The worst are scan inputs fed from a neighbouring register (``u_merge/rsp_valid`` QN to
+``u_merge/g_store[7].entry_data[140]`` SI, ``u_sketch/hold_word[1][195]`` to
+``g_return[2].value[142]`` SI) and the statistics registers into ``u_axil/axil_rdata``. Slew
+has 3 pins over 0.15 ns at SS (worst ``kvc_portbuf_scan_out_3_/A``, 0.1735 ns, and
+``u_slice_ne/sreq_key[60]``, 0.1571 ns) and 1 at TT and FF (the same port buffer). The ECO's
+settings for the top take no delay cell and no transition driver, so these were left; a delay
+cell ECO of about 100 endpoints and the scan-out port buffer need one more incremental route.
+
+``scripts/flat_timing.sh`` on both routed netlists with the flow's SPEF: setup -0.008 ns at SS
+(``u_slice_nw`` write-buffer scan register to ``scan_out[2]``, TNS -0.008 ns); hold -0.034 ns
+at SS (TNS -0.525 ns) and -0.009 ns at FF (TNS -0.081 ns), the same top paths as sign-off's.
+Across each slice boundary every path meets hold at SS and FF (worst +0.001 ns, ``u_slice_se``
+``sres_value[251]`` into ``g_return[3]``).
+
+``scripts/check_targets.sh`` (flow SPEF): hold buffers 6.88% of the top's cell area (9,917,
+578.5 um2), 5.46% with the four slices; SLVT 9.84%; axil_aclk skew 5.0 ps at SS and FF;
+core_clk skew 154.7 ps at SS and 80.0 ps at FF against the plan's 50 ps (run 11: 216 ps),
+with each slice at its own insertion (the slices' flip-flops 624 to 732 ps at SS, the top's
+658 to 779 ps). Its floorplan note repeats a failure of ``scripts/check_floorplan.sh``:
+register file bank 7 starts at x = 155.6 um, east of the die's middle (152.8 um). The
+specification's band plan puts the register files at the band's west end and not in the
+middle; ``KVC_REGFILE_WEST`` = 50 (run 13) moved the row's last register file past the middle,
+which is what made the detours above. The row must come back west of the middle (a west
+strip of about 38 um at most) with the new layer adjustment; that restarts the top at its
+floorplan and was not done in this session.

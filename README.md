@@ -11,18 +11,18 @@ two `fakeram7_256x32` each) under `kvc_top` (eight `fakeregfile_128x64` for the 
 **Status: `kvc_slice` revision A signed off (run 13c, SIGNOFF PASS); `kvc_top` and revision B
 not signed off.** The slice's whole sign-off passes (setup +0.030 ns at SS, hold +0.008 ns at FF,
 no slew miss, DRC 0, IR drop 0.65%); its own skew budget is still missed at SS (47.2 ps against
-40 ps, `slice_skew_budget`). The top's -1.6 ns after global route in run 13 came from detours of
-up to 500 um that the router took to clear 320 overflow units over the register-file row, which
-blocks M1 to M4 over half the band's height. With 10% adjustment on M4 to M7 in place of 25%
-(run 14) the top routes globally in 3 iterations with 15% less wire, and repair there ends at
-+13.9 ps setup and -30.9 ps hold. Its detailed route then ended with no violation (11,531 s); the
-ECO, finish and sign-off on it were running at landing, so the top's signed-off figures below
-are still run 11's. The
-second revision B attempt at the slice (run 14) meets setup in every mode (+0.0044 ns at SS) and
-leaves one hold endpoint at -0.19 ps at FF and one output port (`wb_urgent`) at 152 ps against
-120 ps (`runs/run14-slice-revb.rst`). Every open item is in `signoff/pending`. RTL freeze is
-declared at commit 5fb3a94, with one later change to the slice's checks (see `doc/spec.rst`, RTL
-freeze).
+40 ps). Run 14 found that the top's -1.6 ns of run 13 came from global-route detours of up to
+500 um over the register-file row, which blocks M1 to M4 over half the band's height; with 10%
+adjustment on M4 to M7 the top routes globally in 3 iterations and in detail to no violation.
+Its whole sign-off on that route (run 14, SIGNOFF FAIL: three pending rows had gone stale and
+one M3 spacing marker) meets setup in both modes at every corner (+0.024 ns at SS) and passes
+the clock checks, macros, levels, LVS and equivalence; hold misses 96 endpoints by up to 0.034 ns at SS,
+3 pins are over the slew limit, IR drop is 2.27%/2.46% against 2.0%, and sign-off finds one M3
+spacing marker. The register-file row also crosses the die's middle, against the band plan
+(`top_regfile_floorplan`). The second revision B attempt at the slice (run 14, SIGNOFF OPEN)
+meets setup in every mode and leaves one hold endpoint at -0.19 ps at FF and one output port at
+152 ps against 120 ps. Every open item is in `signoff/pending`. RTL freeze is declared at commit
+5fb3a94, with one later change to the slice's checks (see `doc/spec.rst`, RTL freeze).
 
 ## Targets and results
 
@@ -43,19 +43,20 @@ freeze).
 | slice cells | about 15,000, corrected from 24,000 | 15,078 synthesized, 21,399 placed and routed | run 13c, sign-off `size` and `placement` |
 | top cells (own logic) | about 41,000, corrected from the first plan of 16,000 at first synthesis; sign-off bar 48,000 | 40,962 at synthesis (run 2), 38,816 in the final netlist | run 11, sign-off `size` |
 | slice utilization | 56% | 55.90% scan netlist | run 13c, `scripts/check_targets.sh` |
-| hold buffers | at most 10% of cell area | slice 4.67% (2,842 cells, 175.8 um2, run 13c); top 6.50%, 5.48% with the four slices (run 11) | `scripts/check_targets.sh` |
-| SLVT cells | at most 35% | slice 8.65% (run 13c); top 10.11%, 9.55% with the four slices (run 11) | `scripts/check_targets.sh` |
+| hold buffers | at most 10% of cell area | slice 4.67% (2,842 cells, 175.8 um2, run 13c); top 6.88% (9,917 cells), 5.46% with the four slices (run 14) | `scripts/check_targets.sh` |
+| SLVT cells | at most 35% | slice 8.65% (run 13c); top 9.84%, 9.13% with the four slices (run 14) | `scripts/check_targets.sh` |
 | channel between slices | at most 10 um | 5.02 um | run 11, `scripts/check_floorplan.sh` on the routed top |
 | scan chains | at most 400, within 10% | 96 at the top, 358 to 368 flip-flops (1.028), one lock-up latch; 96 of 96 shift in the routed top | run 11, `scripts/scan_shift.sh` |
 | top global route | no overflow | 0 after 3 iterations, 657,575 um of wire, setup +13.9 ps and hold -30.9 ps after repair (global-route estimate) | run 14, commit 1883c35, `runs/run14-top.rst` |
-| top setup WNS, SS | 0 | -0.104 ns, TNS -4.21 ns (78 endpoints) (open) | run 11, `runs/signoff.csv` |
-| top hold WNS | 0 | -0.055 ns at SS, -0.071 ns at FF (TNS -58.3 ns), no hold ECO (open) | run 11 |
-| flat timing, both netlists | 0 | setup -0.104 ns, hold -0.083 ns at SS and -0.074 ns at FF (open) | run 11, `scripts/flat_timing.sh` |
-| top detailed route | no violation | 0 violations after 6,054 s | run 10 |
+| top setup WNS, SS | 0 | met in func and shift at SS, TT and FF | run 14, commit 9195a5f, `runs/run14-top.rst` |
+| top hold WNS | 0 | -0.034 ns at SS (96 endpoints, TNS -0.53 ns), -0.0087 ns at FF (36); 459 cells swapped, no delay cell (open) | run 14 |
+| flat timing, both netlists | 0 | setup -0.008 ns (scan_out[2]), hold -0.034 ns at SS and -0.009 ns at FF, top paths only (open) | run 14, `scripts/flat_timing.sh` |
+| top clock skew | at most 50 ps at SS, slices at their own insertion | 154.7 ps at SS, 80.0 ps at FF (open, run 11: 216 ps); sign-off's clock checks pass | run 14, `scripts/check_targets.sh` |
+| top detailed route | no violation | router 0 after 11,531 s; sign-off finds 1 M3 corner spacing (open) | run 14 |
 | slice revision B | setup not negative in every mode, hold with 10 ps uncertainty, transition at most 120 ps, at most 4% area added and 5% of cells moved | SIGNOFF OPEN (26 passed): setup +0.0044 ns (func) and +5.609 ns (shift) at SS; hold -0.00019 ns at FF on one endpoint (open); `wb_urgent` 152 ps at SS (open); 272 cells added, 12 resized, 9 moved (0.04%), 33.45 um2 (0.89%); DRC 0 | run 14, commit b695783, `runs/run14-slice-revb.rst` |
-| top power, workload | | 265.3 mW, each slice at its own run's 47.7 mW | run 11 |
-| top IR drop | at most 2.0% | 2.95% on VDD, 3.01% on VSS (open) | run 11 |
-| top DRC | none | 0 in the judged rules, deck on 174 of the die's 868 windows | run 11 |
+| top power, workload | | 271.2 mW, each slice at its own run's power | run 14 |
+| top IR drop | at most 2.0% | 2.27% on VDD, 2.46% on VSS (open) | run 14, `signoff run --only ir` with the feed points regenerated |
+| top DRC | none | 1 marker (M3.S.6) in the judged rules, deck on 174 of the die's 868 windows (open) | run 14 |
 
 Slice clock figures (run 13c, final SPEF, `scripts/check_targets.sh`): insertion 0.366 ns at the mean at
 SS (0.219 ns at FF), skew 47.2 ps at SS and 33.0 ps at FF. At the top, the axil_aclk tree's mean is within 5 ps of core_clk's at SS and
@@ -70,7 +71,7 @@ every second request needs at least 7 (pineapple-kvc Specification, Flow control
 | `kvc_slice` | 149.2 x 102.3 um | eight SRAMs in one row of facing pairs along the north edge, pins on the south edge |
 | `kvc_top` | 305.6 x 271.9 um | slices R0 in the north row and MX in the south row, 65 um band with the register files at its west end |
 
-![kvc_top after routing, run 11](doc/images/kvc_top_routed.png)
+![kvc_top after routing, run 14](doc/images/kvc_top_routed.png)
 
 ## Documents
 

@@ -28,6 +28,7 @@
 | 13 | 1f7ee36 | kvc_top | same tree stage, 60 iterations: global route with no overflow; repair after it left setup -1.612 ns (GR), detailed route stopped | -1.612 (GR) | | -0.083 (GR) | 0 (32 iterations) | not routed | | run13-top-congestion.rst |
 | 13 | 61fd54f | kvc_slice_revb | revision B ECO (155 cells added, 7 resized), GDS, whole sign-off (SIGNOFF FAIL: slack, electrical, goals) | -0.215 | -6.09 (sign-off) | | 0 | 0 | | run13-slice-signoff.rst |
 | 14 | 1883c35 | kvc_top | run 13's tree stage, global route with 10% adjustment on M4 to M7 (no overflow after 3 iterations, repair met setup), detailed route to 0 violations in 11,531 s | +0.014 (GR) | | -0.031 (GR) | 0 (3 iterations) | 0 router violations | | run14-top.rst |
+| 14 | 9195a5f | kvc_top | ECO of 459 threshold-voltage swaps, GDS, whole sign-off (SIGNOFF FAIL on three stale pending rows and one M3 spacing marker; open: ir, slack, electrical), flat timing | +0.024 | 0.000 (sign-off) | -0.034 (SS), -0.0087 (FF) | 0 | 1 (M3.S.6) | 8,414 | run14-top.rst |
 | 14 | b695783 | kvc_slice_revb | revision B second attempt (272 cells added, 12 resized, 9 moved, 474 nets rerouted), GDS, whole sign-off (SIGNOFF OPEN, 26 passed: slack, electrical, goals) | +0.0044 | 0.000 (sign-off) | -0.00019 (FF) | 0 | 0 | | run14-slice-revb.rst |
 
 Runs 6 to 9 were made in a session whose commits did not land. Its files were committed again as
