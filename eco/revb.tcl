@@ -180,7 +180,9 @@ proc kvc_repair_hold {margin setup_margin delay_cells} {
   }
   set_dont_use $delay_cells
 }
-set hold_margin 3.0
+# Attempt 2 ended with +3.1 ps of hold at FF in the ECO's view, and routing took 3.3 ps of it
+# on one scan input (g_slot[1].value[88] SI, -0.19 ps at sign-off). The margin is 6 ps.
+set hold_margin 6.0
 kvc_repair_hold $hold_margin $setup_margin $delay_cells
 puts "revb: after hold repair: [kvc_worst] ps"
 
@@ -326,6 +328,38 @@ foreach name [lsort -unique $drivers] {
     replace_cell [get_cells $name] [lindex [get_lib_cells */$next] 0]
   }
 }
+
+# An output whose driver stands far from its pin takes a buffer halfway. In attempt 2 the
+# ECO's global-route estimate read wb_urgent, 85 um from its driver place4329, under the
+# limit after the next size (BUFx4), and the routed net gave 152 ps at SS; no other output
+# of the slice is more than 36 um from its driver.
+set port_reach 60.0
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [dict exists $is_clock $net]
+      || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] ok pin_x pin_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    set reach [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$reach <= $port_reach} {
+      continue
+    }
+    set location [list [expr {($x + $pin_x) / 2.0 / $dbu}] [expr {($y + $pin_y) / 2.0 / $dbu}]]
+    set name kvc_revb_port_[incr port_buffers]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -location $location \
+      -buffer_name $name -net_name ${name}_net
+    puts [format "revb: %s put in halfway from %s to the port %s (%.1f um) at %.1f %.1f" $name \
+      [[$iterm getInst] getName] [$bterm getName] $reach {*}$location]
+  }
+}
+
 kvc_legalize $start $clock_gates
 puts "revb: after the round on legal cells: [kvc_worst] ps"
 puts "revb: [kvc_slew_count $reports/revb_slew_after.rpt] pins over the transition limit"
