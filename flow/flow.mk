@@ -223,30 +223,35 @@ $(KVC_TOP)/route.stamp: $(KVC_TOP)/grt.stamp kvc-always
 # flip-flops 6 to 13 ps earlier than the globally routed slice's did (run 10's views).
 KVC_SLICE_FINAL_VIEWS = $(KVC_SLICE)/views
 
-# The top's ECO takes the worst KVC_TOP_ECO_MAX_ENDPOINTS of the analysis' list.
+# The top's ECO: threshold-voltage swaps by eco_hold.tcl, then its own list and edit
+# (flow/scripts/eco_top.tcl), which take the worst KVC_TOP_ECO_MAX_ENDPOINTS and the first
+# KVC_TOP_ECO_MAX_SLEW_DRIVERS, and reroute KVC_TOP_ECO_REROUTE_NETS.
 include $(KVC_FLOW_DIR)/kvc_top/eco.mk
 KVC_TOP_ECO_LIST = $(KVC_TOP)/results/asap7/kvc_top/base/5_4_eco_hold.txt
 # With none taken, the routed database goes on as it is. The scan output nets are then
 # renamed apart from their ports (flow/scripts/port_nets_top.tcl).
 KVC_TOP_RESULTS = $(KVC_TOP)/results/asap7/kvc_top/base
 $(KVC_TOP)/eco.stamp: $(KVC_TOP)/route.stamp $(KVC_SLICE_FINAL_VIEWS).content kvc-always
-	$(call kvc_stage,$@,$< $(KVC_SLICE_FINAL_VIEWS).content $(KVC_SCRIPTS)/eco_hold.tcl $(KVC_SCRIPTS)/eco_reroute.tcl $(KVC_SCRIPTS)/port_nets_top.tcl $(KVC_FLOW_DIR)/kvc_top/eco.mk, \
-	  for step in extract analyze swap edit; do \
-	    if [ $$step = edit ]; then \
-	      echo "eco: $$(wc -l < $(KVC_TOP_ECO_LIST)) endpoints listed; the worst $(KVC_TOP_ECO_MAX_ENDPOINTS) taken"; \
-	      head -n $(KVC_TOP_ECO_MAX_ENDPOINTS) $(KVC_TOP_ECO_LIST) > $(KVC_TOP_ECO_LIST).taken && \
-	      cp $(KVC_TOP_ECO_LIST) $(KVC_TOP_ECO_LIST).all && mv $(KVC_TOP_ECO_LIST).taken $(KVC_TOP_ECO_LIST) || exit 1; \
-	      slew=$(KVC_TOP_RESULTS)/5_4_eco_slew.txt; \
-	      echo "eco: $$(wc -l < $$slew) transition drivers listed; the first $(KVC_TOP_ECO_MAX_SLEW_DRIVERS) taken"; \
-	      cp $$slew $$slew.all && head -n $(KVC_TOP_ECO_MAX_SLEW_DRIVERS) $$slew.all > $$slew || exit 1; \
-	      if [ ! -s $(KVC_TOP_ECO_LIST) ] && [ ! -s $(KVC_TOP_RESULTS)/5_4_eco_slew.txt ]; then \
-	        cp $(KVC_TOP_RESULTS)/5_4_eco_swap.odb $(KVC_TOP_RESULTS)/5_route.odb || exit 1; \
-	        continue; \
-	      fi; \
-	    fi; \
+	$(call kvc_stage,$@,$< $(KVC_SLICE_FINAL_VIEWS).content $(KVC_SCRIPTS)/eco_hold.tcl $(KVC_SCRIPTS)/eco_top.tcl $(KVC_SCRIPTS)/eco_reroute.tcl $(KVC_SCRIPTS)/port_nets_top.tcl $(KVC_FLOW_DIR)/kvc_top/eco.mk, \
+	  for step in extract analyze swap; do \
 	    $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_FINAL_VIEWS) KVC_ECO_STEP=$$step \
 	      RUN_SCRIPT=$(KVC_SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold_$$step run || exit 1; \
 	  done && \
+	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_FINAL_VIEWS) KVC_ECO_STEP=relist \
+	    RUN_SCRIPT=$(KVC_SCRIPTS)/eco_top.tcl RUN_LOG_NAME_STEM=5_4_eco_top_relist run && \
+	  echo "eco: $$(wc -l < $(KVC_TOP_ECO_LIST)) endpoints listed; the worst $(KVC_TOP_ECO_MAX_ENDPOINTS) taken" && \
+	  cp $(KVC_TOP_ECO_LIST) $(KVC_TOP_ECO_LIST).all && \
+	  head -n $(KVC_TOP_ECO_MAX_ENDPOINTS) $(KVC_TOP_ECO_LIST).all > $(KVC_TOP_ECO_LIST) && \
+	  slew=$(KVC_TOP_RESULTS)/5_4_eco_slew.txt && \
+	  echo "eco: $$(wc -l < $$slew) transition drivers listed; the first $(KVC_TOP_ECO_MAX_SLEW_DRIVERS) taken" && \
+	  cp $$slew $$slew.all && head -n $(KVC_TOP_ECO_MAX_SLEW_DRIVERS) $$slew.all > $$slew && \
+	  if [ ! -s $(KVC_TOP_ECO_LIST) ] && [ ! -s $$slew ] && [ -z "$(strip $(KVC_TOP_ECO_REROUTE_NETS))" ]; then \
+	    cp $(KVC_TOP_RESULTS)/5_4_eco_swap.odb $(KVC_TOP_RESULTS)/5_route.odb; \
+	  else \
+	    $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_FINAL_VIEWS) KVC_ECO_STEP=edit \
+	      KVC_ECO_REROUTE_NETS='$(KVC_TOP_ECO_REROUTE_NETS)' \
+	      RUN_SCRIPT=$(KVC_SCRIPTS)/eco_top.tcl RUN_LOG_NAME_STEM=5_4_eco_top_edit run; \
+	  fi && \
 	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_FINAL_VIEWS) \
 	    RUN_SCRIPT=$(KVC_SCRIPTS)/port_nets_top.tcl RUN_LOG_NAME_STEM=5_5_port_nets run)
 

@@ -2,10 +2,16 @@
 
 # Endpoints the ECO takes, worst first. Run 11's ECO of the worst 800 (3,200 delay cells,
 # 16,586 nets rerouted) stopped in detailed routing after 25 minutes with DRT-1231 on a scan
-# enable pin. A whole reroute of the top takes about 100 minutes, so this pass takes none,
-# and the top's hold misses stay listed.
-KVC_TOP_ECO_MAX_ENDPOINTS = 0
+# enable pin; the reroute has since taken in the nets split on a pin
+# (flow/scripts/eco_reroute.tcl). Run 14's swaps left 96 endpoints under zero at the slow
+# corner in sign-off (-0.034 ns), 117 under 8 ps in the ECO's view: all of them are taken.
+KVC_TOP_ECO_MAX_ENDPOINTS = 400
 
-# Transition drivers the edit takes: none, as for the delay cells; the top repairs
-# transition after global route (flow/scripts/post_grt_top.tcl).
-KVC_TOP_ECO_MAX_SLEW_DRIVERS = 0
+# Transition drivers the edit takes: all (run 14: wire5008 into kvc_portbuf_scan_out_3_/A
+# and place15833 into u_slice_ne/sreq_key[60]).
+KVC_TOP_ECO_MAX_SLEW_DRIVERS = 20
+
+# Nets rerouted in the edit whatever else it changes: run 14's sign-off found one M3
+# corner-to-corner spacing marker (M3.S.6) between these two at 36.351, 164.097 um, where the
+# router had ended with none.
+KVC_TOP_ECO_REROUTE_NETS = net20411 u_req_in/_0112_
