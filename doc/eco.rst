@@ -32,7 +32,7 @@ Specification, Revision B). Cells may be added, resized or moved within that bud
 frozen item         how it is kept
 =================== ==================================================================
 RTL and logic       only buffers, delay cells and sizes change; registers keep names
-pins and ports      no port is buffered or moved
+pins and ports      no pin moves; a far output net may take a repeater inside the die
 SRAMs, slices       no step moves a macro; the budget check fails if one moved
 clock tree          clock nets and the buffers that drive them are set dont_touch;
                     registers keep their size during setup repair
@@ -55,14 +55,21 @@ Both levels run the same script, ``eco/revb.tcl``, in one OpenROAD session on fo
    serves both corners.
 #. Set dont_touch on the clock nets and on the buffers and inverters that drive them. Clock gates
    stay free, since their enables are data loads that repair must be able to buffer.
-#. Remove the fill and open an incremental global route.
-#. Repair transition (``repair_design``), then setup with the registers held at their size,
-   then hold with a 3 ps margin (``repair_timing -hold``), then transition and hold once more.
-   Endpoints that hold repair leaves get a chain of up to four HB1xp67 delay cells in front of
-   them where setup has 40 ps to spare. Each hold repair may add buffers up to 10% of the
-   instances, which on the slice is about the 4% area budget in HB1xp67 cells. Clock gates
-   take back their own size if repair changed it.
-#. Lock every unchanged cell, legalize, and unlock them again.
+#. Remove the fill, open an incremental global route and estimate the parasitics of every net
+   from it, then read sign-off's SPEF over them. Unchanged nets keep sign-off's figures, and a
+   net that repair makes or splits is timed with its global route, never without wire.
+#. Repair transition with a 10% margin (``repair_design``), then setup with a 20 ps margin and
+   the registers held at their size, then hold with a 6 ps margin (``repair_timing -hold``),
+   then transition and hold once more. HB1xp67 is allowed inside hold repair only, since as a
+   wire or slew buffer it drove 14 fF at 0.33 ns. Endpoints that hold repair leaves get a chain
+   of up to four HB1xp67 delay cells in front of them where setup has 40 ps to spare. Each hold
+   repair may add buffers up to 10% of the instances. Setup is repaired once more after hold.
+   Clock gates take back their own size if repair changed it.
+#. Lock every unchanged cell, legalize, and unlock them again. Legalizing moves new cells by
+   up to 25 um, so one more round of transition, setup and hold repair follows. Drivers still
+   over the limit then take the next size of their own cell, and an output port more than
+   60 um from its driver gets a BUFx4 halfway along the wire. Then the cells are legalized a
+   second time.
 #. Remove the wires of every net on a new or resized cell and of every net whose stored wire
    is cut on a gcell line inside one of its own pins (the scan ``kvc_eco_split_nets`` of
    ``flow/scripts/eco_reroute.tcl``, which the hold ECO of revision A shares), clock nets aside,
@@ -71,11 +78,11 @@ Both levels run the same script, ``eco/revb.tcl``, in one OpenROAD session on fo
 #. Place fill, connect the supplies, and write ``5_route.odb``. The flow's own finish and GDS
    steps then write the database, netlist, SPEF and GDS.
 
-Transition repair runs twice, because the hold cells it puts in can themselves drive a load too
-far away. Setup repair gives every endpoint 10 ps to spare on the read parasitics, since the nets
-that the ECO changes keep revision A's wiring until they are routed again. For the same reason
-the transition report written after repair (``revb_slew_after.rpt``) still lists some nets that
-repair has split, and only the extraction after routing is a true count.
+Transition repair runs more than once, because the hold cells it puts in can themselves drive a
+load too far away. The margins cover the difference between the global-route estimate and the
+routed net. In the slice's second attempt that difference took 3.3 ps of hold from one scan
+input whose 3.1 ps margin the ECO had seen, and it put the output ``wb_urgent``, 85 um from its
+driver, at 152 ps where the estimate had read under the limit.
 
 An earlier version rerouted, after a DRT-1231, the nets of every cell within a micron of a
 changed cell as well. On the run 13 slice that took 6,435 nets for 166 changed cells, close to a
@@ -85,7 +92,7 @@ Note that the ECO cannot mend a clock pin over 120 ps, because every clock net i
 the routed slice before revision A's hold ECO, the leaf clock buffers of the write-buffer slots
 sit up to 40 um from the BUFx12 that drives them, and their inputs see about 250 ps at SS. Those
 pins need a change to the clock tree, which revision B freezes. The clock tree is also why hold at the top still depends on the
-slices' clock insertion as revision A left it, and the slice's hold margin of 3 ps does not cover
+slices' clock insertion as revision A left it, and the slice's hold margin of 6 ps only just covers
 the 4 to 6 ps by which hold inside a block reads worse in flat timing than alone.
 
 The slice goes first. Its revision B views (abstract, Liberty at each corner, netlist, SPEF and
