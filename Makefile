@@ -84,18 +84,26 @@ test-early: test-flow
 
 test: test-model xcheck signoff-function signoff-mutants test-flow check-floorplan-slice scan-shift test-early
 
-# Both levels rebuilt from a clean checkout to GDS and hand-off views, the whole sign-off
-# run at each level (slice first, both modes each), then the project's own scripts.
-# Every step runs; the target fails if any of them does.
+# Both levels and both revisions rebuilt from a clean checkout, each configuration's whole
+# sign-off run as soon as its layout stands (revision B starts from revision A's sign-off
+# parasitics), then the hand-off and the project's own scripts. Every step runs; the target
+# fails if any of them does.
 SIGNOFF_OUT = $(BUILD)/signoff
-signoff: handoff
+signoff:
 	@status=0; \
+	$(MAKE) --no-print-directory handoff-views-slice || status=1; \
 	signoff run signoff/kvc_slice.toml --record --out $(SIGNOFF_OUT)/kvc_slice || status=1; \
+	$(MAKE) --no-print-directory top-views || status=1; \
 	signoff run signoff/kvc_top.toml --record --out $(SIGNOFF_OUT)/kvc_top || status=1; \
+	$(MAKE) --no-print-directory slice-revb-views || status=1; \
+	signoff run signoff/kvc_slice_revb.toml --record --out $(SIGNOFF_OUT)/kvc_slice_revb || status=1; \
+	$(MAKE) --no-print-directory top-revb-views || status=1; \
+	signoff run signoff/kvc_top_revb.toml --record --out $(SIGNOFF_OUT)/kvc_top_revb || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
-# The project's own checks on the routed databases of both levels
+# The project's own checks on the routed databases of both levels, and revision B's budgets
 signoff-own:
 	@status=0; \
 	bash scripts/check_targets.sh --spef $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.spef \
@@ -109,6 +117,8 @@ signoff-own:
 	bash scripts/scan_shift.sh -o $(BUILD)/scan_shift_final/kvc_top kvc_top $(KVC_TOP)/results/asap7/kvc_top/base/6_final.odb \
 	  $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.odb || status=1; \
 	bash scripts/flat_timing.sh --out $(BUILD)/flat_timing || status=1; \
+	$(MAKE) --no-print-directory slice-revb-check || status=1; \
+	$(MAKE) --no-print-directory top-revb-check || status=1; \
 	exit $$status
 
 clean:

@@ -266,7 +266,7 @@ $(KVC_TOP)/finish.stamp: $(KVC_TOP)/eco.stamp $(KVC_SLICE)/finish.stamp kvc-alwa
 # by the top's synthesis, and every stage would run again.
 KVC_TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
   $(KVC_SLICE_FINAL_VIEWS)/kvc_slice_typical.lib
-.PHONY: top-views handoff
+.PHONY: top-views
 top-views: $(KVC_TOP)/views.stamp
 
 $(KVC_TOP)/views.stamp: $(KVC_TOP)/finish.stamp kvc-always
@@ -279,19 +279,30 @@ $(KVC_TOP)/views.stamp: $(KVC_TOP)/finish.stamp kvc-always
 	      RUN_LOG_NAME_STEM=views_final_$$corner run || exit 1; \
 	  done)
 
-# Hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+# Hand-off of both levels and both revisions: GDS, netlist, abstract, Liberty at each corner,
+# sign-off's SPEF at each corner, the constraints of each mode as resolved, and the worst setup
+# and hold paths with the transition and capacitance checks of each mode at each corner. The
+# SPEF comes from each configuration's whole sign-off run, so that run must be newer than the
+# layout. The target itself is in flow/revb.mk, after revision B's folders are named.
 KVC_HANDOFF = $(KVC_BUILD)/handoff
-handoff: $(KVC_TOP)/views.stamp $(KVC_SLICE)/views.stamp
-	@set -e; for level in kvc_slice kvc_top; do \
-	  results=$(KVC_BUILD)/$$level/results/asap7/$$level/base; \
-	  views=$(KVC_BUILD)/$$level/views; \
-	  dest=$(KVC_HANDOFF)/$$level; \
-	  rm -rf $$dest; mkdir -p $$dest; \
-	  cp $$results/6_final.gds $$dest/$$level.gds; \
-	  cp $$results/6_final.v $$dest/$$level.v; \
-	  cp $$results/6_final.spef $$dest/$$level.spef; \
-	  cp $(KVC_FLOW_DIR)/$$level/$$level.sdc $$dest/$$level.sdc; \
-	  cp $$views/$$level.lef $$dest/$$level.lef; \
-	  for corner in slow fast typical; do cp $$views/$${level}_$$corner.lib $$dest/; done; \
-	  echo "handoff: $$level in $$dest"; ls $$dest; \
-	done
+KVC_HANDOFF_CORNERS = slow:SS fast:FF typical:TT
+
+# $(1) level, $(2) work folder, $(3) sign-off configuration, $(4) hand-off folder,
+# $(5) flow call for the level, $(6) typical Liberty files
+kvc_handoff = results=$(2)/results/asap7/$(1)/base; views=$(2)/views; parasitics=$(KVC_BUILD)/signoff/$(3)/parasitics; \
+  dest=$(4); rm -rf $$dest; mkdir -p $$dest && \
+  cp $$results/6_final.gds $$dest/$(1).gds && cp $$results/6_final.v $$dest/$(1).v && \
+  cp $$views/$(1).lef $$dest/$(1).lef && \
+  for pair in $(KVC_HANDOFF_CORNERS); do \
+    corner=$${pair%%:*}; name=$${pair\#*:}; \
+    test $$parasitics/$$name.spef -nt $$results/6_final.odb || \
+      { echo "handoff: $(3) has no sign-off SPEF at $$name newer than its layout"; exit 1; }; \
+    cp $$views/$(1)_$$corner.lib $$dest/ && cp $$parasitics/$$name.spef $$dest/$(1)_$$name.spef || exit 1; \
+    for mode in func shift; do \
+      $(5) CORNERS=$$corner $(if $(6),TYPICAL_LIB_FILES='$(6)') KVC_HANDOFF_DIR=$$dest KVC_HANDOFF_MODE=$$mode \
+        KVC_HANDOFF_SPEF=$$parasitics/$$name.spef RUN_SCRIPT=$(KVC_SCRIPTS)/report_handoff.tcl \
+        RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner run > /dev/null || exit 1; \
+      test -s $$dest/reports/$(1)_$${mode}_$$corner.rpt || exit 1; \
+    done; \
+  done && \
+  echo "handoff: $(3) in $$dest" && ls $$dest
