@@ -86,40 +86,44 @@ test: test-model xcheck signoff-function signoff-mutants test-flow check-floorpl
 
 # Both levels and both revisions rebuilt from a clean checkout, each configuration's whole
 # sign-off run as soon as its layout stands (revision B starts from revision A's sign-off
-# parasitics), then the hand-off and the project's own scripts. Every step runs; the target
-# fails if any of them does.
+# parasitics), then the hand-off and the project's own scripts. Every step runs, and the
+# target fails at the end if any of them did. Each step is a recipe line of its own, since
+# make -n runs every line that calls $(MAKE), sign-off commands on it included.
 SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_FAILED = $(BUILD)/signoff.failed
+kvc_step = || echo "$(1)" >> $(SIGNOFF_FAILED)
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory handoff-views-slice || status=1; \
-	signoff run signoff/kvc_slice.toml --record --out $(SIGNOFF_OUT)/kvc_slice || status=1; \
-	$(MAKE) --no-print-directory top-views || status=1; \
-	signoff run signoff/kvc_top.toml --record --out $(SIGNOFF_OUT)/kvc_top || status=1; \
-	$(MAKE) --no-print-directory slice-revb-views || status=1; \
-	signoff run signoff/kvc_slice_revb.toml --record --out $(SIGNOFF_OUT)/kvc_slice_revb || status=1; \
-	$(MAKE) --no-print-directory top-revb-views || status=1; \
-	signoff run signoff/kvc_top_revb.toml --record --out $(SIGNOFF_OUT)/kvc_top_revb || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory signoff-own || status=1; \
-	exit $$status
+	@rm -f $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory handoff-views-slice $(call kvc_step,slice layout)
+	@signoff run signoff/kvc_slice.toml --record --out $(SIGNOFF_OUT)/kvc_slice $(call kvc_step,kvc_slice sign-off)
+	@$(MAKE) --no-print-directory top-views $(call kvc_step,top layout)
+	@signoff run signoff/kvc_top.toml --record --out $(SIGNOFF_OUT)/kvc_top $(call kvc_step,kvc_top sign-off)
+	@$(MAKE) --no-print-directory slice-revb-views $(call kvc_step,slice revision B layout)
+	@signoff run signoff/kvc_slice_revb.toml --record --out $(SIGNOFF_OUT)/kvc_slice_revb $(call kvc_step,kvc_slice_revb sign-off)
+	@$(MAKE) --no-print-directory top-revb-views $(call kvc_step,top revision B layout)
+	@signoff run signoff/kvc_top_revb.toml --record --out $(SIGNOFF_OUT)/kvc_top_revb $(call kvc_step,kvc_top_revb sign-off)
+	@$(MAKE) --no-print-directory handoff $(call kvc_step,hand-off)
+	@$(MAKE) --no-print-directory signoff-own $(call kvc_step,own scripts)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 # The project's own checks on the routed databases of both levels, and revision B's budgets
 signoff-own:
-	@status=0; \
-	bash scripts/check_targets.sh --spef $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.spef \
-	  kvc_slice $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.odb || status=1; \
-	bash scripts/check_targets.sh --spef $(KVC_TOP)/results/asap7/kvc_top/base/6_final.spef \
+	@rm -f $(BUILD)/signoff-own.failed
+	@bash scripts/check_targets.sh --spef $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.spef \
+	  kvc_slice $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.odb || echo check_targets kvc_slice >> $(BUILD)/signoff-own.failed
+	@bash scripts/check_targets.sh --spef $(KVC_TOP)/results/asap7/kvc_top/base/6_final.spef \
 	  --slice-odb $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.odb \
-	  kvc_top $(KVC_TOP)/results/asap7/kvc_top/base/6_final.odb || status=1; \
-	bash scripts/check_floorplan.sh kvc_top $(KVC_TOP)/results/asap7/kvc_top/base/6_final.odb \
-	  $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.odb || status=1; \
-	bash scripts/scan_shift.sh -o $(BUILD)/scan_shift_final/kvc_slice kvc_slice $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.odb || status=1; \
-	bash scripts/scan_shift.sh -o $(BUILD)/scan_shift_final/kvc_top kvc_top $(KVC_TOP)/results/asap7/kvc_top/base/6_final.odb \
-	  $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.odb || status=1; \
-	bash scripts/flat_timing.sh --out $(BUILD)/flat_timing || status=1; \
-	$(MAKE) --no-print-directory slice-revb-check || status=1; \
-	$(MAKE) --no-print-directory top-revb-check || status=1; \
-	exit $$status
+	  kvc_top $(KVC_TOP)/results/asap7/kvc_top/base/6_final.odb || echo check_targets kvc_top >> $(BUILD)/signoff-own.failed
+	@bash scripts/check_floorplan.sh kvc_top $(KVC_TOP)/results/asap7/kvc_top/base/6_final.odb \
+	  $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.odb || echo check_floorplan >> $(BUILD)/signoff-own.failed
+	@bash scripts/scan_shift.sh -o $(BUILD)/scan_shift_final/kvc_slice kvc_slice $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.odb \
+	  || echo scan_shift kvc_slice >> $(BUILD)/signoff-own.failed
+	@bash scripts/scan_shift.sh -o $(BUILD)/scan_shift_final/kvc_top kvc_top $(KVC_TOP)/results/asap7/kvc_top/base/6_final.odb \
+	  $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.odb || echo scan_shift kvc_top >> $(BUILD)/signoff-own.failed
+	@bash scripts/flat_timing.sh --out $(BUILD)/flat_timing || echo flat_timing >> $(BUILD)/signoff-own.failed
+	@$(MAKE) --no-print-directory slice-revb-check || echo slice-revb-check >> $(BUILD)/signoff-own.failed
+	@$(MAKE) --no-print-directory top-revb-check || echo top-revb-check >> $(BUILD)/signoff-own.failed
+	@if [ -s $(BUILD)/signoff-own.failed ]; then echo "signoff-own: failed:"; cat $(BUILD)/signoff-own.failed; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)/*
