@@ -33,6 +33,7 @@ model:
 
 include flow/flow.mk
 include flow/revb.mk
+include flow/handoff.mk
 
 # Mutants, once every bench run passes
 signoff-mutants:

@@ -283,7 +283,7 @@ $(KVC_TOP)/views.stamp: $(KVC_TOP)/finish.stamp kvc-always
 # sign-off's SPEF at each corner, the constraints of each mode as resolved, and the worst setup
 # and hold paths with the transition and capacitance checks of each mode at each corner. The
 # SPEF comes from each configuration's whole sign-off run, so that run must be newer than the
-# layout. The target itself is in flow/revb.mk, after revision B's folders are named.
+# layout. The targets are in flow/handoff.mk, after revision B's folders are named.
 KVC_HANDOFF = $(KVC_BUILD)/handoff
 KVC_HANDOFF_CORNERS = slow:SS fast:FF typical:TT
 
