@@ -117,15 +117,28 @@ revision A's results as they stand instead of bringing its stages up to date fir
 Results
 =======
 
-================================ ============== ==============
-item                             kvc_slice      kvc_top
-================================ ============== ==============
-cells added                      not yet run    not yet run
-added cell area                  not yet run    not yet run
-cells moved                      not yet run    not yet run
-nets rerouted                    not yet run    not yet run
-setup WNS, SS                    not yet run    not yet run
-hold WNS, FF                     not yet run    not yet run
-pins over 120 ps                 not yet run    not yet run
-sign-off verdict                 not yet run    not yet run
-================================ ============== ==============
+The slice's revision B took three attempts (``runs/run13-slice-signoff.rst``,
+``runs/run14-slice-revb.rst``, ``runs/run15-slice-revb.rst``). The first timed the nets it made
+without wire and used HB1xp67 as a wire buffer, and missed setup by 0.215 ns. The second
+missed hold at FF by 0.19 ps on one scan input and left ``wb_urgent`` at 152 ps. The third, with
+a 6 ps hold margin and a repeater halfway to ``wb_urgent``, gave these figures (run 15, commit
+8ed654a). The top's revision B has not run.
+
+================================ ======================== ==============
+item                             kvc_slice                kvc_top
+================================ ======================== ==============
+cells added                      350 (1 removed)          not yet run
+cells resized                    12                       not yet run
+added cell area                  38.08 um2, 1.01%         not yet run
+cells moved                      9 of 21,399, 0.04%       not yet run
+nets rerouted                    624 by the ECO, 1,164    not yet run
+                                 in sign-off's count
+setup WNS, SS                    +0.0125 ns (func),       not yet run
+                                 +5.609 ns (shift)
+hold WNS, SS and FF              +0.017 ns, +0.0029 ns    not yet run
+pins over 120 ps                 none at SS, TT and FF    not yet run
+DRC                              0                        not yet run
+================================ ======================== ==============
+
+Before the ECO, revision A read under revision B's constraints +30.2 ps of setup at SS and
+-1.8 ps of hold at FF in the ECO's view, with 277 pins over 120 ps.
