@@ -71,17 +71,20 @@ feed these straps from above through M8 straps that cross them.
 =========================================================== =================================
 item                                                        figure
 =========================================================== =================================
-pitch of the top's M7 straps (one ``VDD`` and one ``VSS``)  5.4 um
+pitch of the top's M7 straps (one ``VDD`` and one ``VSS``)  2.7 um
 pitch of the die's M8 straps of each net                    at most 21.6 um
 static IR drop, slice M6 pins to slice cells                1% of the supply
 static IR drop, M7 feed points to slice pins and top cells  2% of the supply
 =========================================================== =================================
 
 For the IR analysis we assume a feed point on every M7 strap wherever an M8 strap of the same net crosses it,
-with one M8 strap of each net every 21.6 um, four times the M7 pitch. The die's M8 straps must not be farther
+with one M8 strap of each net every 21.6 um, eight times the M7 pitch. The die's M8 straps must not be farther
 apart than that. ``scripts/power_sources.tcl`` writes these points from the routed top for sign-off's IR analysis.
 With M7 straps every 10.8 um, sign-off measured 2.95% on VDD and 3.01% on VSS at the top (run 11), worst inside
-``u_slice_nw``, so the M7 pitch was halved in run 12; the feed rule above is unchanged by it. Inside a slice, sign-off measured
+``u_slice_nw``, so the M7 pitch was halved in run 12 and gave 2.27% and 2.46% (run 14). Sign-off draws each slice's current
+at the centre of its M6 pins, so the flow now halves the pitch again to 2.7 um, which read 1.65% at worst in a what-if on the
+placed top (``runs/run15-top-grid.rst``); the routed layouts of runs 14 and 15 still have the 5.4 um pitch. The feed rule above
+is unchanged by either step. Inside a slice, sign-off measured
 0.65% (4.58 mV) on the signed-off slice with the workload's 48.6 mW (run 13c). The two shares make up the
 block's whole budget of 3% per rail, and the drop in the die's own grid above the M7 feed points is outside it.
 

@@ -1,5 +1,5 @@
-Run 15: where the top's IR drop accrues, and the M7 grid for the next top layout
-=================================================================================
+Run 15: where the top's IR drop accrues, and the grid and floorplan of the next top layout
+==========================================================================================
 
 Run 14's top dropped 2.27% on VDD and 2.46% on VSS at sign-off (``signoff run --only ir`` on
 the routed top with the regenerated feed points), against 2.0%, worst inside ``u_slice_nw``.
@@ -95,3 +95,34 @@ routed top's sign-off decides.
 
 Not checked: global route and DRC of D, and the 9 mW of clock-tree and late buffers that the
 placed netlist lacks.
+
+Register-file row for the next layout
+-------------------------------------
+
+Run 14's row started 50 um from the west edge and ended at x = 164 um, past the die's middle
+(152.8 um), against the band plan (``top_regfile_floorplan``). Two floorplans with grid D were
+taken through placement, the tree stage and global route on four threads, from run 14's
+synthesis, and judged there:
+
+==================================== ======================== ========================
+setting                              row at 36 um             row at 50 um, 8 um channels,
+                                                              pairs abutting
+==================================== ======================== ========================
+KVC_REGFILE_WEST / CHANNEL / GAP     36 / 10 / 2 um           50 / 8 / 0 um
+last register file ends at           x = 149.0 um             x = 150.0 um
+scripts/check_floorplan.sh           25 passed                25 passed
+placement routability inflation      +17.6%                   +18.3% (run 14: +19.7%)
+hold buffers from the tree stage     9,549                    8,717 (run 14: 9,917)
+global route                         overflow still 3,079     no overflow after 9
+                                     units after 60           iterations, 689,066 um
+                                     iterations, stopped      (run 14: 3, 657,575 um)
+==================================== ======================== ========================
+
+With the row at 36 um, the overflow lay at the west edge (x under 40 um, y 140 to 200 um), where
+the request bus enters and fans out to the request and hash logic: the same strip that
+overflowed in run 13 with the row 20 um from the edge. The second floorplan keeps that strip
+and shortens the row by 14 um, so it was taken into ``flow/kvc_top/config.mk``. After the repair
+that follows global route, its estimate reads -29 ps of setup at SS on a gating check of a
+``u_req_in/u_spill_gate`` clock-gate copy (TNS -0.086 ns) and -57 ps of hold at FF, where run
+14's read 0 and -31 ps; these are global-route estimates, to be judged again after routing.
+Its detailed route, and whether 8 um channels route in detail, have not been run.

@@ -66,10 +66,12 @@ export KVC_SLICE_GAP = 5.0
 # banks had about 1,600 nets to carry for some 1,050 tracks: the request bus to
 # the east slices, the west slices' results and the sketch's own words. Channels
 # of 10 um keep most of each pair's logic beside its pins, and the pairs stand back
-# to back, halo to halo, so that the row grows by only 10 um.
+# to back, halo to halo, so that the row grows by only 10 um. The row must end west
+# of the die's middle and the west strip needs its 50 um (run 15: at 36 um global
+# route overflowed there), so the channels are 8 um and the pairs abut.
 export KVC_BAND_HEIGHT = 65.0
-export KVC_REGFILE_CHANNEL = 10.0
-export KVC_REGFILE_GAP = 2.0
+export KVC_REGFILE_CHANNEL = 8.0
+export KVC_REGFILE_GAP = 0.0
 export KVC_REGFILE_WEST = 50.0
 export MACRO_PLACE_HALO = 1.0 1.0
 export MACRO_ROWS_HALO_X = 1.0

@@ -14,12 +14,11 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# One VDD and one VSS strap every 5.4 um, at half run 11's width. At 10.8 um run 11 dropped
-# 2.95% (VDD) inside u_slice_nw, where each slice's current reaches its M6 pins only at the M7
-# crossings. With straps of run 11's width every 5.4 um, run 12's global route was still in
-# overflow iterations after an hour (its tree was new too), so these keep to about the M7
-# tracks that run 11's straps took.
-add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.128 -pitch 5.4 -offset 2.0
+# One VDD and one VSS strap every 2.7 um. Sign-off draws each slice's current at the centre of
+# its M6 pins, and at 5.4 um the pins carried it up to 2.4 um to the nearest strap (2.27% on
+# VDD and 2.46% on VSS in run 14; runs/run15-top-grid.rst). The signal router used under 2% of
+# M7. The offset keeps every strap whole inside the core.
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.128 -pitch 2.7 -offset 0.264
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
