@@ -8,21 +8,21 @@ two `fakeram7_256x32` each) under `kvc_top` (eight `fakeregfile_128x64` for the 
 
 ![kvc_slice after routing](doc/images/kvc_slice_routed.png)
 
-**Status: `kvc_slice` revision A signed off (run 13c, SIGNOFF PASS); `kvc_top` and revision B
-not signed off.** The slice's whole sign-off passes (setup +0.030 ns at SS, hold +0.008 ns at FF,
-no slew miss, DRC 0, IR drop 0.65%); its own skew budget is still missed at SS (47.2 ps against
-40 ps). Run 14 found that the top's -1.6 ns of run 13 came from global-route detours of up to
-500 um over the register-file row, which blocks M1 to M4 over half the band's height; with 10%
-adjustment on M4 to M7 the top routes globally in 3 iterations and in detail to no violation.
-Its whole sign-off on that route (run 14, SIGNOFF FAIL: three pending rows had gone stale and
-one M3 spacing marker) meets setup in both modes at every corner (+0.024 ns at SS) and passes
-the clock checks, macros, levels, LVS and equivalence; hold misses 96 endpoints by up to 0.034 ns at SS,
-3 pins are over the slew limit, IR drop is 2.27%/2.46% against 2.0%, and sign-off finds one M3
-spacing marker. The register-file row also crosses the die's middle, against the band plan
-(`top_regfile_floorplan`). The second revision B attempt at the slice (run 14, SIGNOFF OPEN)
-meets setup in every mode and leaves one hold endpoint at -0.19 ps at FF and one output port at
-152 ps against 120 ps. Every open item is in `signoff/pending`. RTL freeze is declared at commit
-5fb3a94, with one later change to the slice's checks (see `doc/spec.rst`, RTL freeze).
+**Status: `kvc_slice` revision A signed off (run 13c's layout, SIGNOFF PASS again in run 15) and
+`kvc_slice` revision B signed off (run 15, SIGNOFF PASS); `kvc_top` not signed off, and its
+revision B not run.** The slice's revision A passes with setup +0.030 ns at SS, hold +0.008 ns
+at FF, no slew miss, DRC 0 and 0.65% IR drop; its own skew budget is still missed at SS (47.2 ps
+against 40 ps). Revision B of the slice passed on its third attempt: setup +0.0125 ns at SS,
+hold +0.0029 ns at FF with 10 ps of hold uncertainty, no pin over 120 ps, 1.01% of cell area
+added and 0.04% of cells moved. The top (run 14's layout with run 15's ECO of 290 delay cells and
+3 repeaters) now passes slack, electrical and routing in sign-off: its whole sign-off (run 15) ends FAIL only on the four pending rows that had nothing left under them, and with those removed reads OPEN on IR drop alone (setup +0.022 ns at SS, hold +0.002 ns at FF, no slew miss, DRC 0). IR drop is
+2.27%/2.46% against 2.0%, its core_clk skew is 156.4 ps against the plan's 50 ps, flat timing
+misses setup by 8 ps on one scan output, and the register-file row crosses the die's middle.
+The flow now builds the next top layout with M7 straps every 2.7 um (1.65% in a what-if on the
+placed top) and a register-file row that ends west of the middle; that layout has been judged
+at global route (no overflow) but not routed. Every open item is in `signoff/pending`. RTL
+freeze is declared at commit 5fb3a94, with one later change to the slice's checks (see
+`doc/spec.rst`, RTL freeze).
 
 ## Targets and results
 
@@ -48,15 +48,15 @@ meets setup in every mode and leaves one hold endpoint at -0.19 ps at FF and one
 | channel between slices | at most 10 um | 5.02 um | run 11, `scripts/check_floorplan.sh` on the routed top |
 | scan chains | at most 400, within 10% | 96 at the top, 358 to 368 flip-flops (1.028), one lock-up latch; 96 of 96 shift in the routed top | run 11, `scripts/scan_shift.sh` |
 | top global route | no overflow | 0 after 3 iterations, 657,575 um of wire, setup +13.9 ps and hold -30.9 ps after repair (global-route estimate) | run 14, commit 1883c35, `runs/run14-top.rst` |
-| top setup WNS, SS | 0 | met in func and shift at SS, TT and FF | run 14, commit 9195a5f, `runs/run14-top.rst` |
-| top hold WNS | 0 | -0.034 ns at SS (96 endpoints, TNS -0.53 ns), -0.0087 ns at FF (36); 459 cells swapped, no delay cell (open) | run 14 |
-| flat timing, both netlists | 0 | setup -0.008 ns (scan_out[2]), hold -0.034 ns at SS and -0.009 ns at FF, top paths only (open) | run 14, `scripts/flat_timing.sh` |
-| top clock skew | at most 50 ps at SS, slices at their own insertion | 154.7 ps at SS, 80.0 ps at FF (open, run 11: 216 ps); sign-off's clock checks pass | run 14, `scripts/check_targets.sh` |
-| top detailed route | no violation | router 0 after 11,531 s; sign-off finds 1 M3 corner spacing (open) | run 14 |
-| slice revision B | setup not negative in every mode, hold with 10 ps uncertainty, transition at most 120 ps, at most 4% area added and 5% of cells moved | SIGNOFF OPEN (26 passed): setup +0.0044 ns (func) and +5.609 ns (shift) at SS; hold -0.00019 ns at FF on one endpoint (open); `wb_urgent` 152 ps at SS (open); 272 cells added, 12 resized, 9 moved (0.04%), 33.45 um2 (0.89%); DRC 0 | run 14, commit b695783, `runs/run14-slice-revb.rst` |
-| top power, workload | | 271.2 mW, each slice at its own run's power | run 14 |
-| top IR drop | at most 2.0% | 2.27% on VDD, 2.46% on VSS (open) | run 14, `signoff run --only ir` with the feed points regenerated |
-| top DRC | none | 1 marker (M3.S.6) in the judged rules, deck on 174 of the die's 868 windows (open) | run 14 |
+| top setup WNS, SS | 0 | +0.022 ns (func), +4.578 ns (shift) at SS; met at TT and FF | run 15, commit a81c939, `runs/run15-top-eco.rst` |
+| top hold WNS | 0 | +0.0033 ns at SS, +0.0020 ns at FF; 459 threshold-voltage swaps and 290 delay cells by the ECO | run 15 |
+| flat timing, both netlists | 0 | setup -0.008 ns at SS on one scan output (scan_out[2] from u_slice_nw, open); hold +0.003 ns at SS, +0.001 ns at FF | run 15, `scripts/flat_timing.sh` |
+| top clock skew | at most 50 ps at SS, slices at their own insertion | 156.4 ps at SS, 80.1 ps at FF (open, run 11: 216 ps); sign-off's clock checks pass | run 15, `scripts/check_targets.sh` |
+| top detailed route | no violation | router 0 (ECO reroute of 7,350 nets in 3 h 11 min); sign-off routing and DRC clean | run 15 |
+| slice revision B | setup not negative in every mode, hold with 10 ps uncertainty, transition at most 120 ps, at most 4% area added and 5% of cells moved | SIGNOFF PASS (29 passed): setup +0.0125 ns (func) and +5.609 ns (shift) at SS; hold +0.017 ns at SS, +0.0029 ns at FF; no pin over 120 ps; 350 cells added, 12 resized, 9 moved (0.04%), 38.08 um2 (1.01%); DRC 0 | run 15, commit 8ed654a, `runs/run15-slice-revb.rst` |
+| top power, workload | | 271.2 mW, each slice at its own run's power | run 15 |
+| top IR drop | at most 2.0% | 2.27% on VDD, 2.46% on VSS on run 14's grid (open); 1.65% in a what-if with M7 every 2.7 um, which the flow now builds | run 15, `runs/run15-top-grid.rst` |
+| top DRC | none | 0 in the judged rules, deck on 174 of the die's 868 windows | run 15 |
 
 Slice clock figures (run 13c, final SPEF, `scripts/check_targets.sh`): insertion 0.366 ns at the mean at
 SS (0.219 ns at FF), skew 47.2 ps at SS and 33.0 ps at FF. At the top, the axil_aclk tree's mean is within 5 ps of core_clk's at SS and

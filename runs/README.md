@@ -30,6 +30,10 @@
 | 14 | 1883c35 | kvc_top | run 13's tree stage, global route with 10% adjustment on M4 to M7 (no overflow after 3 iterations, repair met setup), detailed route to 0 violations in 11,531 s | +0.014 (GR) | | -0.031 (GR) | 0 (3 iterations) | 0 router violations | | run14-top.rst |
 | 14 | 9195a5f | kvc_top | ECO of 459 threshold-voltage swaps, GDS, whole sign-off (SIGNOFF FAIL on three stale pending rows and one M3 spacing marker; open: ir, slack, electrical), flat timing | +0.024 | 0.000 (sign-off) | -0.034 (SS), -0.0087 (FF) | 0 | 1 (M3.S.6) | 8,414 | run14-top.rst |
 | 14 | b695783 | kvc_slice_revb | revision B second attempt (272 cells added, 12 resized, 9 moved, 474 nets rerouted), GDS, whole sign-off (SIGNOFF OPEN, 26 passed: slack, electrical, goals) | +0.0044 | 0.000 (sign-off) | -0.00019 (FF) | 0 | 0 | | run14-slice-revb.rst |
+| 15 | 8ed654a | kvc_slice_revb | revision B third attempt (350 cells added, 12 resized, 9 moved, 624 nets rerouted), GDS, whole sign-off (SIGNOFF PASS, 29 passed) | +0.0125 | 0.000 (sign-off) | +0.0029 (FF) | 0 | 0 | 3,800 | run15-slice-revb.rst |
+| 15 | 8ed654a | kvc_slice | run 13c's layout signed off again after its sign-off folder was emptied (SIGNOFF PASS) | +0.030 | 0.000 (sign-off) | +0.008 (FF) | 0 | 0 | 3,762 | run15-slice-revb.rst |
+| 15 | a81c939 | kvc_top | ECO of 290 delay cells and 3 repeaters on run 14's top (7,350 nets rerouted to 0 violations), GDS, whole sign-off (SIGNOFF FAIL on four stale pending rows, else OPEN on IR drop), flat timing | +0.022 | 0.000 (sign-off) | +0.0020 (FF), +0.0033 (SS) | 0 | 0 | 8,431 | run15-top-eco.rst |
+| 15 | 58e65f3 | kvc_top | scratch builds of the next floorplan and grid to global route: row at 36 um overflowed (3,079 units after 60 iterations); row at 50 um with 8 um channels routed globally with no overflow after 9 iterations | -0.029 (GR) | -0.086 (GR) | -0.057 (GR, FF) | 0 (9 iterations) | not routed | | run15-top-grid.rst |
 
 Runs 6 to 9 were made in a session whose commits did not land. Its files were committed again as
 d553f30, df8c5c3 and 0342b61, so the commits named for those runs are not in this history.
