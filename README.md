@@ -114,17 +114,19 @@ and the 20 minutes aimed at stays open (`signoff/pending`, `ci_time`).
 | `slice-revb`, `top-revb`, `slice-revb-check`, `top-revb-check` | revision B ECO of each level and its area and moved-cell budget check |
 | `slice-synth` to `slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-finish`, `slice-views`, `slice-report` | the slice flow stages (`slice-eco` is the hold ECO on the routed slice) |
 | `top-synth` to `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-finish`, `top-views`, `top-report` | the top flow stages (`KVC_SLICE_VIEWS_FROM=grt` starts the top from the globally routed slice; from `top-eco` on, the routed slice's views are read) |
-| `handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `handoff`, `handoff-slice`, `handoff-top`, `handoff-slice-revb`, `handoff-top-revb`, `top-revb-views` | for each revision and level in `build/handoff/reva` and `revb`: GDS, netlist, LEF, Liberty at SS, FF and TT, sign-off's SPEF at each corner, each mode's resolved SDC, and worst setup and hold paths with transition and capacitance checks per mode and corner (needs that configuration's whole sign-off run) |
 | `power-sources` | `signoff/kvc_top.power.toml` from the routed top |
-| `signoff`, `signoff-own` | both levels rebuilt, handed off and signed off whole, then the project's own checks on the routed databases (hours, outside CI) |
+| `signoff`, `signoff-own` | both levels and both revisions rebuilt and signed off whole, each as soon as its layout stands, then the hand-off and the project's own checks with revision B's budgets (hours, outside CI) |
 | `check-floorplan` | floorplan, supply and scan checks on both placed levels |
 | `scan-shift`, `scan-shift-final` | the scan shift simulation on the placed slice, and on both routed levels |
 
 The project's own checks beside sign-off: `scripts/check_floorplan.sh` (floorplan, supplies,
 scan), `scripts/check_targets.sh` (hold-buffer area, SLVT share, clock insertion and skew,
 utilization, channel, chains), `scripts/scan_shift.sh` (scan shift through every chain),
-`scripts/flat_timing.sh` (flat timing of the top with the four slices' netlists and SPEF), `scripts/xcheck.sh` (four-state check) and `scripts/power_sources.tcl` (the
+`scripts/flat_timing.sh` (flat timing of the top with the four slices' netlists and SPEF), `scripts/ir_segments.py` (the top's IR drop split by grid segment, from sign-off's files), `scripts/xcheck.sh` (four-state check) and `scripts/power_sources.tcl` (the
 feed points on the top's M7 straps for sign-off's IR analysis). Each was seen to fail on a bad
 input (`runs/own-checks.rst`).
 
 Each flow stage reruns only when the content of its inputs changes. `build/` holds every result.
+Do not run `make -n` on flow or sign-off targets: make runs every recipe line that calls `$(MAKE)`,
+and each flow stage does, so the stages run for real.
