@@ -22,9 +22,12 @@ check                           bad input                                       
 ``scripts/check_targets.sh``    SLVT limit set to 5%                                  ``FAIL SLVT cells 10.13% ... limit 5%``, exit 1
 ``scripts/check_targets.sh``    one SI disconnected in a copy of the placed slice     ``FAIL scan chains stitched 15 of 16``, exit 1
 ``scripts/check_targets.sh``    SPEF missing                                          ``FAIL SPEF cannot read``, exit 1
+``scripts/ir_segments.py``      current file cut inside a line (run 15)               ``5 fields, the header has 7``, exit 2
+``scripts/ir_segments.py``      voltage file without its Voltage column (run 15)      ``missing column(s) Voltage``, exit 2
+``scripts/ir_segments.py``      current file missing (run 15)                         ``VDD.current.csv: no such file``, exit 2
 ==============================  ====================================================  ==========================================================
 
 The first two are repeated by ``tests/test_scan_shift.sh`` and ``tests/test_check_targets.sh``,
 and ``make test`` runs the scan shift test. ``scripts/flat_timing.sh`` was only run with
-estimated parasitics on placed databases, and its failure on a missing SPEF was seen. It has not
-run on the routed levels.
+estimated parasitics on placed databases, and its failure on a missing SPEF was seen. It has since run on
+the routed levels (runs 14 and 15).
