@@ -11,7 +11,8 @@ KVC_TOP_ECO_MAX_ENDPOINTS = 400
 # and place15833 into u_slice_ne/sreq_key[60]).
 KVC_TOP_ECO_MAX_SLEW_DRIVERS = 20
 
-# Nets rerouted in the edit whatever else it changes: run 14's sign-off found one M3
-# corner-to-corner spacing marker (M3.S.6) between these two at 36.351, 164.097 um, where the
-# router had ended with none.
-KVC_TOP_ECO_REROUTE_NETS = net20411 u_req_in/_0112_
+# Nets rerouted in the edit whatever else it changes, named after a sign-off run of the
+# routed layout. Run 15 rerouted net20411 and u_req_in/_0112_, the two nets of run 14's M3
+# corner-to-corner spacing marker (M3.S.6); those names belong to run 14's layout, and the
+# layout of run 16 has none listed yet.
+KVC_TOP_ECO_REROUTE_NETS =
