@@ -1,6 +1,16 @@
 # Hand-off of both levels and both revisions, and the views of the top's revision B. Kept apart
 # from flow/revb.mk, which the revision B ECO stages hash.
 
+# Threads of the top's revision B
+# flow/revb.mk pins four threads for both levels. The top's post-route ECO spent 3 h 11 min in
+# detailed routing on twelve (run 15), so on four its revision B would outlast a session. The
+# top's revision B stages take the top's own twelve instead. The setting is private to these
+# targets, so the slice's revision B stages that they depend on keep four. It stands here
+# because flow/revb.mk is hashed by both revision B ECO stages.
+KVC_TOP_REVB_CORES = 12
+$(KVC_TOP_REVB)/eco.stamp $(KVC_TOP_REVB)/finish.stamp $(KVC_TOP_REVB)/views.stamp top-revb-check \
+  handoff-top-revb: private KVC_REVB_CORES = $(KVC_TOP_REVB_CORES)
+
 # Views of the top's revision B, one corner a session, for the hand-off
 KVC_TOP_REVB_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
   $(KVC_SLICE_REVB)/views/kvc_slice_typical.lib
