@@ -47,7 +47,8 @@ Taps, fill and decap are left out of both figures, since the ECO places fill aga
 The ECO
 =======
 
-Both levels run the same script, ``eco/revb.tcl``, in one OpenROAD session on four threads:
+Both levels run the same script, ``eco/revb.tcl``, in one OpenROAD session, on four threads at
+the slice and on the top's own twelve at the top (``flow/handoff.mk``):
 
 #. Read revision A's routed database, the revision B constraints, and revision A's parasitics
    as sign-off extracted them (the slow corner at maximum RC, the fast one at minimum RC). Where

@@ -83,8 +83,9 @@ apart than that. ``scripts/power_sources.tcl`` writes these points from the rout
 With M7 straps every 10.8 um, sign-off measured 2.95% on VDD and 3.01% on VSS at the top (run 11), worst inside
 ``u_slice_nw``, so the M7 pitch was halved in run 12 and gave 2.27% and 2.46% (run 14). Sign-off draws each slice's current
 at the centre of its M6 pins, so the flow now halves the pitch again to 2.7 um, which read 1.65% at worst in a what-if on the
-placed top (``runs/run15-top-grid.rst``); the routed layouts of runs 14 and 15 still have the 5.4 um pitch. The feed rule above
-is unchanged by either step. Inside a slice, sign-off measured
+placed top (``runs/run15-top-grid.rst``). Run 16 builds the top on that grid; the same analysis on its tree-stage database
+reads 1.53% on VDD and 1.65% on VSS (``runs/run16-top.rst``), and sign-off has not yet measured it. The routed layouts of
+runs 14 and 15 have the 5.4 um pitch. The feed rule above is unchanged by either step. Inside a slice, sign-off measured
 0.65% (4.58 mV) on the signed-off slice with the workload's 48.6 mW (run 13c). The two shares make up the
 block's whole budget of 3% per rail, and the drop in the die's own grid above the M7 feed points is outside it.
 
@@ -167,3 +168,28 @@ slice ports                                                 budget outside
 ``wb_urgent``, mode func
 scan ports, and every port in mode shift                    40% of the period
 =========================================================== ===========================================
+
+Revisions A and B
+=================
+
+Both revisions are delivered. Revision B is revision A's routed layout brought to the next stepping's sign-off
+rules by an ECO (the steps and counts are in Revision B ECO). For the die the two revisions
+are the same block:
+
+======================================== =============================== ===============================
+item                                     revision A                      revision B
+======================================== =============================== ===============================
+outline, pins, pin layers                as above                        unchanged
+RTL, scan chains, clock tree             as above                        unchanged (frozen)
+SRAM, register-file and slice placement  as above                        unchanged (frozen)
+hold uncertainty in the constraints      5 ps                            10 ps
+maximum transition                       150 ps                          120 ps
+port budgets, clock periods, resets      as above                        unchanged
+cells                                    revision A                      buffers and delay cells added,
+                                                                         some cells resized or moved
+======================================== =============================== ===============================
+
+The slice's revision B (run 15) added 350 cells and resized 12, 38.08 um2 of cell area (1.01%), and moved 9
+cells (0.04%); its abstract is the same file as revision A's, and its Liberty views have the same pins with new delays. The top's
+revision B reads the slice's revision B views and has not been built yet. A die built for one revision takes
+the other's GDS, abstract and Liberty views without change to its floorplan or supply.
