@@ -190,6 +190,6 @@ cells                                    revision A                      buffers
 ======================================== =============================== ===============================
 
 The slice's revision B (run 15) added 350 cells and resized 12, 38.08 um2 of cell area (1.01%), and moved 9
-cells (0.04%); its abstract is the same file as revision A's, and its Liberty views have the same pins with new delays. The top's
+cells (0.04%); its abstract is identical to revision A's, and its Liberty views have the same pins with new delays. The top's
 revision B reads the slice's revision B views and has not been built yet. A die built for one revision takes
 the other's GDS, abstract and Liberty views without change to its floorplan or supply.
