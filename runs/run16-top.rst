@@ -69,7 +69,9 @@ Three things make up the skew, read from the per-gate arrivals of the tree stage
 Chains on the gated branches (``KVC_BALANCE_MODE=tree``, scratch build on the same placement,
 3 threads) brought the top's flip-flops within 36 ps, but put ``u_slice_nw``'s pin 67 ps later
 than the other three slices' and took 2,084 more hold buffers. Routing widens the spread: on
-run 14's layout the routed top's own flip-flops spread 122 ps at SS (659.4 to 781.0 ps, run 15). Neither mode meets 50 ps, and the tree of run 16 is the root-mode tree;
+run 14's layout the routed top's own flip-flops spread 122 ps at SS (659.4 to 781.0 ps, run 15). Carried on to global route (3 threads, 2,126 s), the tree-mode build read setup -45.4 ps and hold
+-39.5 ps after repair, against +0.1 and -28.0 ps for run 16's root-mode tree, with 694,514 um of
+wire. Neither mode meets 50 ps, and the tree of run 16 is the root-mode tree;
 the item stays open (``top_clock_tree``).
 
 IR drop on the new grid, before routing
