@@ -21,11 +21,14 @@ clock tree, first attempt stopped   hold margin 20 ps (see below)
 clock tree                2,077     8,718 hold buffers (margin 10 ps, as run 14)
 global route              702       no overflow; 688,302 um; setup +0.1 ps at SS, hold -28.0 ps
                                     (global-route estimate, after repair)
-detailed route            (running)
+detailed route            11,874    0 violations after 14 iterations (26,147, 5,213, 4,210, 334,
+                                    111, 91, 86, 67, 55, 53, 35, 1, 1, 0), 578,833 um; the router
+                                    took 3 h 10 min 47 s
 ========================= ========= ===========================================================
 
-The placement, the tree and the global route repeat the scratch build of run 15 that judged
-this floorplan (same inputs and seed; the placed databases are identical byte for byte).
+The placed database is identical byte for byte to that of run 15's scratch build, which judged
+this floorplan on four threads; the tree stage nearly repeats it (8,718 hold buffers against
+8,717), and the global route differs (the scratch build read setup -29 ps and hold -57 ps there).
 
 Hold margin of the tree stage: tried and stopped
 ------------------------------------------------
@@ -82,3 +85,56 @@ points (``signoff/kvc_top.power.toml``, 1,469 on VDD and 1,356 on VSS) and run 1
 power per instance (0.2696 of 0.2712 W matched), under the same setup as run 15's grid what-if
 (runs/run15-top-grid.rst), reads 1.53% on VDD and 1.65% on VSS at worst. This is a what-if by
 the flow's own tool; sign-off's ``ir`` has not been run on this layout yet.
+
+The routed top, before the ECO
+------------------------------
+
+The ECO stage began on the routed top. Its extraction and analysis (``flow/scripts/eco_hold.tcl``,
+the flow's own extraction, both corners) read:
+
+::
+
+    eco_hold: routed and extracted: slow setup -9.4 hold -17.4, fast setup 273.6 hold -32.0 ps
+    eco_hold: 2487 endpoints under 8.0 ps, 2487 listed, 0 left
+    eco_hold: slew round 3: 9 drivers, 0 swapped to a faster threshold voltage, 31 pins over the limit
+
+Run 14's routed top had listed 509 endpoints at the same step. Of the 2,487, 1,791 are under
+zero (127 under -20 ps, 675 at -20 to -10 ps, 558 at -10 to -5 ps, 431 at -5 to 0 ps): 605 on
+``u_promote`` recent-entry keys, 511 on register-file write data, 372 on ``u_req_in`` spill
+registers, 202 on ``u_promote`` store data. The ECO takes at most 400 endpoints and four
+delay cells each, so it cannot close this, and it would have taken about 3.6 hours as in
+run 15. It was stopped during its threshold-voltage swaps; the routed database is kept.
+
+Cause: long clock nets that the tree stage estimates short
+----------------------------------------------------------
+
+The worst endpoint, ``u_req_in/spill[97]`` D from ``req_wdata[47]`` at FF, has 6.0 ps at the
+tree stage and -32.0 ps routed. The data side is 9 ps faster routed; the capture clock is 29 ps
+later, and 28 ps of that is one net. ``clknet_4_4__leaf_core_clk`` is driven by
+``clkbuf_4_4__f_core_clk`` at the die's middle (x = 150.3 um) and runs to seven leaf buffers at
+x = 10.9 to 32.4 um and to ``delaybuf_54_core_clk`` at x = 108.7 um. Through that net and
+``delaybuf_54`` the clock takes 54.7 ps in the tree stage's estimate and 82.6 ps routed (88.6 ps
+at global route in run 15's scratch build of the same placement). The same nets set the misses at global route: on run 16's own globally routed
+database the worst hold is -31.5 ps and 1,936 endpoints are within 5 ps, against -32.0 ps and
+2,487 endpoints within 8 ps routed, while the tree stage had repaired every endpoint to 10 ps.
+Global route therefore predicts the routed hold, and the tree stage's estimate does not.
+
+The fix for the next run is hold repair at global route, on the global route's parasitics,
+ahead of detailed routing (``flow/scripts/post_grt_top.tcl`` repairs setup and slew there today);
+run 10 stopped such a repair for its speed. A scratch repair on run 16's globally routed
+database (12 threads, ``repair_timing -hold -hold_margin 5 -setup_margin 0``) found 1,936
+endpoints within the margin and took the total from -12,375 ps to -3,370 ps in its first 500
+iterations (about 7 minutes), then stopped with GRT-0183 (heap underflow during 3D maze
+routing) on ``req_wdata[236]`` in the incremental global route. A second attempt repairs on
+the stored global route's parasitics without the incremental route and routes globally again
+afterwards; it was still running when this record was written.
+
+Setup and transition, routed
+----------------------------
+
+Setup misses at SS on one endpoint, by -9.4 ps: ``req_wdata[203]`` into
+``u_req_in/head_wdata[203]`` through five HB1xp67 delay cells from the tree stage's hold repair,
+three of which drive 5.6 to 6.7 fF at 133 to 155 ps of transition and take 97 to 121 ps each.
+After the swaps 31 pins are still over the transition limit. Their drivers include hold cells
+on long wires, a slice output (``u_slice_se/sres_valid``) and the ``rsp_valid`` port net. The
+repair at global route has to take these too, with the route's parasitics.

@@ -14,13 +14,16 @@ revision B not run.** The slice's revision A passes with setup +0.030 ns at SS, 
 at FF, no slew miss, DRC 0 and 0.65% IR drop; its own skew budget is still missed at SS (47.2 ps
 against 40 ps). Revision B of the slice passed on its third attempt: setup +0.0125 ns at SS,
 hold +0.0029 ns at FF with 10 ps of hold uncertainty, no pin over 120 ps, 1.01% of cell area
-added and 0.04% of cells moved. The top (run 14's layout with run 15's ECO of 290 delay cells and
-3 repeaters) now passes slack, electrical and routing in sign-off: its whole sign-off (run 15) ends FAIL only on the four pending rows that had nothing left under them, and with those removed reads OPEN on IR drop alone (setup +0.022 ns at SS, hold +0.002 ns at FF, no slew miss, DRC 0). IR drop is
-2.27%/2.46% against 2.0%, its core_clk skew is 156.4 ps against the plan's 50 ps, flat timing
-misses setup by 8 ps on one scan output, and the register-file row crosses the die's middle.
-The flow now builds the next top layout with M7 straps every 2.7 um (1.65% in a what-if on the
-placed top) and a register-file row that ends west of the middle; that layout has been judged
-at global route (no overflow) but not routed. Every open item is in `signoff/pending`. RTL
+added and 0.04% of cells moved. The top's last sign-off run is run 15's (run 14's layout with an ECO of 290 delay cells and
+3 repeaters): its whole sign-off reads OPEN on IR drop alone (setup +0.022 ns at SS, hold +0.002 ns
+at FF, no slew miss, DRC 0; IR 2.27%/2.46% against 2.0%), with core_clk skew 156.4 ps against the
+plan's 50 ps, flat timing 8 ps short on one scan output, and the register-file row across the die's
+middle. Run 16 rebuilt the top with M7 straps every 2.7 um (1.53%/1.65% in OpenROAD's own analysis of
+its tree stage) and a register-file row west of the middle (passes the floorplan check), and routed
+it to 0 violations; but the routed top misses hold by 32 ps at FF on 1,791 endpoints, behind clock
+nets that the tree stage estimated short, and setup by 9.4 ps on one input path, more than the
+post-route ECO takes. Its next step is hold repair at global route (`runs/run16-top.rst`); it is not
+signed off, and the top's revision B is not run. Every open item is in `signoff/pending`. RTL
 freeze is declared at commit 5fb3a94, with one later change to the slice's checks (see
 `doc/spec.rst`, RTL freeze).
 
@@ -47,7 +50,7 @@ freeze is declared at commit 5fb3a94, with one later change to the slice's check
 | SLVT cells | at most 35% | slice 8.65% (run 13c); top 9.84%, 9.13% with the four slices (run 14) | `scripts/check_targets.sh` |
 | channel between slices | at most 10 um | 5.02 um | run 11, `scripts/check_floorplan.sh` on the routed top |
 | scan chains | at most 400, within 10% | 96 at the top, 358 to 368 flip-flops (1.028), one lock-up latch; 96 of 96 shift in the routed top | run 11, `scripts/scan_shift.sh` |
-| top global route | no overflow | 0 after 3 iterations, 657,575 um of wire, setup +13.9 ps and hold -30.9 ps after repair (global-route estimate) | run 14, commit 1883c35, `runs/run14-top.rst` |
+| top global route | no overflow | 0, 688,302 um of wire, setup +0.1 ps and hold -28.0 ps after repair (global-route estimate); routed, hold -32.0 ps at FF and setup -9.4 ps at SS (flow extraction, open) | run 16, commit 58e65f3, `runs/run16-top.rst` |
 | top setup WNS, SS | 0 | +0.022 ns (func), +4.578 ns (shift) at SS; met at TT and FF | run 15, commit a81c939, `runs/run15-top-eco.rst` |
 | top hold WNS | 0 | +0.0033 ns at SS, +0.0020 ns at FF; 459 threshold-voltage swaps and 290 delay cells by the ECO | run 15 |
 | flat timing, both netlists | 0 | setup -0.008 ns at SS on one scan output (scan_out[2] from u_slice_nw, open); hold +0.003 ns at SS, +0.001 ns at FF | run 15, `scripts/flat_timing.sh` |
@@ -71,7 +74,7 @@ every second request needs at least 7 (pineapple-kvc Specification, Flow control
 | `kvc_slice` | 149.2 x 102.3 um | eight SRAMs in one row of facing pairs along the north edge, pins on the south edge |
 | `kvc_top` | 305.6 x 271.9 um | slices R0 in the north row and MX in the south row, 65 um band with the register files at its west end |
 
-![kvc_top after routing, run 14](doc/images/kvc_top_routed.png)
+![kvc_top after detailed routing, run 16, before its ECO](doc/images/kvc_top_routed.png)
 
 ## Documents
 

@@ -34,6 +34,7 @@
 | 15 | 8ed654a | kvc_slice | run 13c's layout signed off again after its sign-off folder was emptied (SIGNOFF PASS) | +0.030 | 0.000 (sign-off) | +0.008 (FF) | 0 | 0 | 3,762 | run15-slice-revb.rst |
 | 15 | a81c939 | kvc_top | ECO of 290 delay cells and 3 repeaters on run 14's top (7,350 nets rerouted to 0 violations), GDS, whole sign-off (SIGNOFF FAIL on four stale pending rows, else OPEN on IR drop), flat timing | +0.022 | 0.000 (sign-off) | +0.0020 (FF), +0.0033 (SS) | 0 | 0 | 8,431 | run15-top-eco.rst |
 | 15 | 58e65f3 | kvc_top | scratch builds of the next floorplan and grid to global route: row at 36 um overflowed (3,079 units after 60 iterations); row at 50 um with 8 um channels routed globally with no overflow after 9 iterations | -0.029 (GR) | -0.086 (GR) | -0.057 (GR, FF) | 0 (9 iterations) | not routed | | run15-top-grid.rst |
+| 16 | 58e65f3 | kvc_top | rebuilt on the 2.7 um M7 grid and the shortened register-file row: detailed route to 0 violations in 11,874 s; ECO stopped in its swaps (2,487 endpoints under 8 ps, more than it takes); not finished or signed off | -0.0094 (flow SPEF) | -0.0094 (flow SPEF) | -0.032 (flow SPEF, FF), -0.017 (SS) | 0 (GR) | 0 router violations | | run16-top.rst |
 
 Runs 6 to 9 were made in a session whose commits did not land. Its files were committed again as
 d553f30, df8c5c3 and 0342b61, so the commits named for those runs are not in this history.
