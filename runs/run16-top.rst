@@ -125,9 +125,13 @@ run 10 stopped such a repair for its speed. A scratch repair on run 16's globall
 database (12 threads, ``repair_timing -hold -hold_margin 5 -setup_margin 0``) found 1,936
 endpoints within the margin and took the total from -12,375 ps to -3,370 ps in its first 500
 iterations (about 7 minutes), then stopped with GRT-0183 (heap underflow during 3D maze
-routing) on ``req_wdata[236]`` in the incremental global route. A second attempt repairs on
-the stored global route's parasitics without the incremental route and routes globally again
-afterwards; it was still running when this record was written.
+routing) on ``req_wdata[236]`` in the incremental global route. A second attempt repaired on the
+stored global route's parasitics without the incremental route: 1,946 iterations in 411 s to a
+worst hold of +5.0 ps and a total of 0 (RSZ-0032 reports 28 hold buffers, 46 cells resized,
++0.2% area). Nets that it changed had no route while it worked (EST-0026 warnings), so their
+parasitics were estimates. The full global route that followed was still in its 29th
+congestion iteration when this record was written (run 16's own global route needed 9), so
+neither its overflow nor the hold it leaves is known, and this repair is not in the flow yet.
 
 Setup and transition, routed
 ----------------------------
