@@ -126,7 +126,7 @@ database (12 threads, ``repair_timing -hold -hold_margin 5 -setup_margin 0``) fo
 endpoints within the margin and took the total from -12,375 ps to -3,370 ps in its first 500
 iterations (about 7 minutes), then stopped with GRT-0183 (heap underflow during 3D maze
 routing) on ``req_wdata[236]`` in the incremental global route. A second attempt repaired on the
-stored global route's parasitics without the incremental route: 1,946 iterations in 411 s to a
+stored global route's parasitics without the incremental route: about 1,940 iterations in 411 s to a
 worst hold of +5.0 ps and a total of 0 (RSZ-0032 reports 28 hold buffers, 46 cells resized,
 +0.2% area). Nets that it changed had no route while it worked (EST-0026 warnings), so their
 parasitics were estimates. The full global route that followed was still in its 29th
