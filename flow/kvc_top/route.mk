@@ -1,16 +1,15 @@
 # kvc_top global and detailed routing
 
-# No repair at global route. Run 10's top came to global route with setup -0.135 ns at SS
-# and hold -0.095 ns at FF (TNS -78 ns), since the routed clock leaves came out slower than
-# the tree stage's estimate (one leaf buffer 100 ps at FF). Repair there fixed setup, but
-# its hold repair took about 20 endpoints a minute for 2,709 endpoints and was stopped.
-# What is left goes to the hold ECO on the routed top (flow/scripts/eco_hold.tcl).
+# The stock repair at global route is skipped. Run 10's top came to global route with setup
+# -0.135 ns at SS and hold -0.095 ns at FF (TNS -78 ns), and the stock repair's hold pass, run
+# with the stock settings, took about 20 endpoints a minute. The top's own repair there
+# (POST_GLOBAL_ROUTE_TCL below) takes design, setup and, since run 17, hold.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Layer capacity for the global route
 export PRE_GLOBAL_ROUTE_TCL = $(KVC_FLOW)/scripts/pre_grt_top.tcl
 
-# Design repair and setup repair after global route, without the stock hold pass
+# Design, setup and hold repair after global route
 export POST_GLOBAL_ROUTE_TCL = $(KVC_FLOW)/scripts/post_grt_top.tcl
 
 # Run 13 (register files 50 um from the west edge): the stock 30 congestion iterations took the

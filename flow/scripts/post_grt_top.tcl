@@ -1,15 +1,48 @@
-# Slew, capacitance and setup repair on the global route's parasitics
+# Slew, capacitance, setup and hold repair on the global route's parasitics
 # Run 11's routed top had 386 pins over the slew limit at SS and -0.104 ns of setup at the
-# promotion gates, and no repair after global route. The stock repair there also repairs
-# hold, which took about 20 endpoints a minute on the top (run 10), so hold stays with the
-# tree stage and the ECO.
+# promotion gates, and no repair after global route.
+#
+# Setup is repaired to 10 ps here, not to zero: run 16's routed top lost 9.5 ps against this
+# stage's estimate on one input path (req_wdata[203] into u_req_in/head_wdata[203]), through
+# hold cells that drive long wires, and the routed ECO repairs hold and transition only.
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design_helper
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -verbose
+repair_timing -setup -setup_margin 10 -skip_last_gasp -verbose
 detailed_placement -max_displacement {60 60}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_top.rpt
+
+# Hold
+# Run 16's routed top missed hold by 32 ps at FF on 1,791 endpoints, behind long clock nets
+# that the tree stage estimates short (clknet_4_4__leaf_core_clk: 54.7 ps estimated, 82.6 ps
+# routed). This stage's estimate read -31.5 ps with 1,936 endpoints within 5 ps, so it sees
+# what the routed top has and the tree stage does not; the repair is made here, with the
+# tree stage's margin. As in the stock global-route stage, the repair runs outside a
+# user-started incremental route (the resizer reroutes the nets it changes itself), and the
+# placer's moves are rerouted after it: a scratch repair on run 16's database inside
+# global_route -start_incremental stopped with GRT-0183 (heap underflow) on req_wdata[236].
+# Hold repair keeps 5 ps of the 10 ps of setup above.
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 1
+unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
+set kvc_hold_start [clock seconds]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 5 \
+  -max_buffer_percent $::env(KVC_MAX_BUFFER_PERCENT) -verbose
+puts "post_grt_top: hold repair took [expr {[clock seconds] - $kvc_hold_start}] s"
+set_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
+global_route -start_incremental
+detailed_placement -max_displacement {60 60}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_top.rpt
+
+# Transition after the hold cells, which stand on long wires
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design_helper
+detailed_placement -max_displacement {60 60}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_design_top.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
