@@ -23,8 +23,10 @@ xcheck:
 	bash scripts/xcheck.sh
 
 # Sign-off function checks on the RTL (each run gets its own output folder)
-signoff-function:
+signoff-function: signoff-function-slice signoff-function-top
+signoff-function-slice:
 	signoff run signoff/kvc_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out $(BUILD)/signoff_ci/kvc_slice
+signoff-function-top:
 	signoff run signoff/kvc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out $(BUILD)/signoff_ci/kvc_top
 
 # Protocol model check, outside CI
@@ -83,7 +85,31 @@ test-early: test-flow
 	signoff run signoff/kvc_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_ci/kvc_top_early \
 	  --early $(KVC_TOP)/results/asap7/kvc_top/base/1_2_yosys.v
 
-test: test-model xcheck signoff-function signoff-mutants test-flow check-floorplan-slice scan-shift test-early
+# The test set in three lanes side by side. Run one after another on commit 4b7717e (run 17, one
+# single-threaded flow process beside it) they took 2,411 s: the slice's function run 363 s, the
+# top's 394 s, the mutants 438 s, and the layout lane about 20 minutes (slice through placement
+# and views, top synthesis, scan shift, the early runs). No check of one lane reads another
+# lane's results; each lane's steps run in order, one make each (-j1).
+TEST_LANES = test-lane-rtl test-lane-top test-lane-layout
+test:
+	$(MAKE) --no-print-directory -j3 --output-sync=target $(TEST_LANES)
+
+.PHONY: $(TEST_LANES) signoff-function-slice signoff-function-top
+test-lane-rtl:
+	$(MAKE) --no-print-directory -j1 test-model
+	$(MAKE) --no-print-directory -j1 xcheck
+	$(MAKE) --no-print-directory -j1 signoff-function-slice
+
+# The mutants once the top's bench has passed
+test-lane-top:
+	$(MAKE) --no-print-directory -j1 signoff-function-top
+	$(MAKE) --no-print-directory -j1 signoff-mutants
+
+test-lane-layout:
+	$(MAKE) --no-print-directory -j1 test-flow
+	$(MAKE) --no-print-directory -j1 check-floorplan-slice
+	$(MAKE) --no-print-directory -j1 scan-shift
+	$(MAKE) --no-print-directory -j1 test-early
 
 # Both levels and both revisions rebuilt from a clean checkout, each configuration's whole
 # sign-off run as soon as its layout stands (revision B starts from revision A's sign-off
