@@ -5,12 +5,48 @@
 # Setup is repaired to 10 ps here, not to zero: run 16's routed top lost 9.5 ps against this
 # stage's estimate on one input path (req_wdata[203] into u_req_in/head_wdata[203]), through
 # hold cells that drive long wires, and the routed ECO repairs hold and transition only.
+
+# Legalize only what a repair added or resized. In run 17's first attempt the placer, run on the
+# whole design after the hold repair (201 buffers, 12 cells resized), moved cells by 14,460 um in
+# all and raised the wire length by 3%, and the incremental route after it was still removing
+# overflow 25 minutes later; a scratch repair of 28 buffers on run 16's database moved 12,519 um
+# likewise. Unchanged cells are locked around the placer, as in the routed ECO.
+proc kvc_cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc kvc_legalize_changed {before} {
+  set locked {}
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      incr changed
+    }
+  }
+  puts "post_grt_top: $changed cells added or resized, [llength $locked] locked"
+  detailed_placement -max_displacement {60 60}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
 global_route -start_incremental
 estimate_parasitics -global_routing
+set kvc_before [kvc_cell_masters]
 repair_design_helper
 repair_timing -setup -setup_margin 10 -skip_last_gasp -verbose
-detailed_placement -max_displacement {60 60}
-check_placement -verbose
+kvc_legalize_changed $kvc_before
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_top.rpt
 
 # Hold
@@ -26,22 +62,22 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
 unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
+set kvc_before [kvc_cell_masters]
 set kvc_hold_start [clock seconds]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 5 \
   -max_buffer_percent $::env(KVC_MAX_BUFFER_PERCENT) -verbose
 puts "post_grt_top: hold repair took [expr {[clock seconds] - $kvc_hold_start}] s"
 set_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
 global_route -start_incremental
-detailed_placement -max_displacement {60 60}
-check_placement -verbose
+kvc_legalize_changed $kvc_before
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_top.rpt
 
 # Transition after the hold cells, which stand on long wires
 estimate_parasitics -global_routing
 global_route -start_incremental
+set kvc_before [kvc_cell_masters]
 repair_design_helper
-detailed_placement -max_displacement {60 60}
-check_placement -verbose
+kvc_legalize_changed $kvc_before
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_design_top.rpt
 
 estimate_parasitics -global_routing
