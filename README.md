@@ -100,9 +100,12 @@ slice through placement with its views and the top's synthesis, the floorplan ch
 slice, the scan shift simulation of the placed slice and its test on a broken copy, and
 `signoff run --early` at both levels. `.ci/run` installs what it needs and calls it.
 
-In a fresh clone with an empty HOME, `.ci/run` passed in 2,223 s on commit c35d555 (run 12), on
-a machine that was routing a slice at the same time. It has not been timed on an idle machine,
-and the 20 minutes aimed at stays open (`signoff/pending`, `ci_time`).
+The test set runs in three lanes side by side (`make -j3` over one make per lane): the model,
+four-state and slice function checks; the top's function run and then the mutants; the layout
+steps in order. In a fresh clone with an empty HOME, `.ci/run` passed in 1,125 s on commit
+c435393 (run 17), beside one flow process of the top's global route. The same set run one step
+after another took 2,411 s on commit 4b7717e, beside a single-threaded flow process: the slice's
+function run 363 s, the top's 394 s, the mutants 438 s, and the layout steps about 20 minutes.
 
 ## Make targets
 
