@@ -38,5 +38,15 @@ export KVC_BALANCE_STAGE_PS = 15
 export KVC_BALANCE_MAX_STAGES = 60
 export KVC_PORT_BUFFER = BUFx4_ASAP7_75t_R
 
+# Hold cells onto their endpoints, as in the slice (run 12)
+# Hold repair puts its delay cells at the driver. On the top the drivers of the request inputs
+# are the west edge's pins, so run 16's tree stage stood 2,346 HB1xp67 cells in the 20 um beside
+# that edge (1,465 of those west of 25 um on chains from an input port), and run 17's, with the
+# clock wires estimated as global route times them, 2,785. Global route overflowed there, at
+# x = 6 to 8 um by the request pins, and did not clear it in 60 iterations (run 17). Each chain
+# now stands at its endpoint, and the legalizer tries short reaches before the long one.
+export KVC_HOLD_CELL_REACH = 5
+export KVC_LEGALIZE_REACH = 10 3 8 40
+
 # Routing settings, hashed by the routing stages only
 include $(KVC_FLOW)/kvc_top/route.mk
