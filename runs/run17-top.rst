@@ -98,3 +98,52 @@ Commit aeb46a7 sets the clock wire resistance to 1.5 times M5's in
 repair, so that the tree stage repairs hold against clock arrivals near those that global route
 will see. The tree itself is unchanged. The hold repair at global route stays, for what is
 left.
+
+::
+
+    clock_balance: core_clk, slow, before        11329 sinks, min  655.2 mean  742.9 max  793.9 ps
+    [INFO RSZ-0046] Found 9107 endpoints with hold violations.
+    4_1_cts                         1684           1667 6ea8982f648113d290ca
+
+With the clock wires read at 1.5 times M5's resistance, the tree stage's core_clk leaves spread
+from 655.2 to 793.9 ps at SS (run 16's estimate: 633.7 to 760.9 ps), 9,107 endpoints were within
+the 10 ps hold margin (8,022 in run 16), and ``scripts/check_targets.sh --only cells`` counts
+9,764 hold buffers, 6.81% of the top's cell area (run 16: 8,718, 6.12%). The stage took 1,684 s.
+
+Global route did not clear its overflow in 60 iterations (run 16: 7). The congestion reports
+written every five iterations show 35 units of overflow at iteration 5, falling to 2 units in two
+gcells at iteration 55, all at x = 5 to 8 um beside the west edge's request pins (the nets there
+are ``req_wdata`` bits, u_req_in's own nets and ``clknet_0_u_req_in/spill_clk_clone5``). The
+router then took the non-default rule off that clock net (GRT-0273) and began a second round;
+it was stopped in that round's sixth iteration, so whether it would have cleared is not known.
+
+Where the hold cells stand
+--------------------------
+
+A probe counted the HB1xp67 cells by position and followed each west cell's chain back to its
+driver:
+
+============================  ==============  ==========================  ==================
+database                      x = 0 to 20 um  west of 25 um               of those, on a
+                                                                          chain from an input
+============================  ==============  ==========================  ==================
+run 16, global route          2,346           2,514                       1,465
+run 17, attempt 3, tree       2,785           3,083                       1,680
+============================  ==============  ==========================  ==================
+
+Hold repair puts its delay cells at the driver, and the drivers of the request inputs are the
+west edge's pins, so the chains stand in the pin field that global route cannot clear. The
+request inputs are timed against core_clk's mean arrival (the constraints' ``at_mean_arrival``),
+and the u_req_in registers that capture them sit behind clock gates at the late west end of the
+tree. ``flow/scripts/pre_cts.tcl`` puts registers that capture input ports on a branch of their
+own, but only ungated ones: on the top it found 3 for core_clk, so the gated capture registers
+keep the late arrival and every request bit into them needs delay cells.
+
+Attempt 4: hold cells onto their endpoints
+------------------------------------------
+
+The slice's tree stage has moved each chain of hold cells onto its endpoint since run 12
+(``KVC_HOLD_CELL_REACH``), and legalized with short reaches first (``KVC_LEGALIZE_REACH``).
+Commit 3911539 gives the top the same settings, so that the chains of the request
+inputs stand by their registers, spread over u_req_in, instead of in the pin field; the tree
+stage then repairs hold once more for what the shorter wires no longer delay.
