@@ -147,3 +147,41 @@ The slice's tree stage has moved each chain of hold cells onto its endpoint sinc
 Commit 3911539 gives the top the same settings, so that the chains of the request
 inputs stand by their registers, spread over u_req_in, instead of in the pin field; the tree
 stage then repairs hold once more for what the shorter wires no longer delay.
+
+::
+
+    post_cts: 928 hold cells moved onto their endpoints
+    [INFO RSZ-0046] Found 440 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 195 hold buffers.
+    post_cts: no legal place within 10 by 3 um (DPL-0036)
+    4_1_cts                         1679           1679 d5d47a8a743e43715803
+
+The tree stage moved 928 hold cells (those more than 5 um from their endpoint), repaired 440
+endpoints again, and legalized at the second reach (8 by 40 um). It took 1,679 s. The chains
+moved little in x, because their endpoints stand in the same strip: the probe then counted
+2,875 HB1xp67 cells at x = 0 to 20 um and 3,207 west of 25 um, 1,804 of them on chains from an
+input port. The request-capturing registers themselves are in that strip.
+
+Global route cleared its overflow after 25 iterations this time, with 706,068 um of wire
+(run 16: 7 iterations, 688,302 um). The repair after it read:
+
+::
+
+    [INFO RSZ-0094] Found 80 endpoints with setup violations.
+        0* | ... |  -80.363 | ... | u_req_in/head_row_index\[24\]$_DFF_P_/D
+    final | 71 removed | 34 resized | 4 inserted | ... |   10.398 | ... | 0 |
+    post_grt_top: 258 cells added or resized, 58203 locked
+    worst slack min -39.6
+    [INFO RSZ-0046] Found 902 endpoints with hold violations.
+    final |       6 |     113 |            0 |    +0.1% |  10.033 |   0.000 | u_sketch/g_bank[6].u_regfile/u_macro/wdata_in[42]
+    post_grt_top: hold repair took 547 s
+    post_grt_top: 940 cells added or resized, 58461 locked
+    total displacement       1934.3 u
+    delta HPWL                    1 %
+
+Setup at global route started at -80.4 ps on the u_req_in head registers, whose request inputs
+now run from the pins to hold chains by the registers; the repair met its 10 ps margin by
+removing 71 buffers (hold cells among them), resizing 34 cells and adding 4. Hold read -39.6 ps
+with 902 endpoints within the 10 ps margin (attempt 2: -28.0 ps and 2,359), and the repair
+reached the margin in 547 s with 940 cells new or resized, which legalized with 1,934 um of
+movement in all and 1% more wire length.
