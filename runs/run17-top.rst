@@ -185,3 +185,44 @@ removing 71 buffers (hold cells among them), resizing 34 cells and adding 4. Hol
 with 902 endpoints within the 10 ps margin (attempt 2: -28.0 ps and 2,359), and the repair
 reached the margin in 547 s with 940 cells new or resized, which legalized with 1,934 um of
 movement in all and 1% more wire length.
+
+The incremental global route after that repair (the resizer's 940 cells, their nets and those of
+the cells they displaced) was still in FastRouteCore::mazeRouteMSMD under
+``GlobalRouter::endIncremental`` 10 minutes later, as in attempt 2; see the end of this record
+for where it stood when the session landed.
+
+Stages
+------
+
+=============================  =========  ==========================================================
+stage                          time (s)   result
+=============================  =========  ==========================================================
+attempt 1, global route        stopped    hold repair 2,016 s; placer moved 14,460 um; incremental
+                                          route unsettled after 25 min
+attempt 2, global route        stopped    hold repair 1,698 s; 2,407 cells new or resized, 7,211 um
+                                          moved; incremental route unsettled after 41 min
+attempt 3, tree stage          1,684      9,107 endpoints within 10 ps; 9,764 hold buffers (6.81%)
+attempt 3, global route        stopped    2 units of overflow after 60 iterations, second round
+attempt 4, tree stage          1,679      928 chains moved onto their endpoints, 440 endpoints
+                                          repaired again
+attempt 4, global route        see below  no overflow after 25 iterations, 706,068 um; repair to
+                                          10 ps of setup (80 endpoints) and hold (902 endpoints)
+=============================  =========  ==========================================================
+
+What the next run changes
+-------------------------
+
+The west strip holds the registers that capture the request inputs, their hold cells, and the
+request pins. Two things put hold cells there, and both are in the tree:
+
+* The capture registers are gated (``u_req_in`` spill and head clock-gate copies), so
+  ``flow/scripts/pre_cts.tcl``, which moves only ungated capture registers onto the port branch,
+  leaves them where the builder put them: behind the long fourth-level nets, at the late end of
+  the tree. Timed against core_clk's mean arrival, every request bit into them takes delay
+  cells. Their gates can take their clock from a level above those nets, with a balance chain
+  to bring them to the mean rather than past it, so that the input hold needs no delay cells
+  and sign-off's port window (5% of the period from the mean) still holds.
+* The fourth-level nets themselves run 61 to 149 um from the die's middle. Buffers at their
+  clusters, or a repeater on each, would shorten the wire whose delay the estimate misses.
+
+Each is judged at global route by the count of hold cells west of 25 um and the overflow.
