@@ -162,6 +162,13 @@ moved little in x, because their endpoints stand in the same strip: the probe th
 2,875 HB1xp67 cells at x = 0 to 20 um and 3,207 west of 25 um, 1,804 of them on chains from an
 input port. The request-capturing registers themselves are in that strip.
 
+The tree is run 16's: ``scripts/check_targets.sh --only clocks`` on attempt 4's tree-stage
+database (its own estimate, at M5's resistance) reads the top's core_clk flip-flops from 672.2 to
+760.9 ps at SS, as in run 16, and skew 123.8 ps with the slices estimated from placement. One
+consequence is to be checked on the routed top: the root-mode balance brought axil_aclk's mean to
+core_clk's on the calibrated estimate (751.7 against 742.9 ps), so at M5's resistance axil_aclk
+now reads 781.5 ps against core_clk's 724.3 ps.
+
 Global route cleared its overflow after 25 iterations this time, with 706,068 um of wire
 (run 16: 7 iterations, 688,302 um). The repair after it read:
 
