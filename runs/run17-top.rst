@@ -233,3 +233,16 @@ request pins. Two things put hold cells there, and both are in the tree:
   clusters, or a repeater on each, would shorten the wire whose delay the estimate misses.
 
 Each is judged at global route by the count of hold cells west of 25 um and the overflow.
+
+Where attempt 4 stood at landing
+--------------------------------
+
+The incremental global route after attempt 4's hold repair ran for 48 minutes and was still in
+``FastRouteCore::mazeRouteMSMD`` under ``GlobalRouter::endIncremental`` (stack samples at 10 and
+48 minutes); it was stopped so that the session could land with no run going. So a repair at
+global route of 940 cells did not settle either, while the same stage had taken 258 cells
+(setup and design repair) in seconds. The global route's database of attempt 4 was not written;
+the tree stage's is kept in the build folder (``cts.stamp`` of commit 3911539). The hold repair
+stays in ``flow/scripts/post_grt_top.tcl`` for the few endpoints that the next tree should leave;
+with the gated request-capture registers clocked at the mean, the count of endpoints there is
+expected to fall from 902, and that is the first figure to read in the next run.

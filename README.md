@@ -28,7 +28,7 @@ the tree, so about 1,800 hold cells stand in the 25 um beside the request pins, 
 has the least room. Hold repair at global route on run 16's tree took about 2,400 cells that the
 global route could not absorb; with the tree stage's repair on calibrated clock wires and its hold
 cells at their endpoints, the top routes globally without overflow and repairs 902 endpoints to
-10 ps there, but the incremental route after that repair had not settled when this session landed.
+10 ps there, but the incremental route after that repair did not settle in 48 minutes and was stopped.
 The top is not signed off, and the top's revision B is not run. Every open item is in `signoff/pending`. RTL
 freeze is declared at commit 5fb3a94, with one later change to the slice's checks (see
 `doc/spec.rst`, RTL freeze).
@@ -56,7 +56,7 @@ freeze is declared at commit 5fb3a94, with one later change to the slice's check
 | SLVT cells | at most 35% | slice 8.65% (run 13c); top 9.84%, 9.13% with the four slices (run 14) | `scripts/check_targets.sh` |
 | channel between slices | at most 10 um | 5.02 um | run 11, `scripts/check_floorplan.sh` on the routed top |
 | scan chains | at most 400, within 10% | 96 at the top, 358 to 368 flip-flops (1.028), one lock-up latch; 96 of 96 shift in the routed top | run 11, `scripts/scan_shift.sh` |
-| top global route | no overflow | run 17: 0 after 25 iterations, 706,068 um; setup met to 10 ps and 902 hold endpoints repaired to 10 ps (940 cells, 547 s), the incremental route after it unsettled at landing; run 16: 0 after 7 iterations, hold -28.0 ps, routed hold -32.0 ps at FF and setup -9.4 ps at SS (flow extraction, open) | run 17, commit 3911539, `runs/run17-top.rst` |
+| top global route | no overflow | run 17: 0 after 25 iterations, 706,068 um; setup met to 10 ps and 902 hold endpoints repaired to 10 ps (940 cells, 547 s), the incremental route after it unsettled after 48 min and stopped; run 16: 0 after 7 iterations, hold -28.0 ps, routed hold -32.0 ps at FF and setup -9.4 ps at SS (flow extraction, open) | run 17, commit 3911539, `runs/run17-top.rst` |
 | top setup WNS, SS | 0 | +0.022 ns (func), +4.578 ns (shift) at SS; met at TT and FF | run 15, commit a81c939, `runs/run15-top-eco.rst` |
 | top hold WNS | 0 | +0.0033 ns at SS, +0.0020 ns at FF; 459 threshold-voltage swaps and 290 delay cells by the ECO | run 15 |
 | flat timing, both netlists | 0 | setup -0.008 ns at SS on one scan output (scan_out[2] from u_slice_nw, open); hold +0.003 ns at SS, +0.001 ns at FF | run 15, `scripts/flat_timing.sh` |

@@ -37,7 +37,7 @@
 | 16 | 58e65f3 | kvc_top | rebuilt on the 2.7 um M7 grid and the shortened register-file row: detailed route to 0 violations in 11,874 s; ECO stopped in its swaps (2,487 endpoints under 8 ps, more than it takes); not finished or signed off | -0.0094 (flow SPEF) | -0.0094 (flow SPEF) | -0.032 (flow SPEF, FF), -0.017 (SS) | 0 (GR) | 0 router violations | | run16-top.rst |
 | 17 | 8c15a81 | kvc_top | run 16's tree, hold repair at global route (about 2,400 delay cells; incremental global route did not settle, stopped twice) | +0.1 (GR, before repair) | | -0.028 (GR) | 0 before the repair | not routed | | run17-top.rst |
 | 17 | aeb46a7 | kvc_top | tree stage repaired on clock wires at 1.5 times M5's resistance (9,764 hold buffers, 6.81%); global route left 2 units of overflow by the request pins after 60 iterations, stopped | | | | 2 units after 60 iterations | not routed | | run17-top.rst |
-| 17 | 3911539 | kvc_top | the same with hold cells at their endpoints: global route without overflow, repair there to 10 ps of setup and hold (902 endpoints); the incremental route after the hold repair unsettled at landing | +0.010 (GR, after repair) | | -0.040 (GR, before repair) | 0 (25 iterations) | not routed | | run17-top.rst |
+| 17 | 3911539 | kvc_top | the same with hold cells at their endpoints: global route without overflow, repair there to 10 ps of setup and hold (902 endpoints); the incremental route after the hold repair did not settle in 48 minutes, stopped | +0.010 (GR, after repair) | | -0.040 (GR, before repair) | 0 (25 iterations) | not routed | | run17-top.rst |
 
 Runs 6 to 9 were made in a session whose commits did not land. Its files were committed again as
 d553f30, df8c5c3 and 0342b61, so the commits named for those runs are not in this history.
