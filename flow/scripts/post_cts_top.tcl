@@ -17,7 +17,8 @@ proc repair_timing_helper {args} {
 # 10 ps, and repair there took about 2,400 delay cells, whose legalization the global route
 # could not absorb (run 17). From here on in this stage, clock wires are estimated at 1.5 times
 # M5's resistance (the platform's M5 values, 0.0193 kohm/um and 0.1716 fF/um), so that the
-# repair below sees the late leaves. The tree itself is already built.
+# repair below sees the late leaves. Since run 18 the tree is built on the same estimate
+# (pre_cts_top.tcl); the platform's setting read back by the stage is set again here.
 set_wire_rc -clock -resistance [expr {1.5 * 1.93005e-02}] -capacitance 1.71593e-01
 
 source [file join [file dirname [info script]] post_cts.tcl]

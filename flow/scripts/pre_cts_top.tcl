@@ -1,5 +1,16 @@
 # kvc_top's tree preparation: gates cloned by their registers, then the shared steps
 
+# Clock wires as global route times them, from the tree's first step
+# Global route times the top's clock wires at 1.2 to 1.8 times the M5 estimate by which the
+# tree builder places and balances its buffers (run 17's probe on run 16's globally routed
+# top), so the builder's long west and east nets ended late: on attempt 4 of run 17 the
+# registers spread from 698 to 841 ps at SS at global route, and the u_req_in registers that
+# capture the request inputs came 31 ps after the mean on average, which took about 1,800 delay
+# cells by the request pins. Built on clock wires at 1.5 times M5's resistance, the same tree
+# spread from 708 to 807 ps at global route, with those registers 4 ps before the mean (run 18's
+# probe). post_cts_top.tcl keeps the same estimate for the repair.
+set_wire_rc -clock -resistance [expr {1.5 * 1.93005e-02}] -capacitance 1.71593e-01
+
 source [file join [file dirname [info script]] clone_clock_gates.tcl]
 source [file join [file dirname [info script]] pre_cts.tcl]
 
