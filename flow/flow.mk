@@ -208,9 +208,14 @@ $(KVC_TOP)/cts.stamp: $(KVC_TOP)/place.stamp kvc-always
 	  $(KVC_SCRIPTS)/pre_cts_top.tcl $(KVC_SCRIPTS)/clone_clock_gates.tcl, \
 	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) do-cts)
 
+# The repairs at global route leave the moved cells' routes stale; the whole design is then
+# routed again in a process of its own (flow/scripts/global_route_again_top.tcl, run 18).
 $(KVC_TOP)/grt.stamp: $(KVC_TOP)/cts.stamp kvc-always
-	$(call kvc_stage,$@,$< $(KVC_FLOW_DIR)/kvc_top/route.mk $(KVC_SCRIPTS)/pre_grt_top.tcl $(KVC_SCRIPTS)/post_grt_top.tcl, \
-	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) do-grt)
+	$(call kvc_stage,$@,$< $(KVC_FLOW_DIR)/kvc_top/route.mk $(KVC_SCRIPTS)/pre_grt_top.tcl $(KVC_SCRIPTS)/post_grt_top.tcl \
+	  $(KVC_SCRIPTS)/global_route_again_top.tcl, \
+	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) do-grt && \
+	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) \
+	    RUN_SCRIPT=$(KVC_SCRIPTS)/global_route_again_top.tcl RUN_LOG_NAME_STEM=5_1_grt_again run)
 
 # The routed slice's edge strips blocked for the top's router (flow/scripts/pre_route_top.tcl)
 $(KVC_TOP)/route.stamp: $(KVC_TOP)/grt.stamp kvc-always

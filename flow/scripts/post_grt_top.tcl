@@ -55,8 +55,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # routed). This stage's estimate read -31.5 ps with 1,936 endpoints within 5 ps, so it sees
 # what the routed top has and the tree stage does not; the repair is made here, with the
 # tree stage's margin. As in the stock global-route stage, the repair runs outside a
-# user-started incremental route (the resizer reroutes the nets it changes itself), and the
-# placer's moves are rerouted after it: a scratch repair on run 16's database inside
+# user-started incremental route (the resizer reroutes the nets it changes itself): a scratch repair on run 16's database inside
 # global_route -start_incremental stopped with GRT-0183 (heap underflow) on req_wdata[236].
 # Hold repair keeps 5 ps of the 10 ps of setup above.
 estimate_parasitics -global_routing
@@ -68,18 +67,14 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 5 \
   -max_buffer_percent $::env(KVC_MAX_BUFFER_PERCENT) -verbose
 puts "post_grt_top: hold repair took [expr {[clock seconds] - $kvc_hold_start}] s"
 set_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
-global_route -start_incremental
-kvc_legalize_changed $kvc_before
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_top.rpt
-
-# Transition after the hold cells, which stand on long wires
+# Transition after the hold cells, which stand on long wires, then one legalization of what
+# the two repairs added or resized. The routes are left as they are: the design is routed
+# again as a whole in a process of its own (flow/scripts/global_route_again_top.tcl).
+# The incremental route after a hold repair of 940 cells (run 17, attempt 4) and after about
+# 2,400 (attempts 1 and 2) was still in maze routing after 48, 25 and 41 minutes, and a second
+# global_route in the same session (run 18, attempt 1) ended with 10 units of overflow and 9.8%
+# more wire than the first, after a probe had shown that such a second call does not start from
+# a clean state.
 estimate_parasitics -global_routing
-global_route -start_incremental
-set kvc_before [kvc_cell_masters]
 repair_design_helper
 kvc_legalize_changed $kvc_before
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_design_top.rpt
-
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
