@@ -90,3 +90,142 @@ Attempt 2: the tree built on the calibrated estimate
 
 ``flow/scripts/pre_cts_top.tcl`` now sets the clock-wire estimate to 1.5 times M5's resistance
 before the tree is built; ``flow/scripts/post_cts_top.tcl`` keeps the same for the repair.
+Commit b745587 made the change and commit 5ce4172 split the global-route stage: the stage's hook
+(``flow/scripts/post_grt_top.tcl``) repairs design and setup (with run 17's incremental route
+after them, which settles), then hold to 10 ps and transition, legalizes what those two added or
+resized and leaves the routes stale; ``flow/scripts/global_route_again_top.tcl`` then routes the
+whole design in a process of its own, with pin access again and the stage's own layers,
+capacities and 60 iterations, and writes the stage's database only when no overflow is left.
+
+Tree stage (2,226 s; the same figures as probe A's, which ran on 2 threads):
+
+::
+
+    clock_balance: core_clk, slow, after         11329 sinks, min  660.0 mean  751.3 max  776.9 ps
+    [INFO RSZ-0046] Found 7699 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 6695 hold buffers.
+    post_cts: 1132 hold cells moved onto their endpoints
+    [INFO RSZ-0046] Found 137 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 136 hold buffers.
+
+Probe A's tree stage, routed globally without any repair there, missed hold on 829 endpoints
+(worst -28.2 ps): 41 from request ports into ``u_req_in`` (run 17's cause, now small), 493 from
+registers into ``u_sketch`` (the register files' data pins), 244 into ``u_promote``, 25 into
+``u_req_in`` from registers, 19 into the top's own registers, 7 into ``u_axil`` and ``u_merge``.
+After the tree stage's repair the registers read 719.8 to 840.8 ps at global route (mean 771.6),
+and the request-capturing ones 739.7 to 828.5 ps (mean 775.3, 3.7 ps after the mean); attempt 4
+of run 17 read 712.8 to 835.2 ps, with those registers 31.5 ps after the mean.
+
+Global-route stage:
+
+::
+
+    [INFO GRT-0018] Total wirelength: 699816 um          (first route, 2 min 10 s)
+    [INFO RSZ-0094] Found 34 endpoints with setup violations.
+    final |       6 |       9 |        1 |      0 |     0 |    -0.0% |   12.084 | ...
+    post_grt_top: 106 cells added or resized, 58600 locked
+    worst slack min -26.7
+    [INFO RSZ-0046] Found 1252 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 446 hold buffers.
+    post_grt_top: hold repair took 1133 s
+    post_grt_top: 1175 cells added or resized, 58704 locked
+    total displacement       1219.2 u
+    max displacement           17.3 u
+
+The whole-design route in its own process (``5_1_grt_again.log``), after pin access again:
+
+::
+
+    Total          3260139       1031577           31.64%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 704402 um
+    global_route_again_top: global route took 282 s
+    worst slack max -36.1
+    worst slack min -42.0
+    tns max -62.2
+
+The stage took 2,692 s and ended without overflow, with 0.2% less wire than its first route
+(704,402 um against 699,816 um before the 1,175 cells). The new route reads hold at -42.0 ps
+although the hook's repair had reached its 10 ps margin on the hook's own routes, and setup at
+-36.1 ps (TNS -62.2 ps). So the clock arrivals at the top depend on how a few clock nets happen
+to be routed; the next section finds which.
+
+Clock nets 130 um long
+----------------------
+
+The new route's transition report lists 123 pins over the 150 ps limit at SS; 20 are clock
+pins: ``clkbuf_leaf_10_core_clk/A`` to ``clkbuf_leaf_20_core_clk/A`` at 300 to 314 ps, two
+``clock_balance.tcl`` delay buffers (``delaybuf_54_core_clk``, ``delaybuf_55_core_clk``) at 223
+and 226 ps, and seven more leaf buffers at 162 to 170 ps. Run 16's routed top, timed with the
+flow's extraction in its ECO (``5_4_eco_hold_swap.log``), had the same leaf buffers at 257 to 267
+ps, so this has stood since run 16's floorplan and was never signed off.
+
+A probe listed the clock nets over 50 um (half-perimeter) in the tree stage's database. The
+longest are the last level of the tree that the builder makes for the root's macro-like sinks
+(the slices and the 275 clock-gate copies, clustered by two):
+
+::
+
+    clknet_4_4__leaf_core_clk  hpwl 148.7 loads 8 driver clkbuf_4_4__f_core_clk at 151.0 160.0 x  10.9-151.0
+    clknet_4_5__leaf_core_clk  hpwl 133.9 loads 6 driver clkbuf_4_5__f_core_clk at 153.0 162.1 x  20.9-153.0
+    clknet_4_0__leaf_core_clk  hpwl 113.9 loads 8 driver clkbuf_4_0__f_core_clk at 163.8 155.7 x 163.8-233.6
+    clknet_4_3__leaf_core_clk  hpwl 106.8 loads 8 driver clkbuf_4_3__f_core_clk at 156.3 162.9 x 156.3-236.4
+
+All of that tree's level buffers stand at the die's middle (x = 151 to 164 um), so the whole
+branch, 73 + 16 + 35 + 8 um of the tree's four segments, is the last level's net. The builder's
+log for that tree (``CTS-0027`` for net ``core_clk``) sets no distance between buffers, and the
+top's ``CTS_ARGS`` gave none. These are the nets that run 17 found 1.2 to 1.8 times slower at
+global route than estimated; a single BUFx12 drives each of them.
+
+Why the branch stood in the middle
+----------------------------------
+
+The tree stage's positions of that tree's level buffers (run 18, attempt 2):
+
+::
+
+    clkbuf_1_0_0_core_clk   188.0 136.3     clkbuf_2_0_0_core_clk   190.8 166.9
+    clkbuf_1_1_0_core_clk   187.4 135.8     clkbuf_2_2_0_core_clk   225.9 132.8
+    clkbuf_3_0_0_core_clk   161.2 160.4     clkbuf_4_4__f_core_clk  150.3 159.8
+    clkbuf_3_3_0_core_clk   165.2 155.8     clkbuf_4_8__f_core_clk  225.7 110.7
+
+The builder's sink region for that tree is x = 9 to 297 um (``CTS-0024``), and its first level
+splits it in two with a segment of 54 units (73 um), so the two level-2 points lie near x = 80 and
+x = 226 um in the band. The east one is there (225.9 um); the west one stands at 190.8 um. x = 80
+um lies on the register-file row (eight ``fakeregfile_128x64`` from x = 51.1 to 150.0 um, y =
+118.9 to 152.5 um), one of the 9 blockages that the builder avoids (``CTS-0201``), and the whole
+west half of the tree was moved east along its branch until it cleared the row. Three probes
+built the tree again from the same placement (2 threads each) and routed the balanced tree
+globally:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - longest clock net (HPWL)
+     - clock pins over 150 ps at GR
+     - registers at GR: min / mean / max (ps)
+     - request-capturing registers: mean against all
+   * - A (attempt 2's tree)
+     - 148.7 um
+     - 20 in the flow's route (300 to 314 ps)
+     - 708.3 / 769.3 / 806.7
+     - -4.0 ps
+   * - F: A with ``-distance_between_buffers 40``
+     - 148.7 um (the same nets)
+     - not routed
+     - tree stage: 658.2 / 752.2 / 782.6
+     -
+   * - H: A with ``-macro_clustering_max_diameter 50``
+     - 148.7 um (the same nets)
+     - not routed
+     - tree stage: 660.0 / 751.3 / 776.9
+     -
+   * - G: A with ``-no_obstruction_aware``
+     - 97.0 um
+     - 0 (worst 108.4 ps)
+     - 726.3 / 764.7 / 795.9
+     - +5.3 ps
+
+G is the fix: the top's ``CTS_ARGS`` now carry ``-no_obstruction_aware`` (``flow/kvc_top/backend.mk``).
+Its level buffers that fall on a register file are legalized by the tree stage's placer to the
+nearest free row. Attempt 3 builds the top from the placement again with it.

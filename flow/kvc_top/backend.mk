@@ -4,8 +4,18 @@
 # input ports and the register files' clock pins each on a branch of their own, and a
 # buffer at each register file's clock pin. The slices are macro sinks whose insertion
 # delay comes from their timing view.
+#
+# The tree's branch points are not moved out of the macros (-no_obstruction_aware; the placer
+# then legalizes each buffer to the nearest row). With the builder's default, the west half of
+# the tree for the root's macro-like sinks (the slices and the clock-gate copies) had its
+# branch point at x = 80 um over the register-file row (x = 51 to 150 um), and the builder moved
+# it along the branch towards the root until it left the row: every level buffer of that half
+# stood at x = 150 to 191 um, and four last-level nets ran up to 149 um west with one BUFx12
+# each. Global route timed their ends at 300 to 314 ps of transition, against 150 ps (run 18).
+# Without the move, run 18's probe read no clock pin over 150 ps at global route (worst 108
+# ps), and the registers' arrivals spread 70 ps there instead of 98.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
-  -macro_clustering_size 2
+  -macro_clustering_size 2 -no_obstruction_aware
 export PRE_CTS_TCL = $(KVC_FLOW)/scripts/pre_cts_top.tcl
 # A gate with more registers than this is cloned by location (flow/scripts/clone_clock_gates.tcl).
 # In run 12's tree experiments at 32 the top's registers spread 77 ps at SS against 121 ps with
