@@ -207,7 +207,7 @@ globally:
      - request-capturing registers: mean against all
    * - A (attempt 2's tree)
      - 148.7 um
-     - 20 in the flow's route (300 to 314 ps)
+     - 20 after the flow's repairs, in the whole-design route (300 to 314 ps)
      - 708.3 / 769.3 / 806.7
      - -4.0 ps
    * - F: A with ``-distance_between_buffers 40``
@@ -229,3 +229,85 @@ globally:
 G is the fix: the top's ``CTS_ARGS`` now carry ``-no_obstruction_aware`` (``flow/kvc_top/backend.mk``).
 Its level buffers that fall on a register file are legalized by the tree stage's placer to the
 nearest free row. Attempt 3 builds the top from the placement again with it.
+
+Attempt 3: the tree without the obstruction move, to global route
+-----------------------------------------------------------------
+
+Commit f67cc74, built from run 16's placement (the same ``3_place.odb``) in a folder of its own,
+since attempt 2's detailed route (below) was still running in ``build/``; 12 threads as always.
+
+Tree stage (1,639 s):
+
+::
+
+    clock_balance: core_clk, slow, after         11329 sinks, min  659.5 mean  751.0 max  785.6 ps
+    clock_balance: core_clk, fast, after         11329 sinks, min  359.1 mean  404.4 max  424.0 ps
+    [INFO RSZ-0046] Found 6747 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 5745 hold buffers.
+    post_cts: 1031 hold cells moved onto their endpoints
+    [INFO RSZ-0046] Found 151 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 147 hold buffers.
+
+Global-route stage (2,186 s):
+
+::
+
+    [INFO GRT-0018] Total wirelength: 687602 um          (first route, 1 min 50 s)
+    [INFO RSZ-0094] Found 20 endpoints with setup violations.
+    post_grt_top: 67 cells added or resized, 57271 locked
+    worst slack min -29.0
+    [INFO RSZ-0046] Found 864 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 625 hold buffers.
+    post_grt_top: hold repair took 706 s
+    post_grt_top: 770 cells added or resized, 57338 locked
+    total displacement        530.4 u
+    max displacement           10.7 u
+
+    (the whole design routed again, 5_1_grt_again.log)
+    Total          3260139       1009328           30.96%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 688697 um
+    global_route_again_top: global route took 103 s
+    worst slack max 13.5
+    worst slack min -22.8
+    tns max 0.0
+
+No overflow, setup met with 13.5 ps to spare, and no clock pin over 150 ps; 66 signal pins over
+150 ps (worst 200 ps, on ``u_sketch`` gate inputs). A probe of this database counted 155 hold
+endpoints under zero (worst -22.8 ps), none of them from a port: 120 into ``u_promote``, 15 into
+``u_merge``, 9 into ``u_sketch``, 8 into the top's own registers and 3 into ``u_axil``. Against
+attempt 2 at the same point: 829 endpoints, 41 of them from the request ports (probe on probe
+A's tree stage), setup -36.1 ps, 20 clock pins over 150 ps. The top is at global route with no
+overflow and timing nearly met; the post-route ECO takes up to 400 hold endpoints and 20
+transition drivers (``flow/kvc_top/eco.mk``). Its detailed route is the next session's first
+run: it takes about 3 h 15 min on 12 threads, which did not fit this session.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - tree stage: hold endpoints, delay cells
+     - global route: overflow, wire
+     - hold at global route (after repair)
+     - setup at global route
+     - clock pins over 150 ps
+   * - 1 (run 17 attempt 4's tree, second route in the same process)
+     - 9,107, 9,764 (run 17)
+     - 10 units after 60 iterations, 775,611 um
+     - not timed (stage failed)
+     -
+     -
+   * - 2 (tree on the calibrated estimate)
+     - 7,699, 6,695 + 136
+     - 0, 704,402 um
+     - -42.0 ps
+     - -36.1 ps
+     - 20 (up to 314 ps)
+   * - 3 (as 2, without the obstruction move)
+     - 6,747, 5,745 + 147
+     - 0, 688,697 um
+     - -22.8 ps, 155 endpoints
+     - +13.5 ps
+     - 0
