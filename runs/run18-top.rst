@@ -311,3 +311,21 @@ Stages
      - -22.8 ps, 155 endpoints
      - +13.5 ps
      - 0
+
+``scripts/check_targets.sh --only clocks`` on attempt 3's tree stage (the routed slice's database and
+SPEF given for the slices; the top's clock wires at the flow's M5 estimate, not the calibrated
+one):
+
+::
+
+    FAIL  core_clk skew (slow)   132.9 ps (u_slice_se/u_wbuf/g_slot[6].value[213]$_DFF_P_/CLK to dispatch_row_index[22]$_DFF_P_/CLK) over 11309 flip-flops and 4 slices, budget 50 ps
+    FAIL  core_clk skew (fast)   65.0 ps (...) budget 50 ps
+    INFO  core_clk insertion delay (slow)    766.3 ps latest, 734.6 mean, 673.7 earliest over 11309 flip-flops
+    INFO  axil_aclk insertion delay (slow)   783.8 ps latest, 782.1 mean, 780.0 earliest over 155 flip-flops
+    INFO  core_clk at u_slice_sw (slow)      356.1 ps at core_clk, 662.3 to 709.5 ps at its 5876 flip-flops
+    INFO  core_clk at u_slice_se (slow)      327.2 ps at core_clk, 633.4 to 680.6 ps at its 5876 flip-flops
+
+The plan's skew budget stays missed (run 17's attempt 4, the same check without the slices'
+SPEF: 123.8 ps). At the M5 estimate axil_aclk's mean stands 47.5 ps after core_clk's; the tree
+stage balanced the two on the calibrated estimate (751.8 ps against 751.0 ps). Which of the two
+the routed top follows is read after detailed routing.
