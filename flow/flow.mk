@@ -212,7 +212,7 @@ $(KVC_TOP)/cts.stamp: $(KVC_TOP)/place.stamp kvc-always
 # routed again in a process of its own (flow/scripts/global_route_again_top.tcl, run 18).
 $(KVC_TOP)/grt.stamp: $(KVC_TOP)/cts.stamp kvc-always
 	$(call kvc_stage,$@,$< $(KVC_FLOW_DIR)/kvc_top/route.mk $(KVC_SCRIPTS)/pre_grt_top.tcl $(KVC_SCRIPTS)/post_grt_top.tcl \
-	  $(KVC_SCRIPTS)/global_route_again_top.tcl, \
+	  $(KVC_SCRIPTS)/global_route_again_top.tcl $(KVC_SCRIPTS)/legalize_changed.tcl, \
 	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) do-grt && \
 	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_VIEWS_DIR) \
 	    RUN_SCRIPT=$(KVC_SCRIPTS)/global_route_again_top.tcl RUN_LOG_NAME_STEM=5_1_grt_again run)

@@ -20,6 +20,23 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+# Transition on the routes that detailed routing follows
+# The hook repaired transition on its own routes; on the new ones run 18's attempt 3 read 66
+# signal pins over 150 ps (worst 200 ps), more than the post-route ECO takes (20 drivers).
+# The repair and the legalization of what it adds are rerouted incrementally, as after the
+# hook's setup repair (67 to 258 cells in runs 17 and 18, each settled).
+source [file join [file dirname [info script]] legalize_changed.tcl]
+global_route -start_incremental
+set kvc_before [kvc_cell_masters]
+repair_design_helper
+kvc_legalize_changed $kvc_before
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_again_design_top.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -violators
 write_guides $::env(RESULTS_DIR)/route.guide
