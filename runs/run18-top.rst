@@ -281,6 +281,38 @@ overflow and timing nearly met; the post-route ECO takes up to 400 hold endpoint
 transition drivers (``flow/kvc_top/eco.mk``). Its detailed route is the next session's first
 run: it takes about 3 h 15 min on 12 threads, which did not fit this session.
 
+Transition on the final route
+-----------------------------
+
+The hook repairs transition on its own routes, which the whole-design route then replaces: on
+attempt 3's new route 66 signal pins stood over 150 ps, more than the post-route ECO takes (20
+drivers). Commit 5ec97a9 repairs transition once more on the new route, in the same process,
+with an incremental route after it, and moves the legalization procs into
+``flow/scripts/legalize_changed.tcl``. A test of that tail on attempt 3's database (3 threads)
+gave the same figures as the flow's stage run again with it (2,252 s, 12 threads):
+
+::
+
+    [INFO GRT-0018] Total wirelength: 688697 um
+    global_route_again_top: global route took 133 s
+    worst slack max 13.5
+    worst slack min -22.8
+    [INFO RSZ-0034] Found 32 slew violations.
+    [INFO RSZ-0038] Inserted 30 buffers in 32 nets.
+    legalize_changed: 31 cells added or resized, 58107 locked
+    worst slack max 13.5
+    worst slack min -22.8
+    tns max 0.0
+    rsp_valid                             150.00  167.21  -17.21 (VIOLATED)
+    prm_key[69]                           150.00  165.18  -15.18 (VIOLATED)
+    output1302/Y                          150.00  159.51   -9.51 (VIOLATED)
+    output1242/Y                          150.00  150.35   -0.35 (VIOLATED)
+
+The incremental route after the 31 cells took under a minute and left no overflow. Four pins
+stay over 150 ps at global route, two output ports and the two port buffers that drive them.
+This database (``build/kvc_top`` from this session's end; stamps through ``grt.stamp``) is where
+the top's detailed route starts.
+
 Stages
 ------
 

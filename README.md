@@ -31,8 +31,8 @@ in a process of its own, and found why the west clock ran late: the tree builder
 half of the top's macro-sink tree off the register-file row to the die's middle, leaving its four
 last-level clock nets to run up to 149 um west, with 300 to 314 ps of transition at global route (257 to 267 ps in run
 16's routed top). Built without that move, the tree has no clock pin over 150 ps at global route.
-At global route that tree has no overflow, setup +13.5 ps and 155 hold endpoints under zero (worst
--22.8 ps, none from a port), within what the post-route ECO takes; its detailed route (about
+At global route that tree has no overflow, setup +13.5 ps, 155 hold endpoints under zero (worst
+-22.8 ps, none from a port) and 4 pins over 150 ps, within what the post-route ECO takes; its detailed route (about
 3 h 15 min) did not fit the session and is the next step.
 The top is not signed off, and the top's revision B is not run. Every open item is in `signoff/pending`. RTL
 freeze is declared at commit 5fb3a94, with one later change to the slice's checks (see
@@ -61,7 +61,7 @@ freeze is declared at commit 5fb3a94, with one later change to the slice's check
 | SLVT cells | at most 35% | slice 8.65% (run 13c); top 9.84%, 9.13% with the four slices (run 14) | `scripts/check_targets.sh` |
 | channel between slices | at most 10 um | 5.02 um | run 11, `scripts/check_floorplan.sh` on the routed top |
 | scan chains | at most 400, within 10% | 96 at the top, 358 to 368 flip-flops (1.028), one lock-up latch; 96 of 96 shift in the routed top | run 11, `scripts/scan_shift.sh` |
-| top global route | no overflow | run 18, attempt 3: 0 after the repairs and a whole-design route in its own process (688,697 um); setup +13.5 ps, hold -22.8 ps on 155 endpoints, no clock pin over 150 ps (GR estimate); run 17: incremental route after the hold repair unsettled; run 16: routed hold -32.0 ps at FF and setup -9.4 ps at SS (flow extraction, open) | run 18, commit f67cc74, `runs/run18-top.rst` |
+| top global route | no overflow | run 18, attempt 3: 0 after the repairs and a whole-design route in its own process (688,697 um); setup +13.5 ps, hold -22.8 ps on 155 endpoints, no clock pin over 150 ps and 4 signal pins (two output ports and their buffers, up to 167 ps) after transition repair on that route (GR estimate); run 17: incremental route after the hold repair unsettled; run 16: routed hold -32.0 ps at FF and setup -9.4 ps at SS (flow extraction, open) | run 18, commit 5ec97a9, `runs/run18-top.rst` |
 | top setup WNS, SS | 0 | +0.022 ns (func), +4.578 ns (shift) at SS; met at TT and FF | run 15, commit a81c939, `runs/run15-top-eco.rst` |
 | top hold WNS | 0 | +0.0033 ns at SS, +0.0020 ns at FF; 459 threshold-voltage swaps and 290 delay cells by the ECO | run 15 |
 | flat timing, both netlists | 0 | setup -0.008 ns at SS on one scan output (scan_out[2] from u_slice_nw, open); hold +0.003 ns at SS, +0.001 ns at FF | run 15, `scripts/flat_timing.sh` |
