@@ -313,6 +313,15 @@ stay over 150 ps at global route, two output ports and the two port buffers that
 This database (``build/kvc_top`` from this session's end; stamps through ``grt.stamp``) is where
 the top's detailed route starts.
 
+Attempt 2's detailed route
+--------------------------
+
+A watcher started attempt 2's detailed route (``make top-route``, 12 threads) as soon as its
+global-route stage passed, before its clock pins over 150 ps were found. It was then kept only
+to compare the routed top with the global-route estimate, and was stopped at 20:20 UTC, 2 h 55
+min in, in its 7th optimization iteration: 20,552 violations after the first pass, then 5,281,
+4,397, 651, 367, 338 and 336. Its results are not used; the next route starts from attempt 3.
+
 Stages
 ------
 

@@ -39,7 +39,7 @@
 | 17 | aeb46a7 | kvc_top | tree stage repaired on clock wires at 1.5 times M5's resistance (9,764 hold buffers, 6.81%); global route left 2 units of overflow by the request pins after 60 iterations, stopped | | | | 2 units after 60 iterations | not routed | | run17-top.rst |
 | 17 | 3911539 | kvc_top | the same with hold cells at their endpoints: global route without overflow, repair there to 10 ps of setup and hold (902 endpoints); the incremental route after the hold repair did not settle in 48 minutes, stopped | +0.010 (GR, after repair) | | -0.040 (GR, before repair) | 0 (25 iterations) | not routed | | run17-top.rst |
 | 18 | 93a179a with a trial edit (dropped) | kvc_top | run 17 attempt 4's tree: repairs at global route, then a second global route in the same process (10 units of overflow after 60 iterations, 775,611 um; stage failed) | | | -0.023 (GR, before repair) | 10 units | not routed | | run18-top.rst |
-| 18 | 5ce4172 | kvc_top | tree built on the calibrated clock-wire estimate (7,699 hold endpoints in the tree stage); repairs at global route, then the whole design routed again in its own process: no overflow, 20 clock pins over 150 ps (up to 314 ps) | -0.036 (GR) | -0.062 (GR) | -0.042 (GR) | 0 | detailed route started (see record) | | run18-top.rst |
+| 18 | 5ce4172 | kvc_top | tree built on the calibrated clock-wire estimate (7,699 hold endpoints in the tree stage); repairs at global route, then the whole design routed again in its own process: no overflow, 20 clock pins over 150 ps (up to 314 ps) | -0.036 (GR) | -0.062 (GR) | -0.042 (GR) | 0 | detailed route stopped in its 7th iteration at 336 violations (kept only for comparison) | | run18-top.rst |
 | 18 | f67cc74 | kvc_top | the same without the builder's obstruction move (-no_obstruction_aware): no clock pin over 150 ps, 155 hold endpoints under zero at global route, none from a port | +0.0135 (GR) | 0 (GR) | -0.0228 (GR) | 0 | not routed | | run18-top.rst |
 | 18 | 5ec97a9 | kvc_top | the same, transition repaired again on the final route: 4 pins over 150 ps (two output ports and their buffers), no overflow; the top's starting point for detailed routing | +0.0135 (GR) | 0 (GR) | -0.0228 (GR) | 0 | not routed | | run18-top.rst |
 
