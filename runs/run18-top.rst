@@ -289,7 +289,8 @@ attempt 3's new route 66 signal pins stood over 150 ps, more than the post-route
 drivers). Commit 5ec97a9 repairs transition once more on the new route, in the same process,
 with an incremental route after it, and moves the legalization procs into
 ``flow/scripts/legalize_changed.tcl``. A test of that tail on attempt 3's database (3 threads)
-gave the same figures as the flow's stage run again with it (2,252 s, 12 threads):
+gave the same figures as the flow's stage run again with it (2,252 s, 12 threads; the hook's
+hold repair again 625 buffers and 770 cells, in 677 s):
 
 ::
 
