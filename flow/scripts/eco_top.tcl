@@ -113,6 +113,25 @@ if {$::env(KVC_ECO_STEP) eq "relist"} {
     if {$pin eq "" || $pin eq "NULL"} {
       error "eco_top: no pin $pin_name in the slew report"
     }
+    # An output port is a load of the net that reaches it, whose driver the database names
+    # (run 19: prm_key[69] and prm_key[71] were listed as drivers, and the edit stopped)
+    if {[$pin is_top_level_port]} {
+      set driver ""
+      set bterm [$block findBTerm $pin_name]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        foreach iterm [[$bterm getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          }
+        }
+      }
+      if {$driver eq "" || $driver eq "NULL"} {
+        puts "eco_top: slew at port $pin_name: no driving cell pin, left"
+        continue
+      }
+      dict lappend drivers [get_full_name $driver] $pin_name
+      continue
+    }
     if {[get_property $pin direction] eq "output"} {
       dict lappend drivers $pin_name {}
       continue
