@@ -32,8 +32,13 @@ half of the top's macro-sink tree off the register-file row to the die's middle,
 last-level clock nets to run up to 149 um west, with 300 to 314 ps of transition at global route (257 to 267 ps in run
 16's routed top). Built without that move, the tree has no clock pin over 150 ps at global route.
 At global route that tree has no overflow, setup +13.5 ps, 155 hold endpoints under zero (worst
--22.8 ps, none from a port) and 4 pins over 150 ps, within what the post-route ECO takes; its detailed route (about
-3 h 15 min) did not fit the session and is the next step.
+-22.8 ps, none from a port) and 4 pins over 150 ps, within what the post-route ECO takes. Run 19
+(`runs/run19-top.rst`) routed it in detail to 0 violations in six passes (2 h 9 min); in the flow's own
+extraction the routed top reads setup +9.2 ps at SS and hold -22.5 ps at FF with 633 endpoints under 8 ps
+(run 16: 2,487), and after 523 threshold-voltage swaps its ECO takes 129 endpoints (152 delay cells) and
+5 transition drivers. Its core_clk skew routed is 139.7 ps at SS and 67.0 ps at FF against the plan's 50 ps.
+The ECO's reroute was still running when this was written, so the top is neither finished nor signed off
+on this layout.
 The top is not signed off, and the top's revision B is not run. Every open item is in `signoff/pending`. RTL
 freeze is declared at commit 5fb3a94, with one later change to the slice's checks (see
 `doc/spec.rst`, RTL freeze).
@@ -85,7 +90,7 @@ every second request needs at least 7 (pineapple-kvc Specification, Flow control
 | `kvc_slice` | 149.2 x 102.3 um | eight SRAMs in one row of facing pairs along the north edge, pins on the south edge |
 | `kvc_top` | 305.6 x 271.9 um | slices R0 in the north row and MX in the south row, 65 um band with the register files at its west end |
 
-![kvc_top after detailed routing, run 16, before its ECO](doc/images/kvc_top_routed.png)
+![kvc_top after detailed routing, run 19, before its ECO](doc/images/kvc_top_routed.png)
 
 ## Documents
 
