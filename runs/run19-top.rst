@@ -65,6 +65,14 @@ which are also where most of the hold endpoints end. axil_aclk's mean stands 30.
 core_clk's at SS in the routed top; the tree stage had them within 1 ps on the calibrated
 estimate and 47.5 ps apart at the M5 estimate.
 
+What limits the budget: each slice's own flip-flops spread 47.2 to 47.3 ps in this check
+(the slice's own 47.2 ps, row ``slice_skew_budget``), so with a 50 ps budget over the top and the
+slices together every slice's clock pin would have to arrive within about 3 ps of the others and
+every top flip-flop inside the slices' window. Here the four slice clock pins arrive over 39.2 ps
+(355.6 to 394.8 ps) and the top's own flip-flops over 93.2 ps (708.2 to 801.4 ps). The budget
+is not met by any tree that the top has had (run 11: 216 ps, run 15: 156.4 ps, run 16's tree
+stage: 128.2 ps, run 19: 139.7 ps) and stays listed with run 19's figure.
+
 The same run's check lists one item that is not a target here: 94,728 of 246,454 supply pins
 connected in ``5_route.odb``. The route stage writes its database before the fill stage's
 ``global_connect``; the finished database is checked by ``scripts/check_floorplan.sh``.

@@ -332,6 +332,7 @@ set fh [open $slew_file]
 set slew_entries [split [string trim [read $fh]] "\n"]
 close $fh
 set resized {}
+set resizes {}
 set slew_buffers 0
 foreach entry $slew_entries {
   if {$entry eq ""} {
@@ -359,9 +360,7 @@ foreach entry $slew_entries {
     }
   }
   if {$larger ne ""} {
-    puts "eco_hold: slew driver $pin_name: $master to $larger"
-    replace_cell $inst [lindex [get_lib_cells $larger] 0]
-    lappend resized $db_inst
+    lappend resizes [list $pin_name $master $larger $inst $db_inst]
     continue
   }
   set loads {}
@@ -376,6 +375,15 @@ foreach entry $slew_entries {
     -buffer_name $name -net_name ${name}_net]
   lappend touched [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
   puts "eco_hold: slew driver $pin_name ($master): $slew_buffer [get_full_name $buffer] on [llength $loads] loads"
+}
+# The resizes come after every buffer: insert_buffer after replace_cell in a session that had
+# inserted nothing yet stopped with EST-0104 (inconsistent parasitics state) on a clean
+# checkout's slice (run 19's release run)
+foreach resize $resizes {
+  lassign $resize pin_name master larger inst db_inst
+  puts "eco_hold: slew driver $pin_name: $master to $larger"
+  replace_cell $inst [lindex [get_lib_cells $larger] 0]
+  lappend resized $db_inst
 }
 puts "eco_hold: [llength $resized] transition drivers resized, $slew_buffers buffers"
 

@@ -157,14 +157,34 @@ if {[info exists ::env(KVC_HOLD_CELL_REACH)]} {
 # reach of 27 um some hold buffers and upsized cells found no site there, so a run may
 # name short reaches to try in turn (KVC_LEGALIZE_REACH, x and y in um) before a long one.
 # With the long reach alone, hold cells had ended up to 60 um from their endpoints.
+# A try that fails leaves some cells moved, and which cells it fails on differs from run to
+# run (run 19's release run: 3 to 7 cells in the slice, at one thread too), so every cell goes
+# back to where it stood before the next try, and the stage repeats.
 set legalized 0
 if {[info exists ::env(KVC_LEGALIZE_REACH)]} {
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lappend before [list $inst [$inst getPlacementStatus] [$inst getOrient] {*}[$inst getLocation]]
+  }
   foreach {reach_x reach_y} $::env(KVC_LEGALIZE_REACH) {
     if {![catch {detailed_placement -max_displacement [list $reach_x $reach_y]} message]} {
       set legalized 1
       break
     }
     puts "post_cts: no legal place within $reach_x by $reach_y um ($message)"
+    foreach entry $before {
+      lassign $entry inst status orient x y
+      if {[$inst getPlacementStatus] ne $status} {
+        $inst setPlacementStatus $status
+      }
+      $inst setOrient $orient
+      $inst setLocation $x $y
+    }
+    # and the failed try's markers (category DPL) go, which name the cells it failed on
+    set markers [[ord::get_db_block] findMarkerCategory DPL]
+    if {$markers ne "NULL"} {
+      odb::dbMarkerCategory_destroy $markers
+    }
   }
 }
 if {!$legalized} {

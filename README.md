@@ -39,7 +39,12 @@ extraction the routed top reads setup +9.2 ps at SS and hold -22.5 ps at FF with
 5 transition drivers. Its core_clk skew routed is 139.7 ps at SS and 67.0 ps at FF against the plan's 50 ps.
 The ECO's reroute was still running when this was written, so the top is neither finished nor signed off
 on this layout.
-The top is not signed off, and the top's revision B is not run. Every open item is in `signoff/pending`. RTL
+The first `make signoff` from a clean checkout (run 19, `runs/run19-release.rst`) did not pass: the
+slice's tree stage does not repeat where its first legalization try fails (the failing cells differ
+from run to run), so make did not rebuild the signed-off slice, and the ECO of the slice it did build
+stopped on a script error. Both are fixed, and two runs of the slice's tree stage now give the same
+database; but the signed-off slice and run 19's top were built before the fix, so both levels are to
+be built again from their tree stages. The top is not signed off, and the top's revision B is not run. Every open item is in `signoff/pending`. RTL
 freeze is declared at commit 5fb3a94, with one later change to the slice's checks (see
 `doc/spec.rst`, RTL freeze).
 
