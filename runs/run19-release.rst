@@ -101,6 +101,12 @@ Started from the placement before any try, the 8 by 40 um try ends with the same
 time: 3,804.0 um of displacement in all, 21.6 um at most. After a failed first try it had moved
 137.2 and 150.5 um in all (16.8 um at most), since the failed try had already moved cells.
 
+The release run started again from commit e8a78b8 in a new clean clone at 01:12 UTC. Its
+synthesis, floorplan and placement gave the same databases as before, and its tree stage (eight
+threads, at the lowest priority) gave ``9f6d328fb6``, the same database as a scratch run at eight
+threads and the two scratch runs at one thread, though the first try failed on 4, 4, 6 and 3
+cells in those four runs.
+
 The slice's and the top's tree stages, and everything after them, now run again, so neither the signed-off slice (run 13c) nor run 19's top is what ``make`` builds at this
 commit. The release run is started again from the new commit. This is listed in
 ``signoff/pending`` (``release_rebuild``) until a clean checkout's ``make signoff`` passes.

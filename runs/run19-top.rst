@@ -115,3 +115,30 @@ and a scratch edit up to the reroute resized both to BUFx3, put six buffers half
 loads (three on ``u_slice_se/sres_valid``'s way to the return gates' enables, two on
 ``place17025``, one on ``place15636``) and legalized the 158 new cells with 4.9 um of
 displacement at most. The ECO stage was started again at commit 206490d from its extraction.
+
+The ECO's reroute, killed
+-------------------------
+
+The second ECO stage's edit inserted the 152 delay cells and six buffers, resized two drivers and
+handed 4,568 nets to the router (``eco_reroute: 138 nets split on a pin``). The router's first
+pass took 36 min and left 10,839 violations; in its second pass, at 70% (5,624 violations,
+about 00:45 UTC), the kernel's out-of-memory killer stopped it:
+
+::
+
+    Out of memory: Killed process 30578 (openroad.bin) total-vm:21828284kB, anon-rss:20379656kB
+    make: *** [flow/flow.mk:240: /work/main/build/kvc_top/eco.stamp] Error 1
+
+Beside it on the 47 GB machine ran two scratch checks of this session whose make had been
+stopped but whose OpenROAD process had not: the top's edit up to its reroute (16.0 GB, which had
+gone on into the reroute at two threads for two hours) and the slice's edit of the release run's
+database (5.5 GB). The release run's sign-off steps ran too. The scratch processes were found
+and stopped at 01:33 UTC. Scratch runs are now stopped by their OpenROAD process, not by their
+make.
+
+The ECO was not started again. With ``flow/scripts/post_cts.tcl`` changed (see
+``runs/run19-release.rst``), make now builds the top again from its tree stage, so run 19's
+routed layout is no longer what make builds, and its ECO and sign-off would describe a layout
+that the release cannot have. Run 19 stands as a routed top: 0 router violations, setup +9.2 ps
+at SS and hold -22.5 ps at FF in the flow's extraction, 633 endpoints under 8 ps, and a
+post-route ECO list (129 endpoints after the swaps) well within what the ECO takes.

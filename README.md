@@ -37,8 +37,9 @@ At global route that tree has no overflow, setup +13.5 ps, 155 hold endpoints un
 extraction the routed top reads setup +9.2 ps at SS and hold -22.5 ps at FF with 633 endpoints under 8 ps
 (run 16: 2,487), and after 523 threshold-voltage swaps its ECO takes 129 endpoints (152 delay cells) and
 5 transition drivers. Its core_clk skew routed is 139.7 ps at SS and 67.0 ps at FF against the plan's 50 ps.
-The ECO's reroute was still running when this was written, so the top is neither finished nor signed off
-on this layout.
+The ECO's reroute was killed in its second pass by the kernel's out-of-memory killer (scratch
+processes beside it), and was not started again, as make now builds the top anew from its tree stage
+(below); run 19's top is neither finished nor signed off.
 The first `make signoff` from a clean checkout (run 19, `runs/run19-release.rst`) did not pass: the
 slice's tree stage does not repeat where its first legalization try fails (the failing cells differ
 from run to run), so make did not rebuild the signed-off slice, and the ECO of the slice it did build

@@ -42,7 +42,7 @@
 | 18 | 5ce4172 | kvc_top | tree built on the calibrated clock-wire estimate (7,699 hold endpoints in the tree stage); repairs at global route, then the whole design routed again in its own process: no overflow, 20 clock pins over 150 ps (up to 314 ps) | -0.036 (GR) | -0.062 (GR) | -0.042 (GR) | 0 | detailed route stopped in its 7th iteration at 336 violations (kept only for comparison) | | run18-top.rst |
 | 18 | f67cc74 | kvc_top | the same without the builder's obstruction move (-no_obstruction_aware): no clock pin over 150 ps, 155 hold endpoints under zero at global route, none from a port | +0.0135 (GR) | 0 (GR) | -0.0228 (GR) | 0 | not routed | | run18-top.rst |
 | 18 | 5ec97a9 | kvc_top | the same, transition repaired again on the final route: 4 pins over 150 ps (two output ports and their buffers), no overflow; the top's starting point for detailed routing | +0.0135 (GR) | 0 (GR) | -0.0228 (GR) | 0 | not routed | | run18-top.rst |
-| 19 | ca7bde1, 206490d | kvc_top | run 18 attempt 3's global route routed in detail: 0 violations after six passes (2 h 9 min, 579,093 um); the ECO's extraction reads 633 endpoints under 8 ps, 523 threshold-voltage swaps, 129 endpoints and 5 transition drivers for its edit; the first edit stopped on output ports listed as drivers, fixed in 206490d and started again | +0.0092 (flow extraction) | | -0.0225 (FF, flow extraction, before the ECO) | | 0 (router) | | run19-top.rst |
+| 19 | ca7bde1, 206490d | kvc_top | run 18 attempt 3's global route routed in detail: 0 violations after six passes (2 h 9 min, 579,093 um); the ECO's extraction reads 633 endpoints under 8 ps, 523 threshold-voltage swaps, 129 endpoints and 5 transition drivers for its edit; the first edit stopped on output ports listed as drivers, fixed in 206490d and started again; that edit's reroute was killed by the out-of-memory killer in its second pass (scratch processes beside it) and not started again | +0.0092 (flow extraction) | | -0.0225 (FF, flow extraction, before the ECO) | | 0 (router) | | run19-top.rst |
 | 19 | ca7bde1 (clean checkout) | both | `make signoff` from a clean checkout: the slice rebuilt to detailed route (0 violations, 208,413 um), its ECO stopped with EST-0104; its tree stage differed from the signed-off slice's (a failing legalization try that does not repeat); all four sign-off runs failed on missing files | | | | | 0 (router, slice) | | run19-release.rst |
 
 Runs 6 to 9 were made in a session whose commits did not land. Its files were committed again as
