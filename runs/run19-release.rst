@@ -107,6 +107,10 @@ threads, at the lowest priority) gave ``9f6d328fb6``, the same database as a scr
 threads and the two scratch runs at one thread, though the first try failed on 4, 4, 6 and 3
 cells in those four runs.
 
+The top's tree stage takes the same path. Two scratch runs of it at commit e8a78b8, six
+threads each, from run 19's placed top and the signed-off slice's views, failed their first try
+on 143 and 139 cells and gave the same database (``64c94421d3``).
+
 The slice's and the top's tree stages, and everything after them, now run again, so neither the signed-off slice (run 13c) nor run 19's top is what ``make`` builds at this
 commit. The release run is started again from the new commit. This is listed in
 ``signoff/pending`` (``release_rebuild``) until a clean checkout's ``make signoff`` passes.
