@@ -88,6 +88,9 @@ driver, at 152 ps where the estimate had read under the limit.
 An earlier version rerouted, after a DRT-1231, the nets of every cell within a micron of a
 changed cell as well. On the run 13 slice that took 6,435 nets for 166 changed cells, close to a
 whole detailed route, and it was dropped once the split wires were found to be the cause.
+Revision A's own ECO stages (``flow/scripts/eco_hold.tcl`` at the slice, ``eco_top.tcl`` at
+the top) kept it until run 20, where it had handed the top's router 4,568 nets for 160 changed
+cells in run 19.
 
 Note that the ECO cannot mend a clock pin over 120 ps, because every clock net is dont_touch. In
 the routed slice before revision A's hold ECO, the leaf clock buffers of the write-buffer slots

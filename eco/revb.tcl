@@ -401,8 +401,8 @@ puts [format "revb: cell area %.2f um2 from %.2f, %.2f%% added" $area $start_are
 # Reroute the nets of new and changed cells, and of every net whose stored wire is cut on a
 # gcell line inside one of its own pins (kvc_eco_split_nets in flow/scripts/eco_reroute.tcl),
 # which leaves the next routing window a pin without access point (DRT-1231). Clock nets keep
-# their wires. The hold ECO's further rule, every net within a micron of a changed cell, is
-# left out here: on the run 13 slice it took 6,435 nets for 166 changed cells.
+# their wires. An earlier rule, every net within a micron of a changed cell, was dropped: on the
+# run 13 slice it took 6,435 nets for 166 changed cells.
 source [file join [file dirname [file normalize [info script]]] .. flow scripts eco_reroute.tcl]
 set touched [kvc_signal_nets $changed]
 foreach net [kvc_eco_split_nets] {

@@ -1,53 +1,23 @@
 # Reroute after an ECO on a routed database
 #
 # Called between global_route -start_incremental and the end of the ECO, once the changed
-# cells are legal. The nets of the changed cells and of every cell within a micron of them
-# lose their wires, and so does every net whose stored wire is split on one of its own pins
-# (kvc_eco_split_nets).
+# cells are legal. The nets given, the nets of the changed cells, and every net whose stored
+# wire is split on one of its own pins (kvc_eco_split_nets) lose their wires.
+#
+# An earlier rule also took the nets of every cell within a micron of a changed cell. It did
+# not address the cause of DRT-1231 (the split wires below), and it made the reroute close to
+# a whole detailed route: 4,568 nets for 160 changed cells in run 19's top, whose router took
+# 36 minutes for its first pass. Revision B's ECO (eco/revb.tcl) dropped it after the run 13
+# slice (6,435 nets for 166 changed cells); its second and third attempts then routed the slice
+# to 0 violations with 474 and 624 nets.
 proc kvc_eco_reroute {changed nets drc_report} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {round(1.0 * $dbu)}]
-  set bin [expr {5 * $dbu}]
-
-  # Neighbours by 5 um bins
-  set boxes [dict create]
-  foreach inst $changed {
-    set box [$inst getBBox]
-    set expanded [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    lassign $expanded x0 y0 x1 y1
-    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-        dict lappend boxes "$bx,$by" $expanded
-      }
-    }
-  }
   set touched $nets
-  foreach other [$block getInsts] {
-    set obox [$other getBBox]
-    set hit 0
-    for {set bx [expr {[$obox xMin] / $bin}]} {!$hit && $bx <= [$obox xMax] / $bin} {incr bx} {
-      for {set by [expr {[$obox yMin] / $bin}]} {!$hit && $by <= [$obox yMax] / $bin} {incr by} {
-        if {![dict exists $boxes "$bx,$by"]} {
-          continue
-        }
-        foreach box [dict get $boxes "$bx,$by"] {
-          lassign $box x0 y0 x1 y1
-          if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
-            set hit 1
-            break
-          }
-        }
-      }
-    }
-    if {$hit} {
-      lappend touched {*}[kvc_eco_signal_nets $other]
-    }
+  foreach inst $changed {
+    lappend touched {*}[kvc_eco_signal_nets $inst]
   }
   lappend touched {*}[kvc_eco_split_nets]
   set touched [lsort -unique $touched]
-  puts "eco_reroute: [llength $touched] nets to reroute"
+  puts "eco_reroute: [llength $changed] changed cells, [llength $touched] nets to reroute"
 
   kvc_eco_destroy_wires $touched
   global_route -end_incremental
