@@ -2,18 +2,18 @@ name,figure,value
 kvc_slice,bench_cycles,7021
 kvc_slice,bench_hit_latency_cycles,10
 kvc_slice,bench_lookups_mps,900.1
-kvc_slice,cell_area_um2,3762.28
+kvc_slice,cell_area_um2,3746.72
 kvc_slice,core_area_um2,14689.5
 kvc_slice,die_area_um2,15227.6
 kvc_slice,excepted_endpoints,0
 kvc_slice,exceptions,2
-kvc_slice,hold_slack_ns,0.007657
+kvc_slice,hold_slack_ns,0.006331
 kvc_slice,period_ns,1.111
-kvc_slice,power_mw,48.5858
-kvc_slice,setup_slack_ns,0.030185
+kvc_slice,power_mw,48.5543
+kvc_slice,setup_slack_ns,0.043799
 kvc_slice,synth_cells,15078
 kvc_slice,timed_endpoints,26112
-kvc_slice,wire_length_um,209299
+kvc_slice,wire_length_um,208687
 kvc_slice_revb,bench_cycles,7021
 kvc_slice_revb,bench_hit_latency_cycles,10
 kvc_slice_revb,bench_lookups_mps,900.1

@@ -8,46 +8,20 @@ two `fakeram7_256x32` each) under `kvc_top` (eight `fakeregfile_128x64` for the 
 
 ![kvc_slice after routing](doc/images/kvc_slice_routed.png)
 
-**Status: `kvc_slice` revision A signed off (run 13c's layout, SIGNOFF PASS again in run 15) and
-`kvc_slice` revision B signed off (run 15, SIGNOFF PASS); `kvc_top` not signed off, and its
-revision B not run.** The slice's revision A passes with setup +0.030 ns at SS, hold +0.008 ns
-at FF, no slew miss, DRC 0 and 0.65% IR drop; its own skew budget is still missed at SS (47.2 ps
-against 40 ps). Revision B of the slice passed on its third attempt: setup +0.0125 ns at SS,
-hold +0.0029 ns at FF with 10 ps of hold uncertainty, no pin over 120 ps, 1.01% of cell area
-added and 0.04% of cells moved. The top's last sign-off run is run 15's (run 14's layout with an ECO of 290 delay cells and
-3 repeaters): its whole sign-off reads OPEN on IR drop alone (setup +0.022 ns at SS, hold +0.002 ns
-at FF, no slew miss, DRC 0; IR 2.27%/2.46% against 2.0%), with core_clk skew 156.4 ps against the
-plan's 50 ps, flat timing 8 ps short on one scan output, and the register-file row across the die's
-middle. Run 16 rebuilt the top with M7 straps every 2.7 um (1.53%/1.65% in OpenROAD's own analysis of
-its tree stage) and a register-file row west of the middle (passes the floorplan check), and routed
-it to 0 violations; but the routed top misses hold by 32 ps at FF on 1,791 endpoints, and setup by
-9.4 ps on one input path, more than the post-route ECO takes. Run 17 (`runs/run17-top.rst`) found
-that the tree stage estimates clock wires 1.2 to 1.8 times faster than global route sees them and
-that the request-capturing registers were clocked late, so about 1,800 hold cells stood by the
-request pins, and no hold repair at global route of that size could be routed incrementally. Run 18
-(`runs/run18-top.rst`) builds the tree on the calibrated clock-wire estimate (the request-capturing
-registers then come at the mean), routes the whole design again after the repairs at global route
-in a process of its own, and found why the west clock ran late: the tree builder had moved the west
-half of the top's macro-sink tree off the register-file row to the die's middle, leaving its four
-last-level clock nets to run up to 149 um west, with 300 to 314 ps of transition at global route (257 to 267 ps in run
-16's routed top). Built without that move, the tree has no clock pin over 150 ps at global route.
-At global route that tree has no overflow, setup +13.5 ps, 155 hold endpoints under zero (worst
--22.8 ps, none from a port) and 4 pins over 150 ps, within what the post-route ECO takes. Run 19
-(`runs/run19-top.rst`) routed it in detail to 0 violations in six passes (2 h 9 min); in the flow's own
-extraction the routed top reads setup +9.2 ps at SS and hold -22.5 ps at FF with 633 endpoints under 8 ps
-(run 16: 2,487), and after 523 threshold-voltage swaps its ECO takes 129 endpoints (152 delay cells) and
-5 transition drivers. Its core_clk skew routed is 139.7 ps at SS and 67.0 ps at FF against the plan's 50 ps.
-The ECO's reroute was killed in its second pass by the kernel's out-of-memory killer (scratch
-processes beside it), and was not started again, as make now builds the top anew from its tree stage
-(below); run 19's top is neither finished nor signed off.
-The first `make signoff` from a clean checkout (run 19, `runs/run19-release.rst`) did not pass: the
-slice's tree stage does not repeat where its first legalization try fails (the failing cells differ
-from run to run), so make did not rebuild the signed-off slice, and the ECO of the slice it did build
-stopped on a script error. Both are fixed, and two runs of the slice's tree stage now give the same
-database; but the signed-off slice and run 19's top were built before the fix, so both levels are to
-be built again from their tree stages. The top is not signed off, and the top's revision B is not run. Every open item is in `signoff/pending`. RTL
-freeze is declared at commit 5fb3a94, with one later change to the slice's checks (see
-`doc/spec.rst`, RTL freeze).
+**Status: `kvc_slice` revision A signed off from a clean checkout (run 20, SIGNOFF PASS);
+`kvc_slice` revision B last signed off on the earlier slice (run 15) and being rebuilt on the
+new one; `kvc_top` not signed off, and its revision B not run.** Run 20 (`runs/run20-release.rst`)
+is `make signoff` on a fresh clone with an empty build folder. It rebuilt the slice from its
+committed files, and that slice passes its whole sign-off run with setup +0.0438 ns at SS, hold
++0.0063 ns at FF, no transition or capacitance miss, DRC 0 and 0.66% IR drop; its own skew budget
+is still missed at SS (44.2 ps against 40 ps). The same run is building the top on that slice's
+views: its last sign-off run is run 15's, on a layout that make no longer builds, which read OPEN
+on IR drop alone (2.27%/2.46% against 2.0%). Since then the top has had a new grid (M7 every
+2.7 um, run 16), a new register-file row, and a new clock tree (runs 17 and 18), and run 19 routed
+it to 0 violations with routed hold -22.5 ps at FF before its ECO and core_clk skew 139.7 ps
+against the plan's 50 ps (flow extraction). Every open item is in `signoff/pending`. RTL freeze is
+declared at commit 5fb3a94, with one later change to the slice's checks (see `doc/spec.rst`, RTL
+freeze).
 
 ## Targets and results
 
@@ -57,19 +31,19 @@ freeze is declared at commit 5fb3a94, with one later change to the slice's check
 | read-hit latency | at most 13 cycles | 10 cycles | same run |
 | coverage | 90% of lines and branches | passes at both levels | sign-off `coverage`, commit 5fb3a94 |
 | mutants (top bench) | 26 of 30, 14 of 20 in control logic | 28 of 30; survivors 23 and 25 proven equivalent (`make formal-mutants`, run 12) | sign-off `mutants`, commit 5fb3a94 |
-| slice setup WNS, SS | 0 | +0.030 ns (func), +5.609 ns (shift) | run 13c, commit 03b52d6, `runs/signoff.csv` |
-| slice hold WNS, FF | 0 | +0.008 ns (+0.022 ns at SS, +0.015 ns at TT); 187 cells moved to a slower threshold voltage, no delay cell | run 13c |
-| slice DRC, router violations | none | 0 and 0 | run 13c |
-| slice IR drop | at most 1.0% | 0.65% (4.58 mV) | run 13c |
-| slice slew | at most 0.15 ns | no pin over, in func and shift at SS, TT and FF | run 13c, sign-off `electrical` |
-| slice clock skew | at most 40 ps at SS over flip-flops and SRAM clock pins | 47.2 ps at SS, 33.0 ps at FF (open); sign-off's skew 0.044 ns | run 13c, `scripts/check_targets.sh` |
-| slice die, cell area | die at most 15,300 um2 | 15,227.6 um2, cells 3,762.3 um2 | run 13c |
-| slice power, workload | | 48.6 mW | run 13c |
-| slice cells | about 15,000, corrected from 24,000 | 15,078 synthesized, 21,399 placed and routed | run 13c, sign-off `size` and `placement` |
+| slice setup WNS, SS | 0 | +0.0438 ns (func), +5.616 ns (shift) | run 20 (clean checkout), commit 309c6a7, `runs/signoff.csv`, `runs/run20-release.rst` |
+| slice hold WNS, FF | 0 | +0.0063 ns (+0.0264 ns at SS, +0.0151 ns at TT); 54 cells moved to a slower threshold voltage, no delay cell | run 20 |
+| slice DRC, router violations | none | 0 and 0 | run 20 |
+| slice IR drop | at most 1.0% | 0.66% (4.61 mV) | run 20 |
+| slice slew | at most 0.15 ns | no pin over, in func and shift at SS, TT and FF (worst 0.1493 ns at SS) | run 20, sign-off `electrical` |
+| slice clock skew | at most 40 ps at SS over flip-flops and SRAM clock pins | 44.2 ps at SS, 34.1 ps at FF (open); sign-off's skew 0.042 ns | run 20, `scripts/check_targets.sh` |
+| slice die, cell area | die at most 15,300 um2 | 15,227.6 um2, cells 3,746.7 um2 | run 20 |
+| slice power, workload | | 48.55 mW | run 20 |
+| slice cells | about 15,000, corrected from 24,000 | 15,078 synthesized, 21,186 placed and routed | run 20, sign-off `size` and `placement` |
 | top cells (own logic) | about 41,000, corrected from the first plan of 16,000 at first synthesis; sign-off bar 48,000 | 40,962 at synthesis (run 2), 38,816 in the final netlist | run 11, sign-off `size` |
-| slice utilization | 56% | 55.90% scan netlist | run 13c, `scripts/check_targets.sh` |
-| hold buffers | at most 10% of cell area | slice 4.67% (2,842 cells, 175.8 um2, run 13c); top 6.88% (9,917 cells), 5.46% with the four slices (run 14) | `scripts/check_targets.sh` |
-| SLVT cells | at most 35% | slice 8.65% (run 13c); top 9.84%, 9.13% with the four slices (run 14) | `scripts/check_targets.sh` |
+| slice utilization | 56% | 55.90% scan netlist | run 20, `scripts/check_targets.sh` |
+| hold buffers | at most 10% of cell area | slice 4.30% (2,639 cells, 161.0 um2, run 20); top 6.88% (9,917 cells), 5.46% with the four slices (run 14) | `scripts/check_targets.sh` |
+| SLVT cells | at most 35% | slice 8.80% (run 20); top 9.84%, 9.13% with the four slices (run 14) | `scripts/check_targets.sh` |
 | channel between slices | at most 10 um | 5.02 um | run 11, `scripts/check_floorplan.sh` on the routed top |
 | scan chains | at most 400, within 10% | 96 at the top, 358 to 368 flip-flops (1.028), one lock-up latch; 96 of 96 shift in the routed top | run 11, `scripts/scan_shift.sh` |
 | top global route | no overflow | run 18, attempt 3: 0 after the repairs and a whole-design route in its own process (688,697 um); setup +13.5 ps, hold -22.8 ps on 155 endpoints, no clock pin over 150 ps and 4 signal pins (two output ports and their buffers, up to 167 ps) after transition repair on that route (GR estimate); run 17: incremental route after the hold repair unsettled; run 16: routed hold -32.0 ps at FF and setup -9.4 ps at SS (flow extraction, open) | run 18, commit 5ec97a9, `runs/run18-top.rst` |
@@ -83,8 +57,8 @@ freeze is declared at commit 5fb3a94, with one later change to the slice's check
 | top IR drop | at most 2.0% | 2.27% on VDD, 2.46% on VSS on run 14's grid (open); 1.65% in a what-if with M7 every 2.7 um, which the flow now builds | run 15, `runs/run15-top-grid.rst` |
 | top DRC | none | 0 in the judged rules, deck on 174 of the die's 868 windows | run 15 |
 
-Slice clock figures (run 13c, final SPEF, `scripts/check_targets.sh`): insertion 0.366 ns at the mean at
-SS (0.219 ns at FF), skew 47.2 ps at SS and 33.0 ps at FF. At the top, the axil_aclk tree's mean is within 5 ps of core_clk's at SS and
+Slice clock figures (run 20, final SPEF, `scripts/check_targets.sh`): insertion 0.363 ns at the mean at
+SS (0.217 ns at FF), skew 44.2 ps at SS and 34.1 ps at FF. At the top, the axil_aclk tree's mean is within 5 ps of core_clk's at SS and
 14 ps at FF (run 10, tree stage). The slice's write buffer has 8 entries. The credit loop at a SET
 every second request needs at least 7 (pineapple-kvc Specification, Flow control and credits), and
 8, the largest allowed, brings the slice nearest its planned 24,000 cells.
