@@ -2,8 +2,9 @@
 # has extracted it, listed its hold endpoints and swapped threshold voltages.
 #
 # Two sessions (KVC_ECO_STEP), since insert_buffer after read_spef crashed OpenSTA:
-# 'relist' reads the swapped database with the ECO's SPEF and lists what is still under the
-# hold target and the transition drivers; 'edit' puts in delay cells and transition buffers,
+# 'relist' reads the swapped database with the ECO's SPEF, swaps threshold voltages on the
+# paths under the setup target (and writes the swapped database again), and lists what is
+# still under the hold target and the transition drivers; 'edit' puts in delay cells and transition buffers,
 # legalizes the new cells alone and reroutes.
 #
 # Why the top has its own list and edit (run 14): eco_hold.tcl lists what is left after the
@@ -30,6 +31,11 @@ set delay_cell HB1xp67_ASAP7_75t_R
 set slew_buffer BUFx4_ASAP7_75t_SL
 # A violating load further than this from its driver gets a buffer halfway (um)
 set slew_reach 40.0
+# Setup: endpoints under this at any corner take faster threshold voltages on their worst
+# path, in rounds, where hold through each cell keeps the floor (ps)
+set setup_target 5.0
+set setup_swap_hold_floor 20.0
+set setup_swap_rounds 4
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -58,6 +64,79 @@ if {$::env(KVC_ECO_STEP) eq "relist"} {
   source $::env(KVC_SDC)
   read_spef $eco_spef
   puts "eco_top: swapped database: [kvc_eco_worst] ps"
+
+  # Setup: the release run's top (run 20) read -20.2 ps of setup at global route after its
+  # last transition repair, and the post-route ECO had no setup step. Each endpoint under
+  # setup_target at any corner takes a faster threshold voltage (RVT to LVT, LVT to SLVT) on
+  # every logic cell of its worst path whose worst hold through it, at any corner, keeps
+  # setup_swap_hold_floor. Same pins and outline, so no wire changes; before the hold list,
+  # so that the delay cells are counted against the new setup slack.
+  set setup_swapped 0
+  set faster {R L L SL}
+  for {set round 1} {$round <= $setup_swap_rounds} {incr round} {
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $setup_target -sort_by_slack] {
+      set pins {}
+      foreach pin [[$path_end path] pins] {
+        lappend pins [get_full_name $pin]
+      }
+      lappend paths $pins
+    }
+    set round_swaps 0
+    set kept 0
+    foreach pins $paths {
+      # Walk back from the endpoint (first) to the launching register or port: the pins past
+      # it are the launching clock's tree, which stays as it is (a first try that swapped
+      # along the whole list sped up clock buffers and took hold to -44.7 ps at SS)
+      foreach pin_name [lrange $pins 1 end] {
+        set pin [sta::find_pin $pin_name]
+        if {[$pin is_top_level_port]} {
+          break
+        }
+        set inst [$pin instance]
+        set master [get_property $inst ref_name]
+        if {[regexp {^(ICG|fakeram|kvc_slice)} $master]} {
+          break
+        }
+        if {[get_property $pin direction] ne "output"} {
+          if {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
+            break
+          }
+          continue
+        }
+        if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base vt]} {
+          continue
+        }
+        set hold ""
+        foreach path_end [find_timing_paths -path_delay min -through $pin -group_path_count 1 \
+            -endpoint_path_count 1] {
+          set hold [expr {[$path_end slack] * 1e12}]
+        }
+        if {$hold ne "" && $hold < $setup_swap_hold_floor} {
+          incr kept
+          continue
+        }
+        set target_master [[ord::get_db] findMaster ${base}[dict get $faster $vt]]
+        if {$target_master eq "NULL"} {
+          continue
+        }
+        [sta::sta_to_db_inst $inst] swapMaster $target_master
+        incr round_swaps
+      }
+    }
+    incr setup_swapped $round_swaps
+    # A swapped cell loses the exceptions on its pins until the constraints are read again
+    source $::env(KVC_SDC)
+    puts "eco_top: setup round $round: [llength $paths] endpoints under $setup_target ps, $round_swaps cells swapped to a faster threshold voltage, $kept kept for hold: [kvc_eco_worst] ps"
+    if {$round_swaps == 0} {
+      break
+    }
+  }
+  if {$setup_swapped > 0} {
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_swap.odb
+  }
+  puts "eco_top: $setup_swapped cells swapped to a faster threshold voltage for setup"
 
   # Hold endpoints under the target at any corner, worst first
   set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
