@@ -72,8 +72,12 @@ nets are rerouted.
 
 A scratch run of run 19's top edit on its swapped database, with the same lists, at four
 threads and the lowest priority (``/var/cache/kvc/probe20e``), handed the router 412 nets
-in place of 4,568. Its first pass left 3,707 violations (run 19: 10,839). Its outcome is in
-the section below when it ends.
+in place of 4,568. Its first pass ended with 3,707 violations (3,891 in the router's count
+after the pass; run 19's reroute: 10,839 at twelve threads). It was stopped in its second pass,
+at 90% with 2,997 violations after 67 minutes for that pass, to leave memory and cores to the
+release run's top. So the scratch run shows a smaller reroute, not one that ends at 0: whether
+the top's reroute without the neighbour rule routes clean, and without DRT-1231, is left to the
+release run's own ECO of the top.
 
 The slice's sign-off
 --------------------
@@ -114,9 +118,64 @@ The rebuilt slice's layout is ``doc/images/kvc_slice_routed.png`` and its strip'
 density ``doc/images/kvc_slice_density.png`` (``scripts/layout_image.py`` on its
 ``6_final.odb``).
 
+The top
+-------
+
+``make top-views`` started at 05:00 UTC on the rebuilt slice's views:
+
+=====================  ========  ===============================================================
+stage                  time (s)  note
+=====================  ========  ===============================================================
+synthesis              94
+floorplan              167
+placement              1,016
+clock tree             1,191     core_clk 636.0 to 774.7 ps at SS over 11,329 sinks (the
+                                 slices' flip-flops counted at their own insertion, 281.1 to
+                                 332.0 ps in the slice's Liberty); axil_aclk balanced to 751.5 ps
+                                 with 32 buffers; 998 hold cells moved onto their endpoints; the
+                                 first legalization try failed (DPL-0036), as in run 19
+global route           1,429     repairs at global route: 41 transition buffers, setup to +10.4
+                                 ps, 290 hold buffers (hold -26.5 to +10.0 ps); whole design
+                                 routed again in its own process: no overflow, setup +8.6 ps and
+                                 hold -18.6 ps, 30 transition violators (up to 273 ps), which
+                                 33 buffers and a resize took; after them setup -20.2 ps (TNS
+                                 -39.5 ps) and hold -18.6 ps in that process's estimate
+detailed route         running   first pass 18,952 violations (run 19: 26,259)
+=====================  ========  ===============================================================
+
+A scratch process (``/var/cache/kvc/probe20g``, two threads) loaded the stage's database, ran
+pin access and a fresh global route with the stage's settings and read -2.5 ps of setup: the
+worst core_clk endpoints are the promotion unit's clock-gate enables
+(``u_promote/g_recent[5].u_gate/u_icg_clone1/ENA`` at -2.5 ps, then seven within +2.5 ps),
+the class that issue 9 names (return registers to the promotion ICG enables). So the -20.2 ps
+is the estimate of the incremental route in the stage's own process; the fresh route is nearer
+what detailed routing follows.
+
+The post-route ECO had no setup step: its swaps slow cells for hold only where setup keeps
+60 ps, and its delay cells go only where setup keeps 40 ps plus 30 ps a cell. Commit b1f9186
+adds one to the top's relist (``flow/scripts/eco_top.tcl``), ahead of the hold list: each
+endpoint under 5 ps of setup at any corner takes a faster threshold voltage (RVT to LVT, LVT to
+SLVT) on the logic cells of its worst path, walking back from the endpoint to the launching
+register or port, wherever the worst hold through the cell keeps 20 ps; in up to four rounds.
+The swaps change no pin or outline, so no wire. On run 19's swapped top, with the target raised
+to 15 ps so that it had paths to take (scratch, ``/var/cache/kvc/probe20s``):
+
+======================================  =================  =================  ================
+version                                 cells swapped      setup at SS        hold at SS / FF
+======================================  =================  =================  ================
+before (run 19's relist)                                   +9.2 ps            +9.0 / -16.4 ps
+first try: every pin of the path list   135 in 2 rounds    +19.0 ps           -44.7 / -28.4 ps
+from the endpoint back to the launch    27 in 1 round      +15.1 ps           +9.0 / -16.4 ps
+======================================  =================  =================  ================
+
+The first try took every pin of the path's list, which runs on past the launching register
+into the launching clock's tree, and so sped up clock buffers. The committed one stops at the
+launching register, a port, a clock gate, a macro or a slice. With it the relist listed 120
+hold endpoints under 4 ps, where run 19's had listed 129; the nine that dropped out read
+2.9 to 3.8 ps before. The ECO of the release's top will run it with the 5 ps target.
+
 What is still running
 ---------------------
 
 At the time of this record: revision B of the slice (its ECO added 504 cells and resized 12, 8
-of them moved, and was routing), and the top's layout (synthesis 94 s, floorplan 167 s, placement
-running).
+of them moved, and was routing), and the top's detailed route.
