@@ -174,8 +174,38 @@ launching register, a port, a clock gate, a macro or a slice. With it the relist
 hold endpoints under 4 ps, where run 19's had listed 129; the nine that dropped out read
 2.9 to 3.8 ps before. The ECO of the release's top will run it with the 5 ps target.
 
+Revision B of the slice
+-----------------------
+
+``make KVC_REVA_STAGES=0 slice-revb-views`` on the rebuilt slice and its sign-off parasitics,
+four threads at ``nice -n 10`` beside the top: ECO stage 9,348 s, finish 184 s, views 119 s.
+The ECO read revision A under revision B's constraints at slow setup +43.8 ps, hold +19.1 ps and
+fast hold +0.3 ps, with 229 pins over 120 ps. Transition, setup and hold repair and one round on
+the legal cells left fast hold at +6.0 ps and no pin over the limit, with no delay cell needed;
+two output drivers were resized and a repeater put halfway to ``wb_urgent`` (85.4 um). The
+router took the 916 nets in six passes (4,462, 783, 739, 16, 12, 0).
+
+``make KVC_REVA_STAGES=0 slice-revb-check``:
+
+::
+
+    INFO  edits  504 added, 0 removed, 12 resized
+    PASS  added area  1.29% (48.32 um2 on 3746.72 um2), limit 4%
+    PASS  moved cells  0.04% (8 of 21186), limit 5%
+    PASS  macros  8 in place
+    slow setup_wns_ns 0.032    slow hold_wns_ns 0.021
+    fast setup_wns_ns 0.274    fast hold_wns_ns 0.002
+
+(the flow's extraction, revision B's constraints). Its sign-off run,
+``signoff run signoff/kvc_slice_revb.toml --record``, was still running when this record was
+written: the 16 checks that had reported had all passed (among them ``frozen``, ``slack``,
+``electrical``, ``equiv``, ``lvs`` and ``routing``).
+
 What is still running
 ---------------------
 
-At the time of this record: revision B of the slice (its ECO added 504 cells and resized 12, 8
-of them moved, and was routing), and the top's detailed route.
+At landing: revision B's sign-off run, and the top's detailed route (violations after its
+passes: 26,308, 4,562, 3,538; run 19's: 26,259, 4,776, 3,948, then 167, 6 and 0). The top's
+ECO, finish, views and sign-off, its revision B, the hand-off and the last ``make signoff``
+call over the finished build folder are left to the next session; the build folder keeps
+every finished stage, and each stage resumes by the content hash of its inputs.

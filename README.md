@@ -9,13 +9,14 @@ two `fakeram7_256x32` each) under `kvc_top` (eight `fakeregfile_128x64` for the 
 ![kvc_slice after routing](doc/images/kvc_slice_routed.png)
 
 **Status: `kvc_slice` revision A signed off from a clean checkout (run 20, SIGNOFF PASS);
-`kvc_slice` revision B last signed off on the earlier slice (run 15) and being rebuilt on the
-new one; `kvc_top` not signed off, and its revision B not run.** Run 20 (`runs/run20-release.rst`)
+`kvc_slice` revision B last signed off on the earlier slice (run 15), rebuilt on the new one
+in run 20 (504 cells added, 1.29% of cell area, 0.04% of cells moved), whose sign-off run had not
+ended at landing; `kvc_top` not signed off, and its revision B not run.** Run 20 (`runs/run20-release.rst`)
 is `make signoff` on a fresh clone with an empty build folder. It rebuilt the slice from its
 committed files, and that slice passes its whole sign-off run with setup +0.0438 ns at SS, hold
 +0.0063 ns at FF, no transition or capacitance miss, DRC 0 and 0.66% IR drop; its own skew budget
 is still missed at SS (44.2 ps against 40 ps). The same run is building the top on that slice's
-views: its last sign-off run is run 15's, on a layout that make no longer builds, which read OPEN
+views (at landing in detailed routing; its post-route ECO now has a setup step, commit b1f9186): its last sign-off run is run 15's, on a layout that make no longer builds, which read OPEN
 on IR drop alone (2.27%/2.46% against 2.0%). Since then the top has had a new grid (M7 every
 2.7 um, run 16), a new register-file row, and a new clock tree (runs 17 and 18), and run 19 routed
 it to 0 violations with routed hold -22.5 ps at FF before its ECO and core_clk skew 139.7 ps
