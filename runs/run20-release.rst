@@ -197,14 +197,16 @@ router took the 916 nets in six passes (4,462, 783, 739, 16, 12, 0).
     fast setup_wns_ns 0.274    fast hold_wns_ns 0.002
 
 (the flow's extraction, revision B's constraints). Its sign-off run,
-``signoff run signoff/kvc_slice_revb.toml --record``, was still running when this record was
-written: the 16 checks that had reported had all passed (among them ``frozen``, ``slack``,
-``electrical``, ``equiv``, ``lvs`` and ``routing``).
+``signoff run signoff/kvc_slice_revb.toml --record``: **SIGNOFF PASS**, 28 checks passed
+(``lock``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable);
+setup +0.0320 ns at SS in func and +5.617 ns in shift, hold +0.0215 ns at SS and +0.0022 ns at
+FF with 10 ps of hold uncertainty, no pin over 120 ps (worst 0.119 ns), IR drop 0.66%, DRC 0,
+cell area 3,795.0 um2. Excerpt: ``runs/excerpts/kvc_slice_revb_signoff_run20.txt``.
 
 What is still running
 ---------------------
 
-At landing: revision B's sign-off run, and the top's detailed route (violations after its
+At landing: the top's detailed route (violations after its
 passes: 26,308, 4,562, 3,538; run 19's: 26,259, 4,776, 3,948, then 167, 6 and 0). The top's
 ECO, finish, views and sign-off, its revision B, the hand-off and the last ``make signoff``
 call over the finished build folder are left to the next session; the build folder keeps

@@ -17,19 +17,19 @@ kvc_slice,wire_length_um,208687
 kvc_slice_revb,bench_cycles,7021
 kvc_slice_revb,bench_hit_latency_cycles,10
 kvc_slice_revb,bench_lookups_mps,900.1
-kvc_slice_revb,cell_area_um2,3800.36
+kvc_slice_revb,cell_area_um2,3795.04
 kvc_slice_revb,core_area_um2,14689.5
 kvc_slice_revb,die_area_um2,15227.6
-kvc_slice_revb,eco_moved_pct,0.0413831
+kvc_slice_revb,eco_moved_pct,0.0368834
 kvc_slice_revb,excepted_endpoints,0
 kvc_slice_revb,exceptions,2
-kvc_slice_revb,hold_slack_ns,0.002924
+kvc_slice_revb,hold_slack_ns,0.002158
 kvc_slice_revb,period_ns,1.111
-kvc_slice_revb,power_mw,48.6071
-kvc_slice_revb,setup_slack_ns,0.012524
+kvc_slice_revb,power_mw,48.5896
+kvc_slice_revb,setup_slack_ns,0.032006
 kvc_slice_revb,synth_cells,15078
 kvc_slice_revb,timed_endpoints,26112
-kvc_slice_revb,wire_length_um,209875
+kvc_slice_revb,wire_length_um,209376
 kvc_top,bench_cycles,7021
 kvc_top,bench_hit_latency_cycles,10
 kvc_top,bench_lookups_mps,900.1

@@ -9,14 +9,14 @@ two `fakeram7_256x32` each) under `kvc_top` (eight `fakeregfile_128x64` for the 
 ![kvc_slice after routing](doc/images/kvc_slice_routed.png)
 
 **Status: `kvc_slice` revision A signed off from a clean checkout (run 20, SIGNOFF PASS);
-`kvc_slice` revision B last signed off on the earlier slice (run 15), rebuilt on the new one
-in run 20 (504 cells added, 1.29% of cell area, 0.04% of cells moved), whose sign-off run had not
-ended at landing; `kvc_top` not signed off, and its revision B not run.** Run 20 (`runs/run20-release.rst`)
+`kvc_slice` revision B signed off from the same clean checkout (run 20, SIGNOFF PASS: setup
++0.0320 ns, hold +0.0022 ns at FF with 10 ps uncertainty, no pin over 120 ps, 1.29% of cell area
+added, 0.04% of cells moved); `kvc_top` not signed off, and its revision B not run.** Run 20 (`runs/run20-release.rst`)
 is `make signoff` on a fresh clone with an empty build folder. It rebuilt the slice from its
 committed files, and that slice passes its whole sign-off run with setup +0.0438 ns at SS, hold
 +0.0063 ns at FF, no transition or capacitance miss, DRC 0 and 0.66% IR drop; its own skew budget
 is still missed at SS (44.2 ps against 40 ps). The same run is building the top on that slice's
-views (at landing in detailed routing; its post-route ECO now has a setup step, commit b1f9186): its last sign-off run is run 15's, on a layout that make no longer builds, which read OPEN
+views (at landing in detailed routing; its post-route ECO now has a setup step, commit b1f9186). The top's last sign-off run is run 15's, on a layout that make no longer builds, which read OPEN
 on IR drop alone (2.27%/2.46% against 2.0%). Since then the top has had a new grid (M7 every
 2.7 um, run 16), a new register-file row, and a new clock tree (runs 17 and 18), and run 19 routed
 it to 0 violations with routed hold -22.5 ps at FF before its ECO and core_clk skew 139.7 ps
@@ -53,7 +53,7 @@ freeze).
 | flat timing, both netlists | 0 | setup -0.008 ns at SS on one scan output (scan_out[2] from u_slice_nw, open); hold +0.003 ns at SS, +0.001 ns at FF | run 15, `scripts/flat_timing.sh` |
 | top clock skew | at most 50 ps at SS, slices at their own insertion | 156.4 ps at SS, 80.1 ps at FF (open, run 11: 216 ps); sign-off's clock checks pass | run 15, `scripts/check_targets.sh` |
 | top detailed route | no violation | router 0 (ECO reroute of 7,350 nets in 3 h 11 min); sign-off routing and DRC clean | run 15 |
-| slice revision B | setup not negative in every mode, hold with 10 ps uncertainty, transition at most 120 ps, at most 4% area added and 5% of cells moved | SIGNOFF PASS (29 passed): setup +0.0125 ns (func) and +5.609 ns (shift) at SS; hold +0.017 ns at SS, +0.0029 ns at FF; no pin over 120 ps; 350 cells added, 12 resized, 9 moved (0.04%), 38.08 um2 (1.01%); DRC 0 | run 15, commit 8ed654a, `runs/run15-slice-revb.rst` |
+| slice revision B | setup not negative in every mode, hold with 10 ps uncertainty, transition at most 120 ps, at most 4% area added and 5% of cells moved | SIGNOFF PASS (28 passed): setup +0.0320 ns (func) and +5.617 ns (shift) at SS; hold +0.0215 ns at SS, +0.0022 ns at FF; no pin over 120 ps (worst 0.119 ns); 504 cells added, 12 resized, 8 moved (0.04%), 48.32 um2 (1.29%); DRC 0 | run 20 (clean checkout), commit 309c6a7, `runs/run20-release.rst` |
 | top power, workload | | 271.2 mW, each slice at its own run's power | run 15 |
 | top IR drop | at most 2.0% | 2.27% on VDD, 2.46% on VSS on run 14's grid (open); 1.65% in a what-if with M7 every 2.7 um, which the flow now builds | run 15, `runs/run15-top-grid.rst` |
 | top DRC | none | 0 in the judged rules, deck on 174 of the die's 868 windows | run 15 |

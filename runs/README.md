@@ -45,6 +45,7 @@
 | 19 | ca7bde1, 206490d | kvc_top | run 18 attempt 3's global route routed in detail: 0 violations after six passes (2 h 9 min, 579,093 um); the ECO's extraction reads 633 endpoints under 8 ps, 523 threshold-voltage swaps, 129 endpoints and 5 transition drivers for its edit; the first edit stopped on output ports listed as drivers, fixed in 206490d and started again; that edit's reroute was killed by the out-of-memory killer in its second pass (scratch processes beside it) and not started again | +0.0092 (flow extraction) | | -0.0225 (FF, flow extraction, before the ECO) | | 0 (router) | | run19-top.rst |
 | 19 | ca7bde1 (clean checkout) | both | `make signoff` from a clean checkout: the slice rebuilt to detailed route (0 violations, 208,413 um), its ECO stopped with EST-0104; its tree stage differed from the signed-off slice's (a failing legalization try that does not repeat); all four sign-off runs failed on missing files | | | | | 0 (router, slice) | | run19-release.rst |
 | 20 | e8a78b8 to 309c6a7 (clean checkout) | kvc_slice | `make signoff` on a fresh clone: the slice rebuilt from committed files (tree stage 9f6d328fb6), routed to 0 violations in seven passes, ECO of 54 swaps and 2 buffers (29 nets rerouted), whole sign-off SIGNOFF PASS (27 passed); skew 44.2 ps at SS (open) | +0.0438 | 0.000 (sign-off) | +0.0063 (FF) | 0 | 0 | 3,747 | run20-release.rst |
+| 20 | 309c6a7 (clean checkout) | kvc_slice_revb | revision B on the rebuilt slice: 504 cells added, 12 resized, 8 moved, 916 nets rerouted to 0 violations; whole sign-off SIGNOFF PASS (28 passed) | +0.0320 | 0.000 (sign-off) | +0.0022 (FF) | 0 | 0 | 3,795 | run20-release.rst |
 
 Runs 6 to 9 were made in a session whose commits did not land. Its files were committed again as
 d553f30, df8c5c3 and 0342b61, so the commits named for those runs are not in this history.
