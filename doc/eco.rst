@@ -126,7 +126,10 @@ The slice's revision B took three attempts (``runs/run13-slice-signoff.rst``,
 without wire and used HB1xp67 as a wire buffer, and missed setup by 0.215 ns. The second
 missed hold at FF by 0.19 ps on one scan input and left ``wb_urgent`` at 152 ps. The third, with
 a 6 ps hold margin and a repeater halfway to ``wb_urgent``, gave these figures (run 15, commit
-8ed654a). The top's revision B has not run.
+8ed654a). Run 20 ran the same script on the slice that a clean checkout rebuilds and signed it
+off (SIGNOFF PASS): 504 cells added, 12 resized, 8 moved (0.04%), 48.32 um2 (1.29%), 916 nets
+rerouted; setup +0.0320 ns at SS, hold +0.0022 ns at FF, no pin over 120 ps
+(``runs/run20-release.rst``). The top's revision B has not run.
 
 ================================ ======================== ==============
 item                             kvc_slice                kvc_top
