@@ -67,7 +67,8 @@ class Hash(unittest.TestCase):
         self.assertEqual(kvc.rotl(1 << 127, 1), 1)
         self.assertEqual(kvc.slice_and_set(1 << 109), (0, 1))
         self.assertEqual(kvc.slice_and_set(1 << 117), (1, 0))
-        self.assertEqual(kvc.row_indices(1 << 5), (1 << 5, 1 << 6, 1 << 7, 1))
+        column = tuple(sum(((kvc.ROW_MASKS[row][b] >> 5) & 1) << b for b in range(10)) for row in range(4))
+        self.assertEqual(kvc.row_indices(1 << 5), column)
 
     def test_find_keys(self):
         keys, _ = kvc.find_keys(3, 200, 3)
