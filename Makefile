@@ -133,7 +133,8 @@ signoff:
 	@$(MAKE) --no-print-directory signoff-own $(call kvc_step,own scripts)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
-# The project's own checks on the routed databases of both levels, and revision B's budgets
+# The project's own checks on the routed databases of both levels and both revisions, and
+# revision B's budgets. Revision B's outputs go to folders of their own (*_revb).
 signoff-own:
 	@rm -f $(BUILD)/signoff-own.failed
 	@bash scripts/check_targets.sh --spef $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.spef \
@@ -147,7 +148,22 @@ signoff-own:
 	  || echo scan_shift kvc_slice >> $(BUILD)/signoff-own.failed
 	@bash scripts/scan_shift.sh -o $(BUILD)/scan_shift_final/kvc_top kvc_top $(KVC_TOP)/results/asap7/kvc_top/base/6_final.odb \
 	  $(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.odb || echo scan_shift kvc_top >> $(BUILD)/signoff-own.failed
-	@bash scripts/flat_timing.sh --out $(BUILD)/flat_timing || echo flat_timing >> $(BUILD)/signoff-own.failed
+	@bash scripts/flat_timing.sh --build $(KVC_BUILD) --out $(BUILD)/flat_timing || echo flat_timing >> $(BUILD)/signoff-own.failed
+	@bash scripts/check_targets.sh --revision B --spef $(KVC_SLICE_REVB_RESULTS)/6_final.spef \
+	  --base-odb $(KVC_SLICE_REVB)/reva/6_final.odb \
+	  kvc_slice $(KVC_SLICE_REVB_RESULTS)/6_final.odb || echo check_targets kvc_slice revision B >> $(BUILD)/signoff-own.failed
+	@KVC_SLICE_VIEWS=$(KVC_SLICE_REVB)/views bash scripts/check_targets.sh --revision B --spef $(KVC_TOP_REVB_RESULTS)/6_final.spef \
+	  --base-odb $(KVC_TOP_REVB)/reva/6_final.odb --slice-odb $(KVC_SLICE_REVB_RESULTS)/6_final.odb \
+	  --slice-base-odb $(KVC_SLICE_REVB)/reva/6_final.odb \
+	  kvc_top $(KVC_TOP_REVB_RESULTS)/6_final.odb || echo check_targets kvc_top revision B >> $(BUILD)/signoff-own.failed
+	@bash scripts/check_floorplan.sh kvc_top $(KVC_TOP_REVB_RESULTS)/6_final.odb \
+	  $(KVC_SLICE_REVB_RESULTS)/6_final.odb || echo check_floorplan revision B >> $(BUILD)/signoff-own.failed
+	@bash scripts/scan_shift.sh -o $(BUILD)/scan_shift_final_revb/kvc_slice kvc_slice $(KVC_SLICE_REVB_RESULTS)/6_final.odb \
+	  || echo scan_shift kvc_slice revision B >> $(BUILD)/signoff-own.failed
+	@bash scripts/scan_shift.sh -o $(BUILD)/scan_shift_final_revb/kvc_top kvc_top $(KVC_TOP_REVB_RESULTS)/6_final.odb \
+	  $(KVC_SLICE_REVB_RESULTS)/6_final.odb || echo scan_shift kvc_top revision B >> $(BUILD)/signoff-own.failed
+	@bash scripts/flat_timing.sh --revision B --build $(KVC_BUILD) --out $(BUILD)/flat_timing_revb \
+	  || echo flat_timing revision B >> $(BUILD)/signoff-own.failed
 	@$(MAKE) --no-print-directory slice-revb-check || echo slice-revb-check >> $(BUILD)/signoff-own.failed
 	@$(MAKE) --no-print-directory top-revb-check || echo top-revb-check >> $(BUILD)/signoff-own.failed
 	@if [ -s $(BUILD)/signoff-own.failed ]; then echo "signoff-own: failed:"; cat $(BUILD)/signoff-own.failed; exit 1; fi

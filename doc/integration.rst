@@ -155,7 +155,7 @@ tree path, which the top's clock tree balances against. Run 10's top was started
 13 ps later than the routed slice's; since run 13 the top is laid out from the routed slice's own views. The
 top's hold ECO, finish and views read the routed slice's views. The top's slack leaves out the paths
 inside the slices, and flat timing (``scripts/flat_timing.sh``) covers them, with both netlists and each
-copy's SPEF.
+copy's SPEF, in modes func and shift, for each revision with its own constraints.
 
 Every slice input is registered at its pin and every output comes from a register, so the slice's budgets give
 most of the cycle to the outside, which is the top's hash or return register, the band wiring and the spread

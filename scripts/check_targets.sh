@@ -1,22 +1,30 @@
 #!/usr/bin/env bash
 # Targets of kvc_slice or kvc_top that the sign-off command does not measure
-# usage: check_targets.sh [--spef FILE] [--slice-odb FILE] [--slice-spef FILE] [--only GROUP,...] kvc_slice|kvc_top ODB
+# usage: check_targets.sh [--revision A|B] [--spef FILE] [--slice-odb FILE] [--slice-spef FILE]
+#          [--base-odb FILE] [--slice-base-odb FILE] [--only GROUP,...] kvc_slice|kvc_top ODB
 set -u
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 
 usage() {
-  echo "usage: $0 [--spef FILE] [--slice-odb FILE] [--slice-spef FILE] [--only floorplan,cells,clocks] kvc_slice|kvc_top ODB" >&2
+  echo "usage: $0 [--revision A|B] [--spef FILE] [--slice-odb FILE] [--slice-spef FILE]" \
+    "[--base-odb FILE] [--slice-base-odb FILE] [--only floorplan,cells,clocks] kvc_slice|kvc_top ODB" >&2
   exit 2
 }
 
+revision=A
 spef=""
 slice_odb=""
 slice_spef=""
+base_odb=""
+slice_base_odb=""
 groups="floorplan,cells,clocks"
 while [ $# -gt 0 ]; do
   case $1 in
+    --revision) [ $# -ge 2 ] || usage; revision=$2; shift 2 ;;
+    --base-odb) [ $# -ge 2 ] || usage; base_odb=$2; shift 2 ;;
+    --slice-base-odb) [ $# -ge 2 ] || usage; slice_base_odb=$2; shift 2 ;;
     --spef) [ $# -ge 2 ] || usage; spef=$2; shift 2 ;;
     --slice-odb) [ $# -ge 2 ] || usage; slice_odb=$2; shift 2 ;;
     --slice-spef) [ $# -ge 2 ] || usage; slice_spef=$2; shift 2 ;;
@@ -28,6 +36,20 @@ done
 [ $# -eq 2 ] || usage
 level=$1
 odb=$2
+
+# Revision B's work folders sit beside revision A's and hold the database that its ECO
+# started from (reva/6_final.odb, flow/revb.mk). Its floorplan is revision A's.
+case $revision in
+  A) suffix="" ;;
+  B)
+    suffix=_revb
+    work_folder=$(dirname "$odb")/../../../..
+    base_odb=${base_odb:-$work_folder/reva/6_final.odb}
+    export KVC_FLOORPLAN_ODB=${KVC_FLOORPLAN_ODB:-$work_folder/../$level/results/asap7/$level/base/2_floorplan.odb}
+    export KVC_SLICE_VIEWS=${KVC_SLICE_VIEWS:-$work_folder/../kvc_slice_revb/views}
+    ;;
+  *) usage ;;
+esac
 
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
@@ -54,7 +76,7 @@ finish() {
 }
 
 # Inputs
-echo "check_targets: $level, $(realpath -m "$odb")"
+echo "check_targets: $level revision $revision, $(realpath -m "$odb")"
 for group in ${groups//,/ }; do
   case $group in
     floorplan|cells|clocks) ;;
@@ -64,8 +86,14 @@ done
 case $level in
   kvc_slice) ;;
   kvc_top)
-    slice_odb=${slice_odb:-$(dirname "$odb")/../../../../../kvc_slice/results/asap7/kvc_slice/base/$(basename "$odb")}
+    slice_odb=${slice_odb:-$(dirname "$odb")/../../../../../kvc_slice$suffix/results/asap7/kvc_slice/base/$(basename "$odb")}
     [ -r "$slice_odb" ] || item FAIL "slice database" "cannot read '$slice_odb'"
+    if [ $revision = B ]; then
+      slice_base_odb=${slice_base_odb:-$(dirname "$slice_odb")/../../../../reva/6_final.odb}
+    fi
+    if [ -n "$slice_base_odb" ] && [ ! -r "$slice_base_odb" ]; then
+      item FAIL "slice ECO start" "cannot read '$slice_base_odb'"
+    fi
     if [ -z "$slice_spef" ] && [ -r "${slice_odb%.odb}.spef" ]; then
       slice_spef=${slice_odb%.odb}.spef
     fi
@@ -76,6 +104,9 @@ case $level in
   *) item FAIL "level" "'$level' is neither kvc_slice nor kvc_top" ;;
 esac
 [ -r "$odb" ] || item FAIL "database" "cannot read '$odb'"
+if [ -n "$base_odb" ] && [ ! -r "$base_odb" ]; then
+  item FAIL "ECO start" "cannot read '$base_odb'"
+fi
 if [ -n "$spef" ] && [ ! -r "$spef" ]; then
   item FAIL "SPEF" "cannot read '$spef'"
 fi
@@ -141,7 +172,8 @@ session() {
   local session_level=${4:-$level}
   KVC_LEVEL=$session_level KVC_PART=$1 KVC_CORNER=$2 KVC_LIBS="$3" KVC_ODB=${5:-$odb} \
     KVC_SLICE_ODB=$slice_odb KVC_SPEF=${6-$spef} KVC_SLICE_INSERTION="${2:+${insertion[$2]:-}}" \
-    KVC_SDC=$root/flow/$session_level/$session_level.sdc KVC_WIRE_RC=$root/flow/scripts/wire_rc.tcl \
+    KVC_BASE_ODB=$base_odb KVC_SLICE_BASE_ODB=$slice_base_odb \
+    KVC_SDC=$root/flow/$session_level/$session_level$suffix.sdc KVC_WIRE_RC=$root/flow/scripts/wire_rc.tcl \
     PLATFORM_DIR=$platform_dir \
     timeout 1800 openroad -exit -no_init -no_splash -threads 1 "$root/scripts/check_targets.tcl" > "$log" 2>&1
   echo $? > "$log.status"

@@ -36,37 +36,98 @@ proc is_physical_only {master} {
   return [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
 }
 
-# Hold repair names its buffers hold<N>, and inside a module of the hierarchical
-# netlist <module path>/hold<N>. The flow's clock tree delay buffers (delaybuf_*)
-# and the buffers of placement repair (place<N>) are not hold buffers.
-proc is_hold_buffer {inst} {
-  return [regexp {(^|/)hold[0-9]+$} [$inst getName]]
+# Hold buffers by the names their makers give them. insert_buffer appends a number to the
+# name it is given, and inside a module of the hierarchical netlist a name takes the module's
+# path (<module path>/hold<N>). The tree's delay buffers (delaybuf_*), the clock balance
+# chains (kvc_clkbal_*), the port buffers (kvc_portbuf_*, kvc_port_clkbuf_*) and the buffers
+# of placement repair are not hold buffers.
+#   hold<N>              repair_timing -hold: tree stage, global route, revision B's ECO
+#   kvc_eco_hold_<N>     delay cells of the routed ECO (flow/scripts/eco_hold.tcl, eco_top.tcl)
+#   kvc_revb_hold_<N>    delay cells of revision B's ECO (eco/revb.tcl)
+#   kvc_eco_slew_<N>     transition buffers of the routed ECO
+#   kvc_revb_port_<N>    output port buffers of revision B's ECO
+set hold_kinds {repair eco_delay eco_transition eco_other}
+proc hold_kind {name} {
+  if {[regexp {(^|/)hold[0-9]+$} $name]} {
+    return repair
+  }
+  if {[regexp {(^|/)kvc_(eco|revb)_hold_[0-9]+$} $name]} {
+    return eco_delay
+  }
+  if {[regexp {(^|/)kvc_(eco_slew|revb_port)_[0-9]+$} $name]} {
+    return eco_transition
+  }
+  return ""
 }
 
-# {cells area hold_cells hold_area slvt_cells}, area in dbu squared
-proc cell_figures {block} {
-  set cells 0
-  set area 0.0
-  set hold_cells 0
-  set hold_area 0.0
-  set slvt 0
+proc is_buffer {master} {
+  return [regexp {^(BUFx|HB[0-9]x)} [$master getName]]
+}
+
+# Instance names of a database, to tell what an ECO added to it
+proc instance_names {block} {
+  set names [dict create]
+  foreach inst [$block getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+# Dict of cells, area, slvt and for each hold kind its cells and area, area in dbu squared.
+# With the names of the database an ECO started from, hold repair that the ECO ran counts as
+# the ECO's, and so does every other buffer or delay cell it added, because its transition and
+# setup repair names them as the flow's stages do.
+proc cell_figures {block {base_names ""}} {
+  set figures [dict create cells 0 area 0.0 slvt 0 revb_named 0]
+  set has_base [expr {[dict size $base_names] > 0}]
+  foreach kind $::hold_kinds {
+    dict set figures $kind [list 0 0.0]
+  }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [is_physical_only $master]} {
       continue
     }
+    set name [$inst getName]
     set cell_area [expr {double([$master getWidth]) * [$master getHeight]}]
-    incr cells
-    set area [expr {$area + $cell_area}]
-    if {[is_hold_buffer $inst]} {
-      incr hold_cells
-      set hold_area [expr {$hold_area + $cell_area}]
+    dict incr figures cells
+    dict set figures area [expr {[dict get $figures area] + $cell_area}]
+    set kind [hold_kind $name]
+    if {$has_base && ![dict exists $base_names $name]} {
+      if {$kind eq "repair"} {
+        set kind eco_delay
+      } elseif {$kind eq "" && [is_buffer $master]} {
+        set kind eco_other
+      }
+    }
+    if {$kind ne ""} {
+      lassign [dict get $figures $kind] count kind_area
+      dict set figures $kind [list [incr count] [expr {$kind_area + $cell_area}]]
+    }
+    if {[string match *kvc_revb_* $name]} {
+      dict incr figures revb_named
     }
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
-      incr slvt
+      dict incr figures slvt
     }
   }
-  return [list $cells $area $hold_cells $hold_area $slvt]
+  return $figures
+}
+
+# Figures of the top with each slice copy added
+proc add_figures {own slice copies scale} {
+  set whole [dict create]
+  foreach key {cells slvt revb_named} {
+    dict set whole $key [expr {[dict get $own $key] + $copies * [dict get $slice $key]}]
+  }
+  dict set whole area [expr {[dict get $own area] + $copies * [dict get $slice area] * $scale}]
+  foreach kind $::hold_kinds {
+    lassign [dict get $own $kind] count kind_area
+    lassign [dict get $slice $kind] slice_count slice_area
+    dict set whole $kind [list [expr {$count + $copies * $slice_count}] \
+      [expr {$kind_area + $copies * $slice_area * $scale}]]
+  }
+  return $whole
 }
 
 proc read_block {path} {
@@ -83,16 +144,28 @@ proc read_block {path} {
 }
 
 proc judge_cells {label figures hold_limit slvt_limit um2} {
-  lassign $figures cells area hold_cells hold_area slvt
+  set cells [dict get $figures cells]
+  set area [dict get $figures area]
+  set slvt [dict get $figures slvt]
   if {$cells == 0} {
     item FAIL "hold-buffer area$label" "no standard cells"
     item FAIL "SLVT cells$label" "no standard cells"
     return
   }
+  set hold_cells 0
+  set hold_area 0.0
+  set parts {}
+  foreach kind $::hold_kinds title {"from the flow's hold repair" "ECO hold cells" "ECO transition buffers" "other ECO buffers"} {
+    lassign [dict get $figures $kind] count kind_area
+    incr hold_cells $count
+    set hold_area [expr {$hold_area + $kind_area}]
+    lappend parts [format "%d %s (%.1f um2)" $count $title [expr {$kind_area / $um2}]]
+  }
   set hold_pct [expr {100.0 * $hold_area / $area}]
   judge [expr {$hold_pct <= $hold_limit}] "hold-buffer area$label" \
     [format "%.2f%% (%d buffers, %.1f of %.1f um2), limit %s%%" \
       $hold_pct $hold_cells [expr {$hold_area / $um2}] [expr {$area / $um2}] $hold_limit]
+  item INFO "hold buffers by source$label" [join $parts ", "]
   set slvt_pct [expr {100.0 * $slvt / $cells}]
   judge [expr {$slvt_pct <= $slvt_limit}] "SLVT cells$label" \
     [format "%.2f%% (%d of %d cells), limit %s%%" $slvt_pct $slvt $cells $slvt_limit]
@@ -109,8 +182,11 @@ proc check_cells {level} {
   }
   set dbu [$block getDbUnitsPerMicron]
   set um2 [expr {double($dbu) * $dbu}]
-  set own [cell_figures $block]
+  set own [cell_figures $block [base_names KVC_BASE_ODB $level ""]]
   judge_cells "" $own $hold_limit $slvt_limit $um2
+  if {[dict get $own revb_named] > 0 && [setting KVC_BASE_ODB] eq ""} {
+    item FAIL "ECO buffers" "revision B's ECO cells and no database it started from"
+  }
   if {$level ne "kvc_top"} {
     return
   }
@@ -123,17 +199,28 @@ proc check_cells {level} {
       incr copies
     }
   }
-  lassign $own cells area hold_cells hold_area slvt
-  lassign [cell_figures $slice_block] slice_cells slice_area slice_hold_cells slice_hold_area slice_slvt
+  set slice [cell_figures $slice_block [base_names KVC_SLICE_BASE_ODB kvc_slice ", slice"]]
   set slice_dbu [$slice_block getDbUnitsPerMicron]
   set scale [expr {$um2 / (double($slice_dbu) * $slice_dbu)}]
-  set whole [list \
-    [expr {$cells + $copies * $slice_cells}] \
-    [expr {$area + $copies * $slice_area * $scale}] \
-    [expr {$hold_cells + $copies * $slice_hold_cells}] \
-    [expr {$hold_area + $copies * $slice_hold_area * $scale}] \
-    [expr {$slvt + $copies * $slice_slvt}]]
+  set whole [add_figures $own $slice $copies $scale]
   judge_cells ", with $copies slices" $whole $hold_limit $slvt_limit $um2
+  if {[dict get $slice revb_named] > 0 && [setting KVC_SLICE_BASE_ODB] eq ""} {
+    item FAIL "ECO buffers, slice" "revision B's ECO cells in the slice and no database it started from"
+  }
+}
+
+# Names of the database that an ECO started from, if one is named
+proc base_names {variable level label} {
+  set path [setting $variable]
+  if {$path eq ""} {
+    return [dict create]
+  }
+  set block [read_block $path]
+  if {[$block getName] ne $level} {
+    error "$variable holds [$block getName], not $level"
+  }
+  item INFO "ECO start$label" [file normalize $path]
+  return [instance_names $block]
 }
 
 # Clock arrivals at the flip-flops and macros of one clock, {arrival pin} each,

@@ -1,20 +1,24 @@
 #!/usr/bin/env bash
 # Flat timing of kvc_top with its four slices as netlists, in OpenSTA
-# usage: flat_timing.sh [--estimate] [--out DIR] [TOP_ODB SLICE_ODB [TOP_SPEF SLICE_SPEF]]
+# usage: flat_timing.sh [--revision A|B] [--build DIR] [--estimate] [--out DIR] [TOP_ODB SLICE_ODB [TOP_SPEF SLICE_SPEF]]
 set -u
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 
 usage() {
-  echo "usage: $0 [--estimate] [--out DIR] [TOP_ODB SLICE_ODB [TOP_SPEF SLICE_SPEF]]" >&2
+  echo "usage: $0 [--revision A|B] [--build DIR] [--estimate] [--out DIR] [TOP_ODB SLICE_ODB [TOP_SPEF SLICE_SPEF]]" >&2
   exit 2
 }
 
+revision=A
+build=$root/build
 estimate=0
-out=$root/build/flat_timing
+out=""
 while [ $# -gt 0 ]; do
   case $1 in
+    --revision) [ $# -ge 2 ] || usage; revision=$2; shift 2 ;;
+    --build) [ $# -ge 2 ] || usage; build=$2; shift 2 ;;
     --estimate) estimate=1; shift ;;
     --out) [ $# -ge 2 ] || usage; out=$2; shift 2 ;;
     -*) usage ;;
@@ -25,10 +29,22 @@ case $# in
   0|2|4) ;;
   *) usage ;;
 esac
-top_odb=${1:-$root/build/kvc_top/results/asap7/kvc_top/base/6_final.odb}
-slice_odb=${2:-$root/build/kvc_slice/results/asap7/kvc_slice/base/6_final.odb}
+
+# Each revision's work folders (flow/flow.mk, flow/revb.mk) and constraints
+case $revision in
+  A) suffix="" ;;
+  B) suffix=_revb ;;
+  *) usage ;;
+esac
+out=${out:-$build/flat_timing$suffix}
+top_odb=${1:-$build/kvc_top$suffix/results/asap7/kvc_top/base/6_final.odb}
+slice_odb=${2:-$build/kvc_slice$suffix/results/asap7/kvc_slice/base/6_final.odb}
 top_spef=${3:-${top_odb%.odb}.spef}
 slice_spef=${4:-${slice_odb%.odb}.spef}
+sdc=$root/flow/kvc_top/kvc_top$suffix.sdc
+slice_views=${KVC_SLICE_VIEWS:-$build/kvc_slice$suffix/views}
+modes="func shift"
+corners="slow fast"
 
 fail() {
   echo "FAIL  $1"
@@ -39,12 +55,14 @@ fail() {
 # Inputs
 mkdir -p "$out" || fail "cannot make $out"
 rm -f "$out"/kvc_top.v "$out"/kvc_slice.v "$out"/netlist_* "$out"/timing_* "$out"/setup_* "$out"/hold_* "$out"/summary*.txt
+echo "INFO  revision $revision: $top_odb, $slice_odb, constraints $sdc"
 for tool in openroad sta make; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 for file in "$top_odb" "$slice_odb"; do
   [ -r "$file" ] || fail "cannot read database $file"
 done
+[ -r "$sdc" ] || fail "cannot read constraints $sdc"
 if [ $estimate = 1 ]; then
   [ $# -le 2 ] || fail "--estimate writes its own parasitics, so no SPEF may be given"
   top_spef=$out/kvc_top.spef
@@ -59,7 +77,7 @@ fi
 
 flow_variable() {
   make -s -f "$flow_home/Makefile" DESIGN_CONFIG="$root/flow/$1/config.mk" WORK_HOME="$out/flow" \
-    KVC_SLICE_VIEWS="${KVC_SLICE_VIEWS:-$root/build/kvc_slice/views}" print-$2 2> /dev/null \
+    KVC_SLICE_VIEWS="$slice_views" print-$2 2> /dev/null \
     | sed -n "s/^$2: //p"
 }
 
@@ -92,17 +110,17 @@ libraries() {
     | grep -v -e '^$' -e '/kvc_slice_[a-z]*\.lib$' | awk '!seen[$0]++' | tr '\n' ' '
 }
 
-# One corner a session: slow for setup and hold, fast for hold
+# One mode and corner a session: slow for setup and hold, fast for hold. With both corners
+# loaded in one session, a generated clock's latency mixes them.
 timing() {
-  local corner=$1
-  KVC_STEP=timing KVC_CORNER=$corner KVC_LIBS="$2" KVC_TOP_NETLIST=$out/kvc_top.v KVC_SLICE_NETLIST=$out/kvc_slice.v \
-    KVC_TOP_SPEF=$top_spef KVC_SLICE_SPEF=$slice_spef KVC_ESTIMATE=$estimate \
-    KVC_SDC=$root/flow/kvc_top/kvc_top.sdc KVC_OUT=$out \
-    timeout 3600 sta -no_init -no_splash -threads 1 -exit "$root/scripts/flat_timing.tcl" > "$out/timing_$corner.log" 2>&1
-  echo $? > "$out/timing_$corner.status"
+  local mode=$1 corner=$2
+  KVC_STEP=timing KVC_MODE=$mode KVC_CORNER=$corner KVC_LIBS="$3" KVC_TOP_NETLIST=$out/kvc_top.v \
+    KVC_SLICE_NETLIST=$out/kvc_slice.v KVC_TOP_SPEF=$top_spef KVC_SLICE_SPEF=$slice_spef KVC_ESTIMATE=$estimate \
+    KVC_SDC=$sdc KVC_OUT=$out \
+    timeout 3600 sta -no_init -no_splash -threads 1 -exit "$root/scripts/flat_timing.tcl" > "$out/timing_${mode}_$corner.log" 2>&1
+  echo $? > "$out/timing_${mode}_$corner.status"
 }
 
-corners="slow fast"
 slow_libraries=$(libraries SLOW_LIB_FILES)
 fast_libraries=$(libraries FAST_LIB_FILES)
 for corner in $corners; do
@@ -112,19 +130,25 @@ for corner in $corners; do
     [ -r "$library" ] || fail "cannot read library $library"
   done
 done
-timing slow "$slow_libraries" &
-timing fast "$fast_libraries" &
-wait
 
+# The two corners of a mode side by side
 status=0
-for corner in $corners; do
-  grep -E '^(PASS|FAIL|NOTE|INFO)  ' "$out/timing_$corner.log"
-  if [ "$(cat "$out/timing_$corner.status")" -ne 0 ] || ! grep -q '^flat_timing: corner done$' "$out/timing_$corner.log"; then
-    echo "FAIL  $corner session stopped before its end (exit $(cat "$out/timing_$corner.status")), last lines:"
-    tail -5 "$out/timing_$corner.log" | sed 's/^/      /'
-    status=1
-  fi
-  [ -f "$out/summary_$corner.txt" ] && cat "$out/summary_$corner.txt" >> "$out/summary.txt"
+for mode in $modes; do
+  for corner in $corners; do
+    list=${corner}_libraries
+    timing $mode $corner "${!list}" &
+  done
+  wait
+  for corner in $corners; do
+    session=${mode}_$corner
+    grep -E '^(PASS|FAIL|NOTE|INFO)  ' "$out/timing_$session.log"
+    if [ "$(cat "$out/timing_$session.status")" -ne 0 ] || ! grep -q '^flat_timing: corner done$' "$out/timing_$session.log"; then
+      echo "FAIL  $mode $corner session stopped before its end (exit $(cat "$out/timing_$session.status")), last lines:"
+      tail -5 "$out/timing_$session.log" | sed 's/^/      /'
+      status=1
+    fi
+    [ -f "$out/summary_$session.txt" ] && cat "$out/summary_$session.txt" >> "$out/summary.txt"
+  done
 done
 grep -q '^FAIL' "$out"/timing_*.log && status=1
 
@@ -136,6 +160,6 @@ fi
 if [ $estimate = 1 ]; then
   verdict="$verdict (estimate)"
 fi
-echo "flat_timing: $verdict" | tee -a "$out/summary.txt"
+echo "flat_timing: revision $revision, $verdict" | tee -a "$out/summary.txt"
 echo "summary in $out/summary.txt"
 exit $status

@@ -1,4 +1,4 @@
-# Flat timing of kvc_top and its four slices at one corner
+# Flat timing of kvc_top and its four slices in one mode at one corner
 
 proc item {status name figure} {
   puts [format "%-4s  %-34s %s" $status $name $figure]
@@ -73,11 +73,13 @@ if {$::env(KVC_STEP) eq "netlist"} {
   exit 0
 }
 
+set mode $::env(KVC_MODE)
 set corner $::env(KVC_CORNER)
+set session "$mode, $corner"
 set estimate $::env(KVC_ESTIMATE)
 set out $::env(KVC_OUT)
-set summary [open $out/summary_$corner.txt w]
-puts $summary "corner $corner, mode func[expr {$estimate ? ", estimated parasitics, ideal clocks" : ""}]"
+set summary [open $out/summary_${mode}_$corner.txt w]
+puts $summary "mode $mode, corner $corner[expr {$estimate ? ", estimated parasitics, ideal clocks" : ""}]"
 
 # Design
 foreach library $::env(KVC_LIBS) {
@@ -99,10 +101,10 @@ foreach slice $slices {
   lappend leaves [llength [get_cells $slice/*]]
 }
 if {[llength $slices] != 4 || 0 in $leaves} {
-  item FAIL "slices ($corner)" "[llength $slices] kvc_slice instances ($slices) with $leaves cells, expected 4 netlists"
+  item FAIL "slices ($session)" "[llength $slices] kvc_slice instances ($slices) with $leaves cells, expected 4 netlists"
   exit 1
 }
-item INFO "slices ($corner)" "[join $slices {, }] linked as netlists, $leaves cells"
+item INFO "slices ($session)" "[join $slices {, }] linked as netlists, $leaves cells"
 
 # Parasitics, the top's and the slice's once for each copy
 # Each SPEF is read exactly once, before the constraints. Read twice with no timing
@@ -113,8 +115,8 @@ foreach slice $slices {
   read_spef -path $slice $::env(KVC_SLICE_SPEF)
 }
 
-# Constraints of the top, in the functional mode
-set ::env(SIGNOFF_MODE) func
+# Constraints of the top in this session's mode
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built [expr {!$estimate}]
 read_sdc $::env(KVC_SDC)
 
@@ -145,11 +147,11 @@ foreach line [split $annotation "\n"] {
   }
 }
 if {[regexp {^Found} [lindex [split [string trim $annotation] "\n"] 0]] == 0} {
-  item FAIL "parasitics ($corner)" "no annotation report"
+  item FAIL "parasitics ($session)" "no annotation report"
 } elseif {[llength $unannotated] > 0} {
-  item FAIL "parasitics ($corner)" "[llength $unannotated] loaded drivers not or partly annotated: [join [lrange $unannotated 0 2] {, }]"
+  item FAIL "parasitics ($session)" "[llength $unannotated] loaded drivers not or partly annotated: [join [lrange $unannotated 0 2] {, }]"
 } else {
-  item INFO "parasitics ($corner)" "every loaded driver annotated, $idle drivers without loads"
+  item INFO "parasitics ($session)" "every loaded driver annotated, $idle drivers without loads"
 }
 
 # Slack
@@ -159,11 +161,11 @@ foreach check $checks {
   set wns [sta::worst_slack_cmd $check]
   set tns [sta::total_negative_slack_cmd $check]
   set figure "WNS [ns $wns] ns, TNS [ns $tns] ns"
-  item [expr {$wns >= 0 ? "PASS" : "FAIL"}] "$type ($corner)" $figure
+  item [expr {$wns >= 0 ? "PASS" : "FAIL"}] "$type ($session)" $figure
   puts $summary "$type WNS [ns $wns] ns, TNS [ns $tns] ns"
 
   report_checks -path_delay $check -group_path_count 10 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $out/${type}_$corner.rpt
+    -fields {slew cap fanout} -digits 1 > $out/${type}_${mode}_$corner.rpt
 
   puts $summary "  worst paths (slack, start and end region, start, end):"
   foreach path [find_timing_paths -path_delay $check -group_path_count 10 -sort_by_slack] {
@@ -189,12 +191,12 @@ foreach check $checks {
     dict for {group pins} $groups {
       set paths [find_timing_paths -path_delay $check -through $pins -group_path_count 1 -sort_by_slack]
       if {[llength $paths] == 0} {
-        item FAIL "$type $group $slice ($corner)" "no timed path through [llength $pins] pins"
+        item FAIL "$type $group $slice ($session)" "no timed path through [llength $pins] pins"
         continue
       }
       puts $summary [format "  %-10s %-6s %s" $slice $group [path_line [lindex $paths 0] $slices]]
       report_checks -path_delay $check -through $pins -format full_clock_expanded -digits 1 \
-        >> $out/${type}_${corner}_boundary.rpt
+        >> $out/${type}_${mode}_${corner}_boundary.rpt
     }
   }
 }

@@ -8,12 +8,10 @@ odb=${1:-$root/build/kvc_slice/results/asap7/kvc_slice/base/3_place.odb}
 cts_odb=${2:-$(dirname "$odb")/4_cts.odb}
 check=$root/scripts/check_targets.sh
 
-for input in "$odb" "$cts_odb"; do
-  if [ ! -r "$input" ]; then
-    echo "test_check_targets: cannot read $input"
-    exit 1
-  fi
-done
+if [ ! -r "$odb" ]; then
+  echo "test_check_targets: cannot read $odb"
+  exit 1
+fi
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 errors=0
@@ -24,6 +22,28 @@ expect() {
     echo "ok      $1"
   else
     echo "not ok  $1 (exit $4)"
+    sed 's/^/        /' "$2"
+    errors=$((errors + 1))
+  fi
+}
+
+# Hold buffers in all, and those of the flow's hold repair, ECO hold cells, ECO transition
+# buffers and other ECO buffers
+total() {
+  sed -n 's/^[A-Z]*  *hold-buffer area  *[0-9.]*% (\([0-9]*\) buffers,.*/\1/p' "$1"
+}
+sources() {
+  sed -n "s/^INFO  hold buffers by source  *\([0-9]*\) from the flow's hold repair ([0-9.]* um2), \([0-9]*\) ECO hold cells ([0-9.]* um2), \([0-9]*\) ECO transition buffers ([0-9.]* um2), \([0-9]*\) other ECO buffers ([0-9.]* um2)$/\1 \2 \3 \4/p" "$1"
+}
+
+# expect_figures NAME LOG STATUS FIGURES WANTED: the run passed and FIGURES read WANTED
+expect_figures() {
+  local found
+  found=$($4 "$2")
+  if [ "$3" -eq 0 ] && [ "$found" = "$5" ]; then
+    echo "ok      $1"
+  else
+    echo "not ok  $1 (exit $3, read '$found', expected '$5')"
     sed 's/^/        /' "$2"
     errors=$((errors + 1))
   fi
@@ -52,6 +72,44 @@ status=0
 bash "$check" --only cells --spef "$work/missing.spef" kvc_slice "$odb" > "$work/spef.log" 2>&1 || status=$?
 expect "missing SPEF" "$work/spef.log" "^FAIL  SPEF +cannot read" $status
 
+# Cells named as hold repair and the ECOs name theirs, from tests/cases
+buffers=$(total "$work/cells.log")
+read -r repair eco_hold eco_transition eco_other <<< "$(sources "$work/cells.log")"
+if [ -z "$buffers" ]; then
+  echo "not ok  no hold-buffer figure in the database's own run"
+  cat "$work/cells.log"
+  exit 1
+fi
+for eco in flow revb; do
+  input=$odb
+  [ $eco = revb ] && input=$work/eco_flow.odb
+  KVC_IN=$input KVC_OUT=$work/eco_$eco.odb KVC_ECO=$eco timeout 600 openroad -exit -no_init -no_splash -threads 1 \
+    "$root/tests/cases/check_targets_eco_cells.tcl" > "$work/eco_${eco}_build.log" 2>&1
+  if ! grep -q '^added ' "$work/eco_${eco}_build.log" || [ ! -r "$work/eco_$eco.odb" ]; then
+    echo "not ok  could not add the $eco ECO's cells"
+    tail -5 "$work/eco_${eco}_build.log"
+    exit 1
+  fi
+done
+status=0
+bash "$check" --only cells kvc_slice "$work/eco_flow.odb" > "$work/eco_flow.log" 2>&1 || status=$?
+expect_figures "routed ECO's delay cells and transition buffer counted" "$work/eco_flow.log" $status total \
+  $((buffers + 4))
+expect_figures "routed ECO's cells by source" "$work/eco_flow.log" $status sources \
+  "$((repair + 1)) $((eco_hold + 2)) $((eco_transition + 1)) $eco_other"
+status=0
+bash "$check" --only cells --base-odb "$work/eco_flow.odb" kvc_slice "$work/eco_revb.odb" > "$work/eco_revb.log" 2>&1 || status=$?
+expect_figures "revision B's ECO cells counted against its start" "$work/eco_revb.log" $status total \
+  $((buffers + 8))
+expect_figures "revision B's ECO cells by source" "$work/eco_revb.log" $status sources \
+  "$((repair + 1)) $((eco_hold + 4)) $((eco_transition + 2)) $((eco_other + 1))"
+status=0
+bash "$check" --only cells kvc_slice "$work/eco_revb.odb" > "$work/eco_nobase.log" 2>&1 || status=$?
+expect "revision B's ECO cells without its start" "$work/eco_nobase.log" "^FAIL  ECO buffers +revision B's ECO cells" $status
+status=0
+bash "$check" --revision B --only cells kvc_slice "$work/eco_revb.odb" > "$work/eco_revision.log" 2>&1 || status=$?
+expect "revision B with no reva/6_final.odb beside it" "$work/eco_revision.log" "^FAIL  ECO start +cannot read" $status
+
 # One scan flip-flop taken off its chain
 KVC_IN=$odb KVC_OUT=$work/broken.odb timeout 600 openroad -exit -no_init -no_splash -threads 1 \
   > "$work/break.log" 2>&1 <<'EOF'
@@ -77,6 +135,11 @@ KVC_FLOORPLAN_ODB=$(dirname "$odb")/2_floorplan.odb \
 expect "chain broken at $(sed -n 's/^broken at //p' "$work/break.log")" "$work/chain.log" "^FAIL  scan chains stitched +15 of 16" $status
 
 # One flip-flop clocked late, from tests/cases
+if [ ! -r "$cts_odb" ]; then
+  echo "not ok  clock of a flip-flop delayed: cannot read $cts_odb"
+  echo "test_check_targets: $((errors + 1)) failed"
+  exit 1
+fi
 KVC_IN=$cts_odb KVC_OUT=$work/late.odb timeout 600 openroad -exit -no_init -no_splash -threads 1 \
   "$root/tests/cases/check_targets_skew_late_flop.tcl" > "$work/late_build.log" 2>&1
 late=$(sed -n 's/^late flop //p' "$work/late_build.log" | tr -d '\\')

@@ -119,16 +119,20 @@ function run 363 s, the top's 394 s, the mutants 438 s, and the layout steps abo
 | `top-synth` to `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-finish`, `top-views`, `top-report` | the top flow stages (`KVC_SLICE_VIEWS_FROM=grt` starts the top from the globally routed slice; from `top-eco` on, the routed slice's views are read) |
 | `handoff`, `handoff-slice`, `handoff-top`, `handoff-slice-revb`, `handoff-top-revb`, `top-revb-views` | for each revision and level in `build/handoff/reva` and `revb`: GDS, netlist, LEF, Liberty at SS, FF and TT, sign-off's SPEF at each corner, each mode's resolved SDC, and worst setup and hold paths with transition and capacitance checks per mode and corner (needs that configuration's whole sign-off run) |
 | `power-sources` | `signoff/kvc_top.power.toml` from the routed top |
-| `signoff`, `signoff-own` | both levels and both revisions rebuilt and signed off whole, each as soon as its layout stands, then the hand-off and the project's own checks with revision B's budgets (hours, outside CI) |
+| `signoff`, `signoff-own` | both levels and both revisions rebuilt and signed off whole, each as soon as its layout stands, then the hand-off, the project's own checks on both levels of both revisions, and revision B's budgets (hours, outside CI) |
 | `check-floorplan` | floorplan, supply and scan checks on both placed levels |
 | `scan-shift`, `scan-shift-final` | the scan shift simulation on the placed slice, and on both routed levels |
 
 The project's own checks beside sign-off: `scripts/check_floorplan.sh` (floorplan, supplies,
 scan), `scripts/check_targets.sh` (hold-buffer area, SLVT share, clock insertion and skew,
 utilization, channel, chains), `scripts/scan_shift.sh` (scan shift through every chain),
-`scripts/flat_timing.sh` (flat timing of the top with the four slices' netlists and SPEF), `scripts/ir_segments.py` (the top's IR drop split by grid segment, from sign-off's files), `scripts/xcheck.sh` (four-state check) and `scripts/power_sources.tcl` (the
+`scripts/flat_timing.sh` (flat timing of the top with the four slices' netlists and SPEF, with
+the revision's own constraints, in modes func and shift at SS and FF), `scripts/ir_segments.py` (the top's IR drop split by grid segment, from sign-off's files), `scripts/xcheck.sh` (four-state check) and `scripts/power_sources.tcl` (the
 feed points on the top's M7 straps for sign-off's IR analysis). Each was seen to fail on a bad
-input (`runs/own-checks.rst`).
+input (`runs/own-checks.rst`). The hold-buffer area counts the cells of the flow's hold repair
+(`hold<N>`), the delay cells and transition buffers that the post-route ECOs name
+(`kvc_eco_hold_*`, `kvc_eco_slew_*`, `kvc_revb_hold_*`, `kvc_revb_port_*`) and, in revision B,
+every other buffer or delay cell that is not in the revision A database its ECO started from.
 
 Each flow stage reruns only when the content of its inputs changes. `build/` holds every result.
 Do not run `make -n` on flow or sign-off targets: make runs every recipe line that calls `$(MAKE)`,
