@@ -92,8 +92,9 @@ block's whole budget of 3% per rail, and the drop in the die's own grid above th
 Pins and port timing
 ====================
 
-The block is 305.586 x 271.890 um. Every pin is on the west or the east edge, within the height of the band
-(y from 103.410 to 168.480 um), on the horizontal layers M4 and M6.
+The block is 305.586 x 271.350 um, and the band between the slice rows runs from y = 103.140 to 168.210 um.
+Every pin is on the west or the east edge, on the horizontal layers M4 and M6, and at least 1 um inside the band
+(y from 104.140 to 167.210 um).
 
 ====== =============================================================== ======
 edge   ports                                                           pins

@@ -142,8 +142,10 @@ sampled in that cycle only. ``req_ready`` does not depend on ``req_valid`` in th
 The block takes one request per cycle (900 M requests per second) while ``rsp_ready`` stays high. A bubble costs
 one request slot when a slice's oldest kept SET has found no free SRAM cycle twice in a row (at most one bubble per
 kept SET) and when a sketch bank operation has waited 16 cycles. A SET waits only when its slice has no
-write-buffer credit, which never happens to SETs to one slice at a spacing of two requests or more. ``req_ready``
-is also low while the response buffer has no free entry.
+write-buffer credit, which never happens to SETs to one slice at a spacing of two requests or more. A request
+also waits while no response credit is free, and ``req_ready`` falls once the skid buffer is full. With
+``rsp_ready`` held low from an empty pipeline the block takes 14 requests: 12 response credits, one per
+response-buffer entry, and the two skid-buffer entries.
 
 Op encoding
 -----------
@@ -291,32 +293,36 @@ Increment against a SKETCH_VALUE read
    written back are not included. The order against traffic is free.
 
 Aging sweep
-   A sweep starts ``AGING_INTERVAL`` core cycles after the last halving read of the previous one and halves
-   every counter once.
+   A sweep starts ``AGING_INTERVAL`` core cycles after the last halving read of the previous one and halves every
+   counter once. The count of these cycles stays at zero while ``AGING_INTERVAL`` is 0 or the sketch clear runs,
+   so the first sweep starts ``AGING_INTERVAL`` cycles after the clear or after a nonzero value takes effect. A
+   sweep that has started completes, even when ``AGING_INTERVAL`` becomes 0 by a write or an AXI4-Lite reset.
    During the sweep a request's estimate may combine rows that are halved and rows that are not. The
-   recently-reported keys are forgotten at the start of each sweep, so a key can be reported again. STATUS
-   bit 1 is high during a sweep. Changing ``AGING_INTERVAL`` applies to the interval being counted.
+   recently-reported keys are forgotten at the start of each sweep, so a key can be reported again. STATUS bit 1
+   is high during a sweep. Changing ``AGING_INTERVAL`` applies to the interval being counted.
 
 AXI4-Lite access during traffic
-   A write to PROMOTE_THRESHOLD or AGING_INTERVAL takes effect no later than the cycle in which its B response
-   is valid. Requests in flight at that time may use either value. A SKETCH_VALUE read uses SKETCH_INDEX as it
-   stands in the cycle after the one in which its read address is accepted. A write of SKETCH_INDEX whose B
-   response is valid in that cycle or earlier therefore applies to this read, and a later one to the next
-   read. A write and a read of the same register at the same time are in free order.
+   A write to PROMOTE_THRESHOLD or AGING_INTERVAL takes effect no later than the cycle in which its B response is
+   valid. Requests in flight at that time may use either threshold, and once a request has used the new value,
+   every later one does. A SKETCH_VALUE read uses SKETCH_INDEX as it stands in the cycle after the one in which
+   its read address is accepted. A write of SKETCH_INDEX whose B response is valid in that cycle or earlier
+   therefore applies to this read, and a later one to the next read. A write and a read of the same register at
+   the same time are in free order.
 
 Core reset alone
-   ``req_ready``, ``rsp_valid`` and ``prm_valid`` fall within three cycles of ``core_rst_n`` low at the port
-   and stay low through the clears. Every accepted request whose response has not left the port is dropped
-   without a response, and queued reports are dropped. The statistics read zero and STATUS bit 0 is low until
-   the clears are done (256 cycles for the slices, 128 for the sketch, then the credits). A request presented
-   in the first cycle after release waits for ``req_ready``. The AXI4-Lite slave keeps working and the
-   configuration is kept.
+   ``req_ready``, ``rsp_valid`` and ``prm_valid`` fall within three cycles of ``core_rst_n`` low at the port and
+   stay low through the clears. Every accepted request whose response has not left the port is dropped without a
+   response, and queued reports are dropped. STATUS bit 0 is low until the clears are done (256 cycles for the
+   slices, 128 for the sketch, then the credits), and the statistics other than STALL_CYCLES read zero until then.
+   STALL_CYCLES counts from the third ``core_clk`` edge that samples ``core_rst_n`` high, so it includes requests
+   that wait during the clears. A request presented in the first cycle after release waits for ``req_ready``. The
+   AXI4-Lite slave keeps working and the configuration is kept.
 
 AXI4-Lite reset alone
    Every AXI4-Lite output is low during the reset, an outstanding transfer gets no response, and the registers
-   return to their reset values. Requests keep flowing and use the reset configuration from then on. An access
-   presented in the first cycle after release waits for the ready outputs, which rise within two ``axil_aclk``
-   cycles of the release.
+   return to their reset values. Requests keep flowing and use the reset configuration from then on. Counting
+   the first ``axil_aclk`` edge that samples ``axil_aresetn`` high as edge 1, the ready outputs rise at edge 3,
+   and an access presented since the release is taken at edge 4.
 
 Both resets
    Each domain behaves as above, and the order of the two releases is free. ``req_ready`` rises when the core
@@ -324,9 +330,11 @@ Both resets
 
 A reset during a SKETCH_VALUE read
    After a core reset alone the read completes once the sketch clear is done, and returns the counter at that time
-   (zero unless counted requests arrived first). After an AXI4-Lite reset alone the read gets no response. The core
-   drops the read, or ``sk_ack`` if it has already answered, when it sees ``sk_req`` low, and the next SKETCH_VALUE
-   read waits for that and completes normally. After both resets the read gets no response and both halves are
-   idle.
+   (zero unless counted requests arrived first). A read that the core side has answered before the reset returns
+   that value instead, if ``sk_ack`` was high at an ``axil_aclk`` edge, where the slave samples it. An answer
+   raised at an ``axil_aclk`` edge and cleared by the reset at the next ``core_clk`` edge is missed, and the read
+   then waits for the clear. After an AXI4-Lite reset alone the read gets no response. The core drops the read, or
+   ``sk_ack`` if it has already answered, when it sees ``sk_req`` low, and the next SKETCH_VALUE read waits for
+   that and completes normally. After both resets the read gets no response and both halves are idle.
 
 Minimum lengths of the resets are given in the Specification, section Resets.

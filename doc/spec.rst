@@ -250,7 +250,7 @@ Sketch bypass
    the newer word by bypass. The estimate is the minimum over the four rows after the increment.
 
 Aging sweep and AXI4-Lite reads
-   ``AGING_INTERVAL`` core cycles after the last halving read of a sweep (0 turns aging off) a new sweep halves all
+   A sweep, started as given in the Interface Specification (section Where requests meet), halves all
    counters of the eight banks, one word per bank operation, each bank on its own. A sweep step takes a bank's read
    port in a cycle in which no request reads that bank, and it is a read-modify-write through the same bypass as an
    increment, so no increment is lost. Its write-back can never meet a request's write-back, because no request
@@ -314,9 +314,9 @@ Write-buffer credits
 Response credits
    A response credit is taken when a request moves into the hash stage in cycle 1 and returned in the cycle
    after its response leaves the port, which is cycle 11 at the earliest. The counter is updated at the end of
-   that cycle, so the credit is used again by the move decision of cycle 12. Eleven credits therefore carry one
-   request per cycle while ``rsp_ready`` stays high. The response buffer has 12 entries, which leaves room for
-   one transport stage.
+   that cycle, so the credit is used again by the move decision of cycle 12. There are 12 credits, one per
+   response-buffer entry. Eleven of them carry one request per cycle while ``rsp_ready`` stays high, and the
+   twelfth leaves room for one transport stage.
 
 Promotion queue
    The queue holds eight reports. It never stalls requests and drops a report when it is full.
@@ -374,7 +374,8 @@ not data registers.
    The whole core domain, the slices included, returns to reset. Requests in flight are dropped without a response.
    The port outputs fall as given in the Interface Specification and stay low. After release the slices and the
    sketch run their clears and ``req_ready`` rises when both are done. Statistics are zeroed. The AXI4-Lite slave
-   keeps running, and a sketch counter read in progress completes after the clear.
+   keeps running, and a sketch counter read in progress ends as given in the Interface Specification (section
+   Where requests meet).
 
 ``axil_aresetn`` alone
    The AXI4-Lite slave and its registers return to their reset values, an outstanding transfer is abandoned

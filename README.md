@@ -68,8 +68,8 @@ every second request needs at least 7 (pineapple-kvc Specification, Flow control
 
 | level | size | notes |
 |---|---|---|
-| `kvc_slice` | 149.2 x 102.3 um | eight SRAMs in one row of facing pairs along the north edge, pins on the south edge |
-| `kvc_top` | 305.6 x 271.9 um | slices R0 in the north row and MX in the south row, 65 um band with the register files at its west end |
+| `kvc_slice` | 149.202 x 102.06 um | eight SRAMs in one row of facing pairs along the north edge, pins on the south edge |
+| `kvc_top` | 305.586 x 271.35 um | slices R0 in the north row and MX in the south row, 65 um band with the register files at its west end |
 
 ![kvc_top after detailed routing, run 19, before its ECO](doc/images/kvc_top_routed.png)
 
