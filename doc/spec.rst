@@ -29,8 +29,8 @@ the merge only has to pick the slice that served each request. Cycle 0 is the cy
 ===== =========== ===============================================================================
 cycle where       work
 ===== =========== ===============================================================================
-0     top, west   hash computed at the port, request captured in the two-entry skid buffer
-1     top, west   credits checked, hash stage register loaded
+0     top, west   slice and set hashed at the port, request captured in the two-entry skid buffer
+1     top, west   row indices hashed from the head key, credits checked, hash stage register loaded
 2     top, band   transport to the slice pins, slice S0 register loaded at the end of the cycle,
                   sketch read address presented to the register files
 3     slice S0    pending-key match against all write-buffer entries, SRAM address and enables
@@ -119,46 +119,46 @@ The hash uses one folding function. ``fold10(x)`` is the XOR of the thirteen 10-
 ===  ===  ==================================
 row  bit  mask
 ===  ===  ==================================
-0    0    ``0x907b9a833f12b3bd1e419028c2fdf8c9``
-0    1    ``0x675d16fb4173192ece686a02c9831f3b``
-0    2    ``0x83337b42cedcf80dfc314016ec5bd475``
-0    3    ``0x89a78657cb49517dd83277066377fb29``
-0    4    ``0xf7a4bbcd41505f123311dafa45cfcc49``
-0    5    ``0xbd7ba51518d8d85cbab366d86801292c``
-0    6    ``0xab18fbcced1aa0d08ac698e51a715cd2``
-0    7    ``0x9e4ebe0f665603af5454423a843cd637``
-0    8    ``0x825d2e263bd0fc730413999047a78ff9``
-0    9    ``0x3cd56533b60a6a107f0d36083d8d6b26``
-1    0    ``0xe4db58cfe14d7675d2233ee9842ba44a``
-1    1    ``0xcd5e273ef85d16e6bba0a4032e3b8f51``
-1    2    ``0xb5901b89dcd60520fddfe2bf5cd62251``
-1    3    ``0x9e3122827153703300868cc6382f5a73``
-1    4    ``0xe306814ba165965340d3a90b67f45cd2``
-1    5    ``0x375f7a308e7d5a1e071fb732a3f1ad8b``
-1    6    ``0x6962125baf8290a2a2fe93bea9b2d7d7``
-1    7    ``0xb17af09cf4309fe56429481033caf2ac``
-1    8    ``0x138c3c3e5e3a242773948d0f52a07e90``
-1    9    ``0x1e761a51c7e30e42fa5e9f2b55adf602``
-2    0    ``0x4eea31c712280f393534abf25c762f69``
-2    1    ``0x95f0392f6b4a2472a2a62248f0d9a1e1``
-2    2    ``0x782716dcb1814a12d3426a23167a23a3``
-2    3    ``0x733885a86302e4af460cc17feaf9565c``
-2    4    ``0x9516dc287004807da4592e966ad4336e``
-2    5    ``0x247eed6ef292767b67da841a8e5ed59e``
-2    6    ``0xf2d31a3333174aa8391a382e5e06d90d``
-2    7    ``0x07771cf4c64e6195c4e201cfbe086b34``
-2    8    ``0x30d0a05cf8773dbe490549588ac94db1``
-2    9    ``0x3520b9ebc7819d3772fbb8b8f133d2d4``
-3    0    ``0xed123daf41099c33c1d5c01c1dcbe526``
-3    1    ``0x58b19ab023cdbed56fd43bde7cd83462``
-3    2    ``0xc3388ee1c0fc6450ac136188354f98f3``
-3    3    ``0x35086fb287ce55cbc4dae9be41889ea2``
-3    4    ``0xad7a5b74ea5c22364485de2051fb57a5``
-3    5    ``0xfcec3353b815219b856d2833db4a11d2``
-3    6    ``0x6d925d50a47f3a54834704d3c1e064c5``
-3    7    ``0x673fb13bbded9290c2eff682139316b3``
-3    8    ``0xdeb6c4fcec5fe05582a6e55e6ffbbc18``
-3    9    ``0xd380425ebcf11c115e5a1c686f21e006``
+0    0    ``0x01086ca214060409309210d704680088``
+0    1    ``0xa091842340a498041000548082301304``
+0    2    ``0x0f15090e094206820021a64021900800``
+0    3    ``0x58088000500108021d41010b0c84a110``
+0    4    ``0x11202200e28041b908a4b82428000044``
+0    5    ``0x00094a480049e0408688020082049842``
+0    6    ``0x400413118f1c248c4849002212404c18``
+0    7    ``0x22c2202c230100624132481150104130``
+0    8    ``0x405215c4046889140410682401096607``
+0    9    ``0x14e0001028203100c002014064af14ca``
+1    0    ``0x249840a0401510210005410918e32228``
+1    1    ``0x1141590a014840c461c0820208321916``
+1    2    ``0xc90b006024044100013202d0b4808282``
+1    3    ``0xa000902c862251049226b80303020070``
+1    4    ``0x10040c140c088814310941642d010180``
+1    5    ``0x2488085d39200a40c4082240020d7400``
+1    6    ``0x884224c38080304308002c080094040a``
+1    7    ``0x4960a3104384812920010880c0080894``
+1    8    ``0x0220808100d32aaa003000a607107961``
+1    9    ``0x0410530000292698044c541490040049``
+2    0    ``0xa5752000c10001c214080012a9137140``
+2    1    ``0x12004409a80115424a01220823900c91``
+2    2    ``0xc0070e081201421006180a8620028822``
+2    3    ``0x10021014009ae01828a4422d8d824180``
+2    4    ``0x00884013213018248a04cc111c402044``
+2    5    ``0x01080093484b2094018000ca405c2038``
+2    6    ``0x096ab94400420021a108910102009406``
+2    7    ``0x6a10282094601489a466014080840851``
+2    8    ``0x30048780018c0a401042e18010681101``
+2    9    ``0x8ca041c616000f2040a2002446248200``
+3    0    ``0x01c232580750500009024110240a4224``
+3    1    ``0xd800881060c40800cc55112081040162``
+3    2    ``0x6200230484e83008a438460808080802``
+3    3    ``0x0317a0214a8003421001304c01310115``
+3    4    ``0x10a104a0101924412195c0c11810d2a1``
+3    5    ``0x342cc8e5081e01050248888002480010``
+3    6    ``0xc411028e180088802082262402431680``
+3    7    ``0x82e44002e0015416880a0a00dc81180d``
+3    8    ``0x08004800832005c95780300364422008``
+3    9    ``0x0c0a10112105ca3c002000c40100a0c8``
 ===  ===  ==================================
 
 .. generated by scripts/gen_hash_masks.py: end

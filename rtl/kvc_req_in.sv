@@ -55,10 +55,8 @@ module kvc_req_in
     logic [VALUE_W-1:0]              wdata;
     logic [SLICE_W-1:0]              slice;
     logic [SET_W-1:0]                set;
-    logic [ROWS*ROW_INDEX_W-1:0]     rows;
   } request_t;
 
-  logic [ROW_INDEX_W-1:0] port_row_index [ROWS];
   logic [SLICE_W-1:0]     port_slice;
   logic [SET_W-1:0]       port_set;
   request_t               port_request;
@@ -88,12 +86,21 @@ module kvc_req_in
   logic [SLICES-1:0]      wb_credit_nonzero;
   logic [RSP_COUNT_W-1:0] rsp_credits;
 
-  // Hash at the port, so the slice select is ready for the credit check
+  // The select is hashed at the port, so that it is ready for the credit check. The row
+  // indices are first used in cycle 2, so they are hashed from the head key, away from the
+  // crowded port strip.
   kvc_hash u_hash (
     .key      (req_key),
-    .row_index(port_row_index),
+    .row_index(),
     .slice    (port_slice),
     .set      (port_set)
+  );
+
+  kvc_hash u_row_hash (
+    .key      (head.key),
+    .row_index(head_row_index),
+    .slice    (),
+    .set      ()
   );
 
   always_comb begin
@@ -106,9 +113,6 @@ module kvc_req_in
     port_request.wdata = req_wdata;
     port_request.slice = port_slice;
     port_request.set = port_set;
-    for (int row = 0; row < ROWS; row++) begin
-      port_request.rows[row*ROW_INDEX_W +: ROW_INDEX_W] = port_row_index[row];
-    end
   end
 
   // Move decision
@@ -169,12 +173,6 @@ module kvc_req_in
   assign head_wdata = head.wdata;
   assign head_slice = head.slice;
   assign head_set = head.set;
-
-  always_comb begin
-    for (int row = 0; row < ROWS; row++) begin
-      head_row_index[row] = head.rows[row*ROW_INDEX_W +: ROW_INDEX_W];
-    end
-  end
 
   // Write-buffer credits, zero after reset until the slices hand them over
   always_comb begin
