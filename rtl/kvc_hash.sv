@@ -4,7 +4,10 @@
 // are independent of each other and of the select, which is a rotate and fold.
 module kvc_hash
   import kvc_pkg::*;
-(
+#(
+  parameter bit HASH_ROWS   = 1'b1,
+  parameter bit HASH_SELECT = 1'b1
+) (
   input  logic [KEY_W-1:0]       key,
   output logic [ROW_INDEX_W-1:0] row_index [ROWS],
   output logic [SLICE_W-1:0]     slice,
@@ -80,12 +83,12 @@ module kvc_hash
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
       for (int bit_index = 0; bit_index < ROW_INDEX_W; bit_index++) begin
-        row_index[row][bit_index] = ^(key & ROW_MASK[(row*ROW_INDEX_W + bit_index)*KEY_W +: KEY_W]);
+        row_index[row][bit_index] = HASH_ROWS && ^(key & ROW_MASK[(row*ROW_INDEX_W + bit_index)*KEY_W +: KEY_W]);
       end
     end
   end
 
-  assign select_index = fold(rotate_left(key, SLICE_ROTATE));
+  assign select_index = HASH_SELECT ? fold(rotate_left(key, SLICE_ROTATE)) : '0;
   assign slice = select_index[ROW_INDEX_W-1 -: SLICE_W];
   assign set = select_index[SET_W-1:0];
 

@@ -88,15 +88,16 @@ module kvc_req_in
 
   // The select is hashed at the port, so that it is ready for the credit check. The row
   // indices are first used in cycle 2, so they are hashed from the head key, away from the
-  // crowded port strip.
-  kvc_hash u_hash (
+  // crowded port strip. Synthesis keeps the hierarchy, where an unused output keeps its
+  // logic, so each copy builds only the half it drives.
+  kvc_hash #(.HASH_ROWS(1'b0)) u_hash (
     .key      (req_key),
     .row_index(),
     .slice    (port_slice),
     .set      (port_set)
   );
 
-  kvc_hash u_row_hash (
+  kvc_hash #(.HASH_SELECT(1'b0)) u_row_hash (
     .key      (head.key),
     .row_index(head_row_index),
     .slice    (),
