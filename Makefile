@@ -6,7 +6,7 @@ BUILD := build
 # Cores for sign-off's checks in the test targets (CI time)
 SIGNOFF_JOBS ?= $(shell nproc)
 
-.PHONY: all test test-model test-flow test-early check-floorplan model cases xcheck signoff-function signoff-mutants formal-mutants scan-shift scan-shift-final power-sources signoff signoff-own clean
+.PHONY: all test test-model test-flow test-early check-floorplan model cases xcheck formal-hash signoff-function signoff-mutants formal-mutants scan-shift scan-shift-final power-sources signoff signoff-own clean
 
 all: test
 
@@ -21,6 +21,10 @@ test-model:
 # Four-state check of the control outputs after reset
 xcheck:
 	bash scripts/xcheck.sh
+
+# Proof that keys which differ only in bits 31:0 never share all four sketch counters
+formal-hash:
+	bash scripts/prove_hash_rows.sh -o $(BUILD)/formal/hash_rows
 
 # Sign-off function checks on the RTL (each run gets its own output folder)
 signoff-function: signoff-function-slice signoff-function-top
@@ -42,9 +46,10 @@ signoff-mutants:
 	signoff run signoff/kvc_top.toml -j $(SIGNOFF_JOBS) --only mutants --out $(BUILD)/signoff_ci/kvc_top_mutants
 
 # Proofs that the two surviving mutants are equivalent, outside CI (about 20 minutes)
+# SBY takes the file list relative to the folder it runs in
 formal-mutants:
-	sby -f -d $(BUILD)/formal/mutant23 formal/mutant23.sby
-	sby -f --prefix $(BUILD)/formal/mutant25 formal/mutant25.sby
+	cd formal && sby -f -d $(abspath $(BUILD))/formal/mutant23 mutant23.sby
+	cd formal && sby -f --prefix $(abspath $(BUILD))/formal/mutant25 mutant25.sby
 
 # The slice through placement, then its placed views and the top's synthesis
 test-flow:
@@ -98,6 +103,7 @@ test:
 test-lane-rtl:
 	$(MAKE) --no-print-directory -j1 test-model
 	$(MAKE) --no-print-directory -j1 xcheck
+	$(MAKE) --no-print-directory -j1 formal-hash
 	$(MAKE) --no-print-directory -j1 signoff-function-slice
 
 # The mutants once the top's bench has passed

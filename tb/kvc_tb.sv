@@ -1119,6 +1119,9 @@ module kvc_tb;
     $fclose(index_file);
     if (replayed == 0) fail("index.txt names no case");
     replay_mode = 1'b0;
+
+    // The bench is at its limit of twelve runs, so this case runs after the case files
+    hash_pairs();
   endtask
 
   // Core reset in mid-traffic, with the AXI4-Lite side reading all along
@@ -1454,6 +1457,24 @@ module kvc_tb;
       wait_quiet();
     end
 
+    // The same with the core idle. The read then enters its flight cycle on an axil_aclk edge, so one offset
+    // drops the request in exactly that cycle, which core traffic on the bank would shift.
+    for (int offset = 0; offset <= transfer / 2 + 2; offset++) begin
+      ar_handshake_cycle = -1;
+      fork
+        axil_read(ADDR_SKETCH_VALUE, data, response, aborted);
+        begin
+          while (ar_handshake_cycle < 0) @(negedge core_clk);
+          repeat (offset) axil_step();
+          if (trace) $display("%0d axil reset at offset %0d, core idle", cycle, offset);
+          axil_reset(2);
+        end
+      join
+      write_register(ADDR_SKETCH_INDEX, {20'h0, 2'd2, row_index(probe_key, 2)});
+      expect_register(ADDR_SKETCH_VALUE, probe_count, $sformatf("SKETCH_VALUE after axil reset at offset %0d, core idle",
+                                                                offset));
+    end
+
     // AXI4-Lite reset while the counter read waits for a bank that counted hits keep busy. The flood key
     // is held, so its GETs hit and never meet the threshold that the reset restores.
     for (int offset = 0; offset < 16; offset++) begin
@@ -1488,6 +1509,40 @@ module kvc_tb;
       expect_register(ADDR_SKETCH_VALUE, {16'h0, model.counter[2][index[9:0]]},
                       $sformatf("SKETCH_VALUE after axil reset at offset %0d beside the flood", offset));
     end
+
+    // A counter read of a bank that a hot key reads in every cycle gets its bubble and completes
+    // while the flood goes on, in each of the eight banks
+    for (int bank = 0; bank < 8; bank++) begin
+      int row = bank / 2;
+      logic [127:0] busy;
+      logic [11:0] index;
+      bit flooding = 1'b1;
+      int waited;
+      do busy = random_key(); while (row_index(busy, row)[0] != 1'(bank % 2));
+      index = {2'(row), row_index(busy, row)};
+      push_set(busy, 16'h0001, 1'b0, 0, 1'b0);
+      settle_state();
+      write_register(ADDR_SKETCH_INDEX, {20'h0, index});
+      ar_handshake_cycle = -1;
+      fork
+        while (flooding) begin
+          push_get(busy);
+          while (request_queue.size() > 4) @(negedge core_clk);
+        end
+        begin
+          cycles(8);
+          read_register(ADDR_SKETCH_VALUE, data);
+          waited = int'(cycle - ar_handshake_cycle);
+          flooding = 1'b0;
+          $display("SKETCH_VALUE of bank %0d under a flood: %0d core cycles from AR to the end of R", bank, waited);
+          if (waited > transfer + 48)
+            fail($sformatf("SKETCH_VALUE of bank %0d under a flood took %0d core cycles, %0d without one", bank, waited,
+                           transfer));
+        end
+      join
+      wait_quiet();
+    end
+
     settle_state();
     sweep_pool();
   endtask
@@ -2148,7 +2203,12 @@ module kvc_tb;
       bit traffic = 1'b1;
       foreach (lane_keys[r, b, ]) begin
         logic [6:0] word = 7'(pick(128));
-        for (int l = 0; l < 4; l++) lane_keys[r][b][l] = key_at_index(random_key(), r, {2'(l), word, 1'(b)});
+        for (int l = 0; l < 4; l++) begin
+          lane_keys[r][b][l] = key_at_index(random_key(), r, {2'(l), word, 1'(b)});
+          if (row_index(lane_keys[r][b][l], r) != {2'(l), word, 1'(b)})
+            fail($sformatf("key_at_index: row %0d index %03h, wanted %03h", r, row_index(lane_keys[r][b][l], r),
+                           {2'(l), word, 1'(b)}));
+        end
       end
       foreach (busy[k]) begin
         do begin
@@ -2190,6 +2250,53 @@ module kvc_tb;
     expect_register(ADDR_STATUS, 32'h1, "STATUS at the end");
   endtask
 
+  // Keys two bits apart must not share all four sketch counters
+
+  logic [127:0] cold_key;
+  bit           cold_watch = 1'b0;
+
+  always @(posedge core_clk)
+    if (cold_watch && prm_valid === 1'b1 && prm_ready === 1'b1 && prm_key === cold_key)
+      fail($sformatf("key %s reported with estimate %0d after its first GET", hex128(cold_key), prm_estimate));
+
+  // 60 GETs of a hot key, then one GET of a key that differs from it in two bits ten apart
+  task automatic hot_then_cold(input logic [127:0] hot, input int low_bit);
+    int baseline;
+    core_reset(4);
+    wait_ready();
+    write_register(ADDR_THRESHOLD, 50);
+    rsp_mode = 0;
+    prm_mode = 0;
+    cold_key = hot ^ (128'b1 << low_bit) ^ (128'b1 << (low_bit + 10));
+    cold_watch = 1'b1;
+    baseline = model.reports;
+    for (int i = 0; i < 60; i++) push_get(hot);
+    wait_quiet();
+    push_get(cold_key);
+    wait_quiet();
+    cold_watch = 1'b0;
+    if (model.reports - baseline != 1)
+      fail($sformatf("hot key %s: %0d reports, expected one", hex128(hot), model.reports - baseline));
+    $display("hash: hot key %s, bits %0d and %0d flipped, no report of %s", hex128(hot), low_bit, low_bit + 10,
+             hex128(cold_key));
+  endtask
+
+  task automatic hash_pairs();
+    hot_then_cold(128'h0, 10);
+    hot_then_cold(128'h1, 10);
+    hot_then_cold(128'h0123_4567_89AB_CDEF_0011_2233_4455_6677, 10);
+    hot_then_cold(random_key(), 10);
+    hot_then_cold(random_key(), 25);
+    hot_then_cold(random_key(), 50);
+    hot_then_cold(random_key(), 90);
+  endtask
+
+  task automatic test_hash_rows();
+    cycle_limit = 20000;
+    start_run();
+    hash_pairs();
+  endtask
+
   // Run
 
   initial begin
@@ -2206,6 +2313,7 @@ module kvc_tb;
       "review": test_review();
       "aging": test_aging();
       "axil": test_axil();
+      "hash_rows": test_hash_rows();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();

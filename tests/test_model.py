@@ -2,6 +2,7 @@
 """Self-test of the reference model."""
 
 import os
+import random
 import sys
 import unittest
 
@@ -69,6 +70,56 @@ class Hash(unittest.TestCase):
         self.assertEqual(kvc.slice_and_set(1 << 117), (1, 0))
         column = tuple(sum(((kvc.ROW_MASKS[row][b] >> 5) & 1) << b for b in range(10)) for row in range(4))
         self.assertEqual(kvc.row_indices(1 << 5), column)
+
+    def test_examples(self):
+        # The Specification's examples under Hash
+        examples = {
+            0x00000000000000000000000000000001: ((0x100, 0x300, 0x182, 0x098), (2, 0x00)),
+            0x0123456789ABCDEF0011223344556677: ((0x247, 0x076, 0x2FA, 0x19B), (0, 0xB4)),
+        }
+        for key, (rows, select) in examples.items():
+            self.assertEqual(kvc.row_indices(key), rows, hex(key))
+            self.assertEqual(kvc.slice_and_set(key), select, hex(key))
+
+    def test_rows_are_linear(self):
+        generator = random.Random(24)
+        self.assertEqual(kvc.row_indices(0), (0, 0, 0, 0))
+        for _ in range(200):
+            first = generator.getrandbits(128)
+            second = generator.getrandbits(128)
+            combined = tuple(a ^ b for a, b in zip(kvc.row_indices(first), kvc.row_indices(second)))
+            self.assertEqual(kvc.row_indices(first ^ second), combined)
+
+    def test_low_bits_never_share_all_rows(self):
+        # Rank 32 over key bits 0 to 31, so no nonzero difference there leaves all four indices unchanged
+        basis = {}
+        for bit in range(32):
+            vector = sum(index << (10 * row) for row, index in enumerate(kvc.row_indices(1 << bit)))
+            while vector:
+                top = vector.bit_length() - 1
+                if top not in basis:
+                    basis[top] = vector
+                    break
+                vector ^= basis[top]
+        self.assertEqual(len(basis), 32)
+
+    def test_bits_ten_apart_change_a_row(self):
+        for low in range(118):
+            difference = (1 << low) | (1 << (low + 10))
+            self.assertNotEqual(kvc.row_indices(difference), (0, 0, 0, 0), low)
+
+    def test_two_bits_apart_not_promoted(self):
+        generator = random.Random(25)
+        hot_keys = [0, 1, 0x0123456789ABCDEF0011223344556677] + [generator.getrandbits(128) for _ in range(3)]
+        for hot_key in hot_keys:
+            for low in (10, 25, 50, 90):
+                model = kvc.Model()
+                model.axil_write(kvc.ADDR_PROMOTE_THRESHOLD, 50)
+                for _ in range(60):
+                    model.request(0, hot_key)
+                self.assertEqual(model.take_reports(), [(hot_key, 50)])
+                model.request(0, hot_key ^ (1 << low) ^ (1 << (low + 10)))
+                self.assertEqual(model.take_reports(), [], (hex(hot_key), low))
 
     def test_find_keys(self):
         keys, _ = kvc.find_keys(3, 200, 3)

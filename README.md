@@ -83,22 +83,24 @@ every second request needs at least 7 (pineapple-kvc Specification, Flow control
 ## Tools
 
 The project needs the installed OpenROAD flow scripts (`$FLOW_HOME`, ASAP7 platform), Yosys
-with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3, GNU make, and the
-machine's `signoff` command, which is the project's sign-off: only its SIGNOFF PASS counts.
+with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, CryptoMiniSat (Debian's
+`cryptominisat`), Python 3, GNU make, and the machine's `signoff` command, which is the project's
+sign-off: only its SIGNOFF PASS counts.
 `make model` also needs Debian's `rumur` package and gcc.
 
 ## Test command
 
     make test
 
-It runs the reference model's self-test and the case-file check, the four-state Icarus check,
-`signoff run --only lock,design,bench,coverage` at both levels and the mutants at the top, the
+It runs the reference model's self-test and the case-file check, the four-state Icarus check, the
+proof on the hash's sketch rows, `signoff run --only lock,design,bench,coverage` at both levels and
+the mutants at the top, the
 slice through placement with its views and the top's synthesis, the floorplan check on the placed
 slice, the scan shift simulation of the placed slice and its test on a broken copy, and
 `signoff run --early` at both levels. `.ci/run` installs what it needs and calls it.
 
 The test set runs in three lanes side by side (`make -j3` over one make per lane): the model,
-four-state and slice function checks; the top's function run and then the mutants; the layout
+four-state, hash proof and slice function checks; the top's function run and then the mutants; the layout
 steps in order. In a fresh clone with an empty HOME, `.ci/run` passed in 1,125 s on commit
 c435393 (run 17), beside one flow process of the top's global route. The same set run one step
 after another took 2,411 s on commit 4b7717e, beside a single-threaded flow process: the slice's
@@ -112,6 +114,7 @@ function run 363 s, the top's 394 s, the mutants 438 s, and the layout steps abo
 | `model` | the two Murphi models (outside CI, about 2 minutes) |
 | `cases` | regenerates `tests/cases` from the reference model |
 | `xcheck` | the four-state Icarus check |
+| `formal-hash` | the proof that keys which differ only in bits 31:0 never share all four sketch counters (about 20 s) |
 | `signoff-function`, `signoff-mutants` | sign-off's function checks on the RTL |
 | `formal-mutants` | unbounded proofs that the two surviving mutants are equivalent (about 20 minutes) |
 | `slice-revb`, `top-revb`, `slice-revb-check`, `top-revb-check` | revision B ECO of each level and its area and moved-cell budget check |

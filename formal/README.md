@@ -12,8 +12,11 @@ SymbiYosys run on the unchanged RTL.
 
 ## Running
 
-    sby -f -d build/formal/mutant23 formal/mutant23.sby
-    sby -f --prefix build/formal/mutant25 formal/mutant25.sby
+    cd formal
+    sby -f -d ../build/formal/mutant23 mutant23.sby
+    sby -f --prefix ../build/formal/mutant25 mutant25.sby
+
+SBY takes the file list relative to the folder it runs in, so the proofs run from `formal/`.
 
 Each command exits with 0 only on PASS. A failed, undecided or timed-out proof is not a pass.
 
@@ -79,3 +82,21 @@ Both tasks use k-induction with yices at a depth of 4 steps (two core cycles).
 | 25, slice | k-induction, yices | PASS | 1,151 s |
 
 Nearly all of the time goes to the induction step of the slice task.
+
+## Sketch rows of the hash
+
+`kvc_hash_formal` holds two copies of `kvc_hash`, on a free key and on that key XORed with a free
+nonzero difference in its low 32 bits, and asserts that some row index differs. So no two keys
+that differ only in bits 31:0 share all four sketch counters. `make formal-hash` runs
+`scripts/prove_hash_rows.sh`, which has Yosys write the miter as CNF and CryptoMiniSat decide it.
+The row hash is a set of parity trees, which CDCL solvers alone do not settle. SymbiYosys in mode
+prove, with yices and with `abc pdr`, was still undecided after 600 s on this miter. CryptoMiniSat
+finds the parity constraints in the CNF and solves them by Gaussian elimination.
+
+The script also proves the property false for 64-bit differences, since 40 index bits cannot
+separate 2^64 of them, which shows that the miter can fail.
+
+| proof | solver | result | run time |
+|---|---|---|---|
+| 32-bit differences | CryptoMiniSat 5 | UNSAT, so the property holds | 7 to 10 s |
+| 64-bit differences | CryptoMiniSat 5 | SAT, as it must be | 7 to 10 s |
