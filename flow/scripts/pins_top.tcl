@@ -36,14 +36,25 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
 }
 
 # Requests, AXI4-Lite, clocks, resets and scan inputs, west
+# Left to itself, the pin placer put 460 of the 630 west pins and all the request registers
+# in the band's north half, where global route then overflowed (run 21). The AXI4-Lite port
+# and the upper half of the write data go to the south half.
+set middle [expr {($band_bottom + $band_top) / 2.0}]
+set west_south {}
 set west {}
 foreach port [get_ports {core_clk core_rst_n axil_aclk axil_aresetn req_* axil_* scan_en scan_in*}] {
   set name [get_full_name $port]
-  if {![regexp {^scan_in\[(\d+)\]$} $name -> index] || $index ni $own} {
+  if {[regexp {^scan_in\[(\d+)\]$} $name -> index] && $index in $own} {
+    continue
+  }
+  if {[string match axil_* $name] || ([regexp {^req_wdata\[(\d+)\]$} $name -> bit] && $bit >= 128)} {
+    lappend west_south $name
+  } else {
     lappend west $name
   }
 }
-set_io_pin_constraint -region left:$band -pin_names $west
+set_io_pin_constraint -region left:[format "%.3f-%.3f" [expr {$band_bottom + 1.0}] $middle] -pin_names $west_south
+set_io_pin_constraint -region left:[format "%.3f-%.3f" $middle [expr {$band_top - 1.0}]] -pin_names $west
 
 # Responses, promotion reports and scan outputs, east
 set east {}
