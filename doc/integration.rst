@@ -152,8 +152,9 @@ written from the routed slice with the flow's extracted parasitics. Each corner 
 written in its own session, because with several corners loaded every view would take the slow
 clock-to-output. The views are written from the slice's constraints without port drivers, since the model
 would otherwise count the driver into every arc. The view carries the slice's clock insertion as its clock
-tree path, which the top's clock tree balances against. Run 10's top was started from views of the globally routed slice, whose clock reaches its flip-flops 6 to
-13 ps later than the routed slice's; since run 13 the top is laid out from the routed slice's own views. The
+tree path, which the top's clock tree balances against. The top's layout starts from the views of the globally
+routed slice (``KVC_SLICE_VIEWS_FROM=grt``), so that it runs beside the slice's detailed route. Their clock tree
+path is 290.8 to 339.4 ps at SS, about 9 ps later than the routed slice's 281.1 to 332.0 ps (tree stages of runs 21 and 20). The
 top's hold ECO, finish and views read the routed slice's views. The top's slack leaves out the paths
 inside the slices, and flat timing (``scripts/flat_timing.sh``) covers them, with both netlists and each
 copy's SPEF, in modes func and shift, for each revision with its own constraints.

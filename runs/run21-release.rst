@@ -1,0 +1,99 @@
+Run 21, release run 3: independent sketch rows, the slice rebuilt on a new machine
+================================================================================
+
+Issue 24 asks for sketch rows that are hashed independently, for the project's own checks on
+revision B, and for both levels and both revisions laid out and signed off again. The machine
+that ran run 20 was replaced between sessions, so its build folder was gone and every stage
+started from an empty folder: a fresh clone in ``/var/cache/kvc/release/main`` with its own
+build folder, at the pinned thread counts (eight at the slice, twelve at the top, four for
+revision B).
+
+How it ran
+----------
+
+* 14:09 UTC on 2026-12-26: the slice through global route on a clone of 32234ea, then its
+  views from the globally routed slice (``KVC_SLICE_VIEWS_FROM=grt slice-views``) and
+  ``make slice-views``. The slice's RTL and scripts did not change in this run, so every later
+  commit left its stage hashes as they were.
+* The top was started from the globally routed slice's views (``make KVC_SLICE_VIEWS_FROM=grt
+  top-views``), so that its layout could run beside the slice's detailed route and ECO. From
+  its ECO on the top is timed with the routed slice's views, as before.
+* The top's layout was started four times, each time from the commit named below; the first
+  three were stopped.
+
+The hash
+--------
+
+The rows were ``fold10(rotl(key, R[r]))``, which for most key bits are bit permutations of one
+another. ``scripts/gen_hash_masks.py`` writes each index bit as the parity of the key under a
+mask, checks the masks, and writes them into the RTL, the testbench package, the model and the
+specification. On the rotate-and-fold hash its checks fail
+(``tests/cases/hash_rotate_fold_masks.txt``)::
+
+    FAIL  row and select bits have rank 39, not 50
+    FAIL  row bits over key bits 0 to 31 have rank 15, not 32
+    FAIL  944 differences of one or two key bits share two or more rows, first key bits [0, 10] in rows [0, 1, 2]
+
+=========  ==========================================  =============  ========================
+commit     row hash                                    mask ones      top's global route
+=========  ==========================================  =============  ========================
+f47046b    dense masks from SHA-256, at the port       2,529          stopped at iteration 32
+36aee46    distinct columns of weight 3 at most,       1,276          not reached (the port
+           from the head key in cycle 1                               copy kept the row trees)
+a2ddc07    the same, each copy builds only its half    1,276          stopped at iteration 57
+aeb30d7    the same, west pins split between the       1,276          no overflow after the
+           band's halves                                              first extra iterations
+=========  ==========================================  =============  ========================
+
+With dense masks, each key bit fed about twenty parity trees. Each row now gives the 128 key
+bits 128 distinct nonzero columns (all 55 of weight one and two, and 73 of weight three, picked
+and ordered by SHA-256 of a fixed text), so keys one or two bits apart never share a counter of
+any row, and three-bit differences share two rows 11 times and three rows never (dense masks:
+3 and 0). The row indices are now hashed from the head register's key in cycle 1, as the
+pipeline plan has it, and the port keeps only the slice and set fold.
+
+The top's global route did not converge with the first or the third netlist. The violations
+in the congestion report at iterations 5 to 55 of the third were 532, 433, 560, 460, 4,346,
+3,948, 377, 1,198, 787, 656 and 932, all at x under 60 um and y 140 to 220 um. The hash's own
+nets were not among the congested ones. The request bus was (``req_wdata`` 1,956 entries,
+``req_key`` 787, and their buffers). The placed database showed why: the pin placer had put 460
+of the 630 west pins, and with them the skid buffer, the dispatch registers and the row hash,
+into the band's north half (y 136 to 168 um, x 0 to 50 um, placement density up to 92%), and the
+south half held only the AXI4-Lite pins and scan inputs (170 pins). Commit aeb30d7 puts the
+AXI4-Lite port and write-data bits 255:128 on the south half.
+
+The slice
+---------
+
+=====================  ========  ===============================================================
+stage                  time (s)  note
+=====================  ========  ===============================================================
+synthesis              38
+floorplan              71
+placement              206
+clock tree             128       ``4_1_cts.odb`` 9f6d328fb6, as in run 20
+global route           268
+detailed route         3,850     10,791, 1,826, 1,462, ..., 6, 0 violations, as in run 20
+ECO                    3,136     the same figures as run 20 (below)
+finish                 132
+views                  65
+=====================  ========  ===============================================================
+
+The ECO read slow setup +35.7 ps and hold +24.9 ps, fast hold +3.0 ps, with 131 endpoints under
+8 ps, and took two transition drivers, all as in run 20. ``scripts/check_targets.sh`` on the
+rebuilt slice with its final SPEF, with the hold-buffer count of commit 62ca72e:
+
+::
+
+    PASS  hold-buffer area    4.30% (2641 buffers, 161.2 of 3746.7 um2), limit 10%
+    INFO  hold buffers by source  2639 from the flow's hold repair (161.0 um2), 0 ECO hold cells (0.0 um2),
+                              2 ECO transition buffers (0.2 um2), 0 other ECO buffers (0.0 um2)
+    PASS  SLVT cells          8.80% (1864 of 21186 cells), limit 35%
+    FAIL  core_clk skew (slow)  44.2 ps (u_wbuf/g_slot[5].value[121]$_DFF_P_/CLK to u_wbuf/g_slot[2].version[9]$_DFF_P_/CLK) over 5876 flip-flops and 8 SRAM clock pins, budget 40 ps
+    PASS  core_clk skew (fast)  34.1 ps
+
+Tests
+-----
+
+``.ci/run`` on a fresh clone of 3a921db with an empty HOME and four sign-off jobs, at low
+priority beside the layout runs: passed in 905 s.
