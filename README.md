@@ -8,20 +8,19 @@ two `fakeram7_256x32` each) under `kvc_top` (eight `fakeregfile_128x64` for the 
 
 ![kvc_slice after routing](doc/images/kvc_slice_routed.png)
 
-**Status: `kvc_slice` revision A signed off from a clean checkout (run 20, SIGNOFF PASS);
-`kvc_slice` revision B signed off from the same clean checkout (run 20, SIGNOFF PASS: setup
-+0.0320 ns, hold +0.0022 ns at FF with 10 ps uncertainty, no pin over 120 ps, 1.29% of cell area
-added, 0.04% of cells moved); `kvc_top` not signed off, and its revision B not run.** Run 20 (`runs/run20-release.rst`)
-is `make signoff` on a fresh clone with an empty build folder. It rebuilt the slice from its
-committed files, and that slice passes its whole sign-off run with setup +0.0438 ns at SS, hold
-+0.0063 ns at FF, no transition or capacitance miss, DRC 0 and 0.66% IR drop; its own skew budget
-is still missed at SS (44.2 ps against 40 ps). The same run is building the top on that slice's
-views (at landing in detailed routing; its post-route ECO now has a setup step, commit b1f9186). The top's last sign-off run is run 15's, on a layout that make no longer builds, which read OPEN
-on IR drop alone (2.27%/2.46% against 2.0%). Since then the top has had a new grid (M7 every
-2.7 um, run 16), a new register-file row, and a new clock tree (runs 17 and 18), and run 19 routed
-it to 0 violations with routed hold -22.5 ps at FF before its ECO and core_clk skew 139.7 ps
-against the plan's 50 ps (flow extraction). Every open item is in `signoff/pending`. RTL freeze is
-declared at commit 5fb3a94, with one later change to the slice's checks (see `doc/spec.rst`, RTL
+**Status: `kvc_slice` revision A signed off again from a clean checkout on a new machine (run 21,
+SIGNOFF PASS, the same layout and figures as run 20); `kvc_slice` revision B rebuilt in the same
+run (in progress at landing); `kvc_top` not signed off, and its revision B not run.** Issue 24
+replaced the sketch's row hash: each row index bit is now the parity of the key under its own
+mask, every row gives each key bit a distinct column, and the rows are hashed from the head key
+in cycle 1 (`doc/spec.rst`, Hash). The top is laid out again for it in run 21
+(`runs/run21-release.rst`), which is `make KVC_SLICE_VIEWS_FROM=grt signoff` on a fresh clone: the
+top's layout starts from the globally routed slice's views, so that it runs beside the slice's
+detailed route. With the west pins split between the band's two halves, its global route
+reached no overflow; at landing it was in detailed routing. The top's last sign-off run is run
+15's, on a layout that make no longer builds, which read OPEN on IR drop alone (2.27%/2.46%
+against 2.0%). Every open item is in `signoff/pending`. RTL freeze is declared at commit
+5fb3a94, with two later changes, the last of them the hash at commit a2ddc07 (see `doc/spec.rst`, RTL
 freeze).
 
 ## Targets and results
@@ -30,24 +29,25 @@ freeze).
 |---|---|---|---|
 | sustained lookups | at least 900 M/s | 900.1 M/s | sign-off `bench`, `+test=workload` |
 | read-hit latency | at most 13 cycles | 10 cycles | same run |
-| coverage | 90% of lines and branches | passes at both levels | sign-off `coverage`, commit 5fb3a94 |
-| mutants (top bench) | 26 of 30, 14 of 20 in control logic | 28 of 30; survivors 23 and 25 proven equivalent (`make formal-mutants`, run 12) | sign-off `mutants`, commit 5fb3a94 |
-| slice setup WNS, SS | 0 | +0.0438 ns (func), +5.616 ns (shift) | run 20 (clean checkout), commit 309c6a7, `runs/signoff.csv`, `runs/run20-release.rst` |
-| slice hold WNS, FF | 0 | +0.0063 ns (+0.0264 ns at SS, +0.0151 ns at TT); 54 cells moved to a slower threshold voltage, no delay cell | run 20 |
-| slice DRC, router violations | none | 0 and 0 | run 20 |
-| slice IR drop | at most 1.0% | 0.66% (4.61 mV) | run 20 |
-| slice slew | at most 0.15 ns | no pin over, in func and shift at SS, TT and FF (worst 0.1493 ns at SS) | run 20, sign-off `electrical` |
-| slice clock skew | at most 40 ps at SS over flip-flops and SRAM clock pins | 44.2 ps at SS, 34.1 ps at FF (open); sign-off's skew 0.042 ns | run 20, `scripts/check_targets.sh` |
-| slice die, cell area | die at most 15,300 um2 | 15,227.6 um2, cells 3,746.7 um2 | run 20 |
-| slice power, workload | | 48.55 mW | run 20 |
-| slice cells | about 15,000, corrected from 24,000 | 15,078 synthesized, 21,186 placed and routed | run 20, sign-off `size` and `placement` |
-| top cells (own logic) | about 41,000, corrected from the first plan of 16,000 at first synthesis; sign-off bar 48,000 | 40,962 at synthesis (run 2), 38,816 in the final netlist | run 11, sign-off `size` |
-| slice utilization | 56% | 55.90% scan netlist | run 20, `scripts/check_targets.sh` |
-| hold buffers | at most 10% of cell area | slice 4.30% (2,639 cells, 161.0 um2, run 20); top 6.88% (9,917 cells), 5.46% with the four slices (run 14) | `scripts/check_targets.sh` |
-| SLVT cells | at most 35% | slice 8.80% (run 20); top 9.84%, 9.13% with the four slices (run 14) | `scripts/check_targets.sh` |
+| coverage | 90% of lines and branches | 100% of lines and branches at both levels (734 and 272 at the top, 248 and 69 at the slice) | sign-off `coverage`, commit 3a921db |
+| sketch rows | keys that differ in two bits, or only in bits 31:0, never share all four counters | no key difference of one or two bits zeroes any row; bits 31:0 proven (`make formal-hash`, CryptoMiniSat); the testbench's `hash_rows` case reports no key C two bits from a hot key | commit 3a921db, `doc/spec.rst` (Hash) |
+| mutants (top bench) | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 in control logic; survivors 23 and 25 proven equivalent (`make formal-mutants`, run 12; mutant 25's top task again on a2ddc07) | sign-off `mutants`, commit 3a921db |
+| slice setup WNS, SS | 0 | +0.0438 ns (func), +5.616 ns (shift) | run 21 (clean checkout on a new machine, the slice's stages as at commit 309c6a7), `runs/signoff.csv`, `runs/run21-release.rst`; run 20 gave the same layout and figures |
+| slice hold WNS, FF | 0 | +0.0063 ns (+0.0264 ns at SS, +0.0151 ns at TT); 54 cells moved to a slower threshold voltage, no delay cell | run 21 |
+| slice DRC, router violations | none | 0 and 0 | run 21 |
+| slice IR drop | at most 1.0% | 0.66% (4.61 mV) | run 21 |
+| slice slew | at most 0.15 ns | no pin over, in func and shift at SS, TT and FF (worst 0.1493 ns at SS) | run 21, sign-off `electrical` |
+| slice clock skew | at most 40 ps at SS over flip-flops and SRAM clock pins | 44.2 ps at SS, 34.1 ps at FF (open); sign-off's skew 0.042 ns | run 21, `scripts/check_targets.sh` |
+| slice die, cell area | die at most 15,300 um2 | 15,227.6 um2, cells 3,746.7 um2 | run 21 |
+| slice power, workload | | 48.55 mW | run 21 |
+| slice cells | about 15,000, corrected from 24,000 | 15,078 synthesized, 21,186 placed and routed | run 21, sign-off `size` and `placement` |
+| top cells (own logic) | about 41,000, corrected from the first plan of 16,000 at first synthesis; sign-off bar 48,000 | 39,433 at synthesis with the new hash, the four slice and eight register-file instances included (Yosys); 40,962 at synthesis (run 2), 38,816 in run 11's final netlist (sign-off `size`) | run 21, synthesis report |
+| slice utilization | 56% | 55.90% scan netlist | run 21, `scripts/check_targets.sh` |
+| hold buffers | at most 10% of cell area | slice 4.30% (2,641 cells, 161.2 um2: 2,639 from hold repair and 2 transition buffers of the ECO, run 21); top: not measured on run 21's layout (run 14's 6.88% counted the flow's hold repair only, without the ECO's delay cells) | `scripts/check_targets.sh` |
+| SLVT cells | at most 35% | slice 8.80% (run 21); top: not measured on run 21's layout (run 14: 9.84%, 9.13% with the four slices) | `scripts/check_targets.sh` |
 | channel between slices | at most 10 um | 5.02 um | run 11, `scripts/check_floorplan.sh` on the routed top |
 | scan chains | at most 400, within 10% | 96 at the top, 358 to 368 flip-flops (1.028), one lock-up latch; 96 of 96 shift in the routed top | run 11, `scripts/scan_shift.sh` |
-| top global route | no overflow | run 18, attempt 3: 0 after the repairs and a whole-design route in its own process (688,697 um); setup +13.5 ps, hold -22.8 ps on 155 endpoints, no clock pin over 150 ps and 4 signal pins (two output ports and their buffers, up to 167 ps) after transition repair on that route (GR estimate); run 17: incremental route after the hold repair unsettled; run 16: routed hold -32.0 ps at FF and setup -9.4 ps at SS (flow extraction, open) | run 18, commit 5ec97a9, `runs/run18-top.rst` |
+| top global route | no overflow | run 21: 0 after the first route's extra iterations (690,099 um) and 0 in the whole-design route after the repairs (693,316 um); setup -22.2 ps (TNS -300.8 ps) and hold -15.5 ps in that route's estimate, 49 transition violators taken by 56 buffers | run 21, commit aeb30d7, `runs/run21-release.rst` |
 | top setup WNS, SS | 0 | +0.022 ns (func), +4.578 ns (shift) at SS; met at TT and FF | run 15, commit a81c939, `runs/run15-top-eco.rst` |
 | top hold WNS | 0 | +0.0033 ns at SS, +0.0020 ns at FF; 459 threshold-voltage swaps and 290 delay cells by the ECO | run 15 |
 | flat timing, both netlists | 0 | setup -0.008 ns at SS on one scan output (scan_out[2] from u_slice_nw, open); hold +0.003 ns at SS, +0.001 ns at FF | run 15, `scripts/flat_timing.sh` |
@@ -58,7 +58,7 @@ freeze).
 | top IR drop | at most 2.0% | 2.27% on VDD, 2.46% on VSS on run 14's grid (open); 1.65% in a what-if with M7 every 2.7 um, which the flow now builds | run 15, `runs/run15-top-grid.rst` |
 | top DRC | none | 0 in the judged rules, deck on 174 of the die's 868 windows | run 15 |
 
-Slice clock figures (run 20, final SPEF, `scripts/check_targets.sh`): insertion 0.363 ns at the mean at
+Slice clock figures (run 21, final SPEF, `scripts/check_targets.sh`): insertion 0.363 ns at the mean at
 SS (0.217 ns at FF), skew 44.2 ps at SS and 34.1 ps at FF. At the top, the axil_aclk tree's mean is within 5 ps of core_clk's at SS and
 14 ps at FF (run 10, tree stage). The slice's write buffer has 8 entries. The credit loop at a SET
 every second request needs at least 7 (pineapple-kvc Specification, Flow control and credits), and
@@ -101,8 +101,8 @@ slice, the scan shift simulation of the placed slice and its test on a broken co
 
 The test set runs in three lanes side by side (`make -j3` over one make per lane): the model,
 four-state, hash proof and slice function checks; the top's function run and then the mutants; the layout
-steps in order. In a fresh clone with an empty HOME, `.ci/run` passed in 1,125 s on commit
-c435393 (run 17), beside one flow process of the top's global route. The same set run one step
+steps in order. In a fresh clone with an empty HOME, `.ci/run` passed in 905 s on commit
+3a921db (run 21), with four sign-off jobs and beside the release run's layout stages. The same set run one step
 after another took 2,411 s on commit 4b7717e, beside a single-threaded flow process: the slice's
 function run 363 s, the top's 394 s, the mutants 438 s, and the layout steps about 20 minutes.
 
