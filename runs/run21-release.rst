@@ -97,3 +97,72 @@ Tests
 
 ``.ci/run`` on a fresh clone of 3a921db with an empty HOME and four sign-off jobs, at low
 priority beside the layout runs: passed in 905 s.
+
+The slice's sign-off, ``signoff run signoff/kvc_slice.toml --record`` (506 s): **SIGNOFF PASS**,
+27 checks passed; ``lock``, ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and
+``record`` not applicable (the clone has no locked limits beside it; ``signoff lock`` in the
+working checkout read LOCK PASS). Every slack, IR, clock and electrical item reads as in run 20:
+setup +0.0438 ns in func at SS, hold +0.0264 ns at SS and +0.0063 ns at FF, IR drop 0.66%, DRC
+0. Excerpt: ``runs/excerpts/kvc_slice_signoff_run21.txt``. ``scripts/scan_shift.sh`` on the
+routed slice: 16 of 16 chains shift, 0 faults (130 s).
+
+Revision B of the slice
+-----------------------
+
+``make KVC_REVA_STAGES=0 slice-revb-views`` from the slice's sign-off parasitics, four threads
+beside the top's layout: 5,245 s. The ECO's figures are run 20's (revision A under revision
+B's constraints at slow setup +43.8 ps, hold +19.1 ps, fast hold +0.3 ps and 229 pins over
+120 ps; 504 cells added, 12 resized, 8 moved). The router took the 916 nets in seven passes
+(4,462, 783, 739, 57, 16, 12, 0), where run 20's took six (4,462, 783, 739, 16, 12, 0) at the
+same thread count. Its sign-off, ``signoff run signoff/kvc_slice_revb.toml --record`` (956 s):
+**SIGNOFF PASS**, 28 checks passed, with run 20's slack, IR, clock and electrical items (setup
++0.0320 ns at SS, hold +0.0215 ns at SS and +0.0022 ns at FF, no pin over 120 ps). Excerpt:
+``runs/excerpts/kvc_slice_revb_signoff_run21.txt``.
+
+The project's own checks on revision B, which ``make signoff-own`` did not run before commit
+62ca72e:
+
+=====================================  =================================================================
+check                                  revision B of the slice, run 21
+=====================================  =================================================================
+``make slice-revb-check``              PASS: 1.29% area added, 0.04% of cells moved, 8 macros in place
+hold-buffer area                       PASS 5.52% (3,145 cells, 209.4 of 3,795.0 um2): 2,639 from the
+                                       flow's hold repair, 199 ECO hold cells, 3 ECO transition buffers,
+                                       304 other buffers of the ECO's repairs
+SLVT cells                             PASS 8.70% (1,886 of 21,690)
+core_clk skew                          FAIL 45.0 ps at SS (budget 40 ps), PASS 34.6 ps at FF
+scan shift                             PASS, 16 of 16 chains (113 s)
+=====================================  =================================================================
+
+The skew miss is revision A's (44.2 ps, ``slice_skew_budget``), which the ECO does not touch.
+Flat timing of either revision needs the routed top.
+
+The top
+-------
+
+``make KVC_SLICE_VIEWS_FROM=grt top-views`` on aeb30d7:
+
+=====================  ========  ===============================================================
+stage                  time (s)  note
+=====================  ========  ===============================================================
+synthesis              87        39,433 cells with the slice and register-file instances; row
+                                 hash 768 cells, slice and set fold 159
+floorplan              137       305.586 x 271.35 um, band 103.14 to 168.21 um
+placement              807       worst setup +72.3 ps (ideal clocks)
+clock tree             1,036     core_clk 641.3 to 783.1 ps at SS over 11,249 sinks (the
+                                 slices' flip-flops counted at 290.8 to 339.4 ps, their
+                                 globally routed views); axil_aclk to 748.4 ps with 32 buffers;
+                                 812 hold cells moved onto their endpoints
+global route           1,430     first route 690,099 um with no overflow; repairs: 77
+                                 transition buffers, setup to +11.6 ps, 94 hold buffers (hold
+                                 -16.5 ps before); the whole design routed again in its own
+                                 process, 693,316 um, no overflow; 49 transition violators
+                                 taken by 56 buffers; then setup -22.2 ps (TNS -300.8 ps) and
+                                 hold -15.5 ps in that process's estimate
+detailed route         running   29,213 violations after the first pass, 7,137 after the second
+                                 (run 20: 26,308 and 4,562)
+=====================  ========  ===============================================================
+
+Detailed routing was started at -22.2 ps in the incremental route's estimate. Run 20's stage
+estimate had read -20.2 ps and a fresh global route of the same database -2.5 ps, and the ECO's
+setup step (commit b1f9186) takes endpoints under 5 ps by threshold-voltage swaps.
