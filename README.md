@@ -9,8 +9,8 @@ two `fakeram7_256x32` each) under `kvc_top` (eight `fakeregfile_128x64` for the 
 ![kvc_slice after routing](doc/images/kvc_slice_routed.png)
 
 **Status: `kvc_slice` revision A signed off again from a clean checkout on a new machine (run 21,
-SIGNOFF PASS, the same layout and figures as run 20); `kvc_slice` revision B rebuilt in the same
-run (in progress at landing); `kvc_top` not signed off, and its revision B not run.** Issue 24
+SIGNOFF PASS, the same layout and figures as run 20); `kvc_slice` revision B rebuilt and signed off in the
+same run (SIGNOFF PASS, run 20's figures); `kvc_top` not signed off, and its revision B not run.** Issue 24
 replaced the sketch's row hash: each row index bit is now the parity of the key under its own
 mask, every row gives each key bit a distinct column, and the rows are hashed from the head key
 in cycle 1 (`doc/spec.rst`, Hash). The top is laid out again for it in run 21
@@ -37,14 +37,14 @@ freeze).
 | slice DRC, router violations | none | 0 and 0 | run 21 |
 | slice IR drop | at most 1.0% | 0.66% (4.61 mV) | run 21 |
 | slice slew | at most 0.15 ns | no pin over, in func and shift at SS, TT and FF (worst 0.1493 ns at SS) | run 21, sign-off `electrical` |
-| slice clock skew | at most 40 ps at SS over flip-flops and SRAM clock pins | 44.2 ps at SS, 34.1 ps at FF (open); sign-off's skew 0.042 ns | run 21, `scripts/check_targets.sh` |
+| slice clock skew | at most 40 ps at SS over flip-flops and SRAM clock pins | 44.2 ps at SS, 34.1 ps at FF (open); revision B 45.0 ps at SS, 34.6 ps at FF (open); sign-off's skew 0.042 ns | run 21, `scripts/check_targets.sh` |
 | slice die, cell area | die at most 15,300 um2 | 15,227.6 um2, cells 3,746.7 um2 | run 21 |
 | slice power, workload | | 48.55 mW | run 21 |
 | slice cells | about 15,000, corrected from 24,000 | 15,078 synthesized, 21,186 placed and routed | run 21, sign-off `size` and `placement` |
 | top cells (own logic) | about 41,000, corrected from the first plan of 16,000 at first synthesis; sign-off bar 48,000 | 39,433 at synthesis with the new hash, the four slice and eight register-file instances included (Yosys); 40,962 at synthesis (run 2), 38,816 in run 11's final netlist (sign-off `size`) | run 21, synthesis report |
 | slice utilization | 56% | 55.90% scan netlist | run 21, `scripts/check_targets.sh` |
-| hold buffers | at most 10% of cell area | slice 4.30% (2,641 cells, 161.2 um2: 2,639 from hold repair and 2 transition buffers of the ECO, run 21); top: not measured on run 21's layout (run 14's 6.88% counted the flow's hold repair only, without the ECO's delay cells) | `scripts/check_targets.sh` |
-| SLVT cells | at most 35% | slice 8.80% (run 21); top: not measured on run 21's layout (run 14: 9.84%, 9.13% with the four slices) | `scripts/check_targets.sh` |
+| hold buffers | at most 10% of cell area | slice 4.30% (2,641 cells, 161.2 um2: 2,639 from hold repair and 2 transition buffers of the ECO, run 21), its revision B 5.52% (3,145 cells with every cell its ECO added, run 21); top: not measured on run 21's layout (run 14's 6.88% counted the flow's hold repair only, without the ECO's delay cells) | `scripts/check_targets.sh` |
+| SLVT cells | at most 35% | slice 8.80%, its revision B 8.70% (run 21); top: not measured on run 21's layout (run 14: 9.84%, 9.13% with the four slices) | `scripts/check_targets.sh` |
 | channel between slices | at most 10 um | 5.02 um | run 11, `scripts/check_floorplan.sh` on the routed top |
 | scan chains | at most 400, within 10% | 96 at the top, 358 to 368 flip-flops (1.028), one lock-up latch; 96 of 96 shift in the routed top | run 11, `scripts/scan_shift.sh` |
 | top global route | no overflow | run 21: 0 after the first route's extra iterations (690,099 um) and 0 in the whole-design route after the repairs (693,316 um); setup -22.2 ps (TNS -300.8 ps) and hold -15.5 ps in that route's estimate, 49 transition violators taken by 56 buffers | run 21, commit aeb30d7, `runs/run21-release.rst` |
@@ -53,7 +53,7 @@ freeze).
 | flat timing, both netlists | 0 | setup -0.008 ns at SS on one scan output (scan_out[2] from u_slice_nw, open); hold +0.003 ns at SS, +0.001 ns at FF | run 15, `scripts/flat_timing.sh` |
 | top clock skew | at most 50 ps at SS, slices at their own insertion | 156.4 ps at SS, 80.1 ps at FF (open, run 11: 216 ps); sign-off's clock checks pass | run 15, `scripts/check_targets.sh` |
 | top detailed route | no violation | router 0 (ECO reroute of 7,350 nets in 3 h 11 min); sign-off routing and DRC clean | run 15 |
-| slice revision B | setup not negative in every mode, hold with 10 ps uncertainty, transition at most 120 ps, at most 4% area added and 5% of cells moved | SIGNOFF PASS (28 passed): setup +0.0320 ns (func) and +5.617 ns (shift) at SS; hold +0.0215 ns at SS, +0.0022 ns at FF; no pin over 120 ps (worst 0.119 ns); 504 cells added, 12 resized, 8 moved (0.04%), 48.32 um2 (1.29%); DRC 0 | run 20 (clean checkout), commit 309c6a7, `runs/run20-release.rst` |
+| slice revision B | setup not negative in every mode, hold with 10 ps uncertainty, transition at most 120 ps, at most 4% area added and 5% of cells moved | SIGNOFF PASS (28 passed): setup +0.0320 ns (func) and +5.617 ns (shift) at SS; hold +0.0215 ns at SS, +0.0022 ns at FF; no pin over 120 ps (worst 0.119 ns); 504 cells added, 12 resized, 8 moved (0.04%), 48.32 um2 (1.29%); DRC 0 | run 21 (clean checkout on a new machine), `runs/run21-release.rst`; run 20 gave the same figures |
 | top power, workload | | 271.2 mW, each slice at its own run's power | run 15 |
 | top IR drop | at most 2.0% | 2.27% on VDD, 2.46% on VSS on run 14's grid (open); 1.65% in a what-if with M7 every 2.7 um, which the flow now builds | run 15, `runs/run15-top-grid.rst` |
 | top DRC | none | 0 in the judged rules, deck on 174 of the die's 868 windows | run 15 |
