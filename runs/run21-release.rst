@@ -166,3 +166,16 @@ detailed route         running   29,213 violations after the first pass, 7,137 a
 Detailed routing was started at -22.2 ps in the incremental route's estimate. Run 20's stage
 estimate had read -20.2 ps and a fresh global route of the same database -2.5 ps, and the ECO's
 setup step (commit b1f9186) takes endpoints under 5 ps by threshold-voltage swaps.
+
+The top's placement density after the pin split is ``doc/images/kvc_top_density.png``
+(``scripts/layout_image.py --density`` on ``3_place.odb``). The band's west strip is still
+fullest at its north end (up to 93% in a 2 um bin), but the request registers now reach down to
+y = 120 um.
+
+A scratch process (``/var/cache/kvc/probe21g``, two threads, lowest priority) loaded the global
+route stage's database with the routed slice's views, which the ECO will read, and ran pin access
+and a fresh global route with the stage's settings: setup -14.1 ps (TNS -113.7 ps) and hold
+-16.8 ps. Of the 16 core_clk endpoints under zero, 15 are enables of the promotion unit's clock
+gates (``u_promote/g_recent[*].u_gate`` and ``g_store[*].u_gate``, -14.1 to -2.6 ps), the class
+that run 20's probe also found (-2.5 ps there), and one is the skid buffer's head set index
+(``u_req_in/head_set[7]``, -3.8 ps), behind the slice and set fold at the port.
