@@ -187,3 +187,13 @@ Faults found in the project's own work, from the model check onward, are listed 
        new or held. A copy with the S0 miss removed now fails ``+test=cases`` (it returned the older
        version).
      - ``+test=cases``, p3_get_behind_set
+   * - P4
+     - The four sketch rows were rotations of one fold, so for most key bits they were the same ten index bits
+       in another order. After 60 GETs of a key H at a threshold of 50, a first GET of
+       C = H xor (1 << 10) xor (1 << 20) missed and was reported with estimate 61, since C shared all four
+       counters with H.
+     - high
+     - Each row index bit is the parity of the key under its own mask, and every row gives each key bit a
+       distinct column, so keys one or two bits apart never share a row's counter (Specification, Hash).
+     - ``+test=hash_rows`` (also run in ``+test=cases``), ``make formal-hash`` for keys that differ only in
+       bits 31:0
