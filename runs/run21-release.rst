@@ -159,8 +159,8 @@ global route           1,430     first route 690,099 um with no overflow; repair
                                  process, 693,316 um, no overflow; 49 transition violators
                                  taken by 56 buffers; then setup -22.2 ps (TNS -300.8 ps) and
                                  hold -15.5 ps in that process's estimate
-detailed route         running   29,213 violations after the first pass, 7,137 after the second
-                                 (run 20: 26,308 and 4,562)
+detailed route         running   violations after each pass: 29,213, 7,137, 5,854, 2,017, 1,770
+                                 (run 20: 26,308, 4,562, 3,538, 174; run 19 went on to 0 in six)
 =====================  ========  ===============================================================
 
 Detailed routing was started at -22.2 ps in the incremental route's estimate. Run 20's stage
@@ -179,3 +179,16 @@ and a fresh global route with the stage's settings: setup -14.1 ps (TNS -113.7 p
 gates (``u_promote/g_recent[*].u_gate`` and ``g_store[*].u_gate``, -14.1 to -2.6 ps), the class
 that run 20's probe also found (-2.5 ps there), and one is the skid buffer's head set index
 (``u_req_in/head_set[7]``, -3.8 ps), behind the slice and set fold at the port.
+
+The router converges more slowly than in runs 19 and 20: its fourth pass left 2,017 violations
+where theirs left 174 and 167. Where they lie was not read, since the stage writes its marker
+report at the end.
+
+What is still running
+---------------------
+
+At landing the top's detailed route was in its sixth pass. The top's ECO, finish, views and
+sign-off, its revision B, the hand-off, ``make signoff-own`` with its new revision B steps and
+flat timing, and the last ``make KVC_SLICE_VIEWS_FROM=grt signoff`` over the finished build
+folder have not run. The build folder keeps every finished stage, and each stage resumes by the
+content hash of its inputs.
