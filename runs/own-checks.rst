@@ -25,9 +25,16 @@ check                           bad input                                       
 ``scripts/ir_segments.py``      current file cut inside a line (run 15)               ``5 fields, the header has 7``, exit 2
 ``scripts/ir_segments.py``      voltage file without its Voltage column (run 15)      ``missing column(s) Voltage``, exit 2
 ``scripts/ir_segments.py``      current file missing (run 15)                         ``VDD.current.csv: no such file``, exit 2
+``scripts/gen_hash_masks.py``   the rotate-and-fold rows                              three ``FAIL`` lines (rank 39 of 50, rank 15 of 32, 944
+                                (``tests/cases/hash_rotate_fold_masks.txt``)          differences sharing two rows), exit 1
+``scripts/prove_hash_rows.sh``  ``rtl/kvc_hash.sv`` of commit 32234ea                 ``HASH ROWS FAIL: 32-bit differences: SATISFIABLE``
+``+test=hash_rows`` (bench)     the hash and row function of commit 32234ea           ``BENCH FAIL``, key C reported with estimate 61
+``scripts/check_targets.sh``    old count on a placed slice with ECO-named cells      ``read '1', expected '4'`` (``tests/test_check_targets.sh``)
+``scripts/flat_timing.sh``      missing and unreadable files, bad options             each exits 1 (``tests/test_flat_timing.sh``, no build)
 ==============================  ====================================================  ==========================================================
 
 The first two are repeated by ``tests/test_scan_shift.sh`` and ``tests/test_check_targets.sh``,
 and ``make test`` runs the scan shift test. ``scripts/flat_timing.sh`` was only run with
 estimated parasitics on placed databases, and its failure on a missing SPEF was seen. It has since run on
-the routed levels (runs 14 and 15).
+the routed levels (runs 14 and 15). Its revision and mode options (commit 62ca72e) ran on a
+stand-in top of four placed slices only, not yet on routed databases.
