@@ -46,6 +46,11 @@
 | 19 | ca7bde1 (clean checkout) | both | `make signoff` from a clean checkout: the slice rebuilt to detailed route (0 violations, 208,413 um), its ECO stopped with EST-0104; its tree stage differed from the signed-off slice's (a failing legalization try that does not repeat); all four sign-off runs failed on missing files | | | | | 0 (router, slice) | | run19-release.rst |
 | 20 | e8a78b8 to 309c6a7 (clean checkout) | kvc_slice | `make signoff` on a fresh clone: the slice rebuilt from committed files (tree stage 9f6d328fb6), routed to 0 violations in seven passes, ECO of 54 swaps and 2 buffers (29 nets rerouted), whole sign-off SIGNOFF PASS (27 passed); skew 44.2 ps at SS (open) | +0.0438 | 0.000 (sign-off) | +0.0063 (FF) | 0 | 0 | 3,747 | run20-release.rst |
 | 20 | 309c6a7 (clean checkout) | kvc_slice_revb | revision B on the rebuilt slice: 504 cells added, 12 resized, 8 moved, 916 nets rerouted to 0 violations; whole sign-off SIGNOFF PASS (28 passed) | +0.0320 | 0.000 (sign-off) | +0.0022 (FF) | 0 | 0 | 3,795 | run20-release.rst |
+| 21 | 32234ea (clean checkout, new machine) | kvc_slice | `make signoff` stages on a fresh clone on a replaced machine: the slice rebuilt with run 20's layout (tree stage 9f6d328fb6, route 10,791 to 0 in seven passes, ECO of 54 swaps and 2 buffers); whole sign-off SIGNOFF PASS (27 passed) | +0.0438 | 0.000 (sign-off) | +0.0063 (FF) | 0 | 0 | 3,747 | run21-release.rst |
+| 21 | 32234ea (clean checkout, new machine) | kvc_slice_revb | revision B on the rebuilt slice: 504 cells added, 12 resized, 8 moved, 916 nets rerouted to 0 in seven passes; whole sign-off SIGNOFF PASS (28 passed) | +0.0320 | 0.000 (sign-off) | +0.0022 (FF) | 0 | 0 | 3,795 | run21-release.rst |
+| 21 | f47046b | kvc_top | dense row masks at the port: global route did not converge (1,294 and 1,131 report entries at iterations 25 and 30), stopped at 32 | | | | not converging | not routed | | run21-release.rst |
+| 21 | a2ddc07 | kvc_top | distinct-column masks from the head key: global route did not converge (932 report entries at iteration 55), stopped at 57 | | | | not converging | not routed | | run21-release.rst |
+| 21 | aeb30d7 | kvc_top | west pins split between the band's halves: global route with no overflow, detailed route running at landing (1,770 violations after five passes) | -0.022 (GR) | -0.301 (GR) | -0.0155 (GR) | 0 | running | | run21-release.rst |
 
 Runs 6 to 9 were made in a session whose commits did not land. Its files were committed again as
 d553f30, df8c5c3 and 0342b61, so the commits named for those runs are not in this history.
