@@ -159,8 +159,9 @@ global route           1,430     first route 690,099 um with no overflow; repair
                                  process, 693,316 um, no overflow; 49 transition violators
                                  taken by 56 buffers; then setup -22.2 ps (TNS -300.8 ps) and
                                  hold -15.5 ps in that process's estimate
-detailed route         running   violations after each pass: 29,213, 7,137, 5,854, 2,017, 1,770
-                                 (run 20: 26,308, 4,562, 3,538, 174; run 19 went on to 0 in six)
+detailed route         running   violations after each pass: 29,213, 7,137, 5,854, 2,017, 1,770,
+                                 1,574 (run 20: 26,308, 4,562, 3,538, 174; run 19 went on to 0
+                                 in six)
 =====================  ========  ===============================================================
 
 Detailed routing was started at -22.2 ps in the incremental route's estimate. Run 20's stage
@@ -187,7 +188,7 @@ report at the end.
 What is still running
 ---------------------
 
-At landing the top's detailed route was in its sixth pass. The top's ECO, finish, views and
+At landing the top's detailed route was in its seventh pass, falling by 10 to 15% a pass. The top's ECO, finish, views and
 sign-off, its revision B, the hand-off, ``make signoff-own`` with its new revision B steps and
 flat timing, and the last ``make KVC_SLICE_VIEWS_FROM=grt signoff`` over the finished build
 folder have not run. The build folder keeps every finished stage, and each stage resumes by the

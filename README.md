@@ -17,7 +17,7 @@ in cycle 1 (`doc/spec.rst`, Hash). The top is laid out again for it in run 21
 (`runs/run21-release.rst`), which is `make KVC_SLICE_VIEWS_FROM=grt signoff` on a fresh clone: the
 top's layout starts from the globally routed slice's views, so that it runs beside the slice's
 detailed route. With the west pins split between the band's two halves, its global route
-reached no overflow; at landing it was in detailed routing (1,770 violations after the fifth
+reached no overflow; at landing it was in detailed routing (1,574 violations after the sixth
 pass), and its ECO, sign-off and revision B had not run. The top's last sign-off run is run
 15's, on a layout that make no longer builds, which read OPEN on IR drop alone (2.27%/2.46%
 against 2.0%). Every open item is in `signoff/pending`. RTL freeze is declared at commit

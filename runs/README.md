@@ -50,7 +50,7 @@
 | 21 | 32234ea (clean checkout, new machine) | kvc_slice_revb | revision B on the rebuilt slice: 504 cells added, 12 resized, 8 moved, 916 nets rerouted to 0 in seven passes; whole sign-off SIGNOFF PASS (28 passed) | +0.0320 | 0.000 (sign-off) | +0.0022 (FF) | 0 | 0 | 3,795 | run21-release.rst |
 | 21 | f47046b | kvc_top | dense row masks at the port: global route did not converge (1,294 and 1,131 report entries at iterations 25 and 30), stopped at 32 | | | | not converging | not routed | | run21-release.rst |
 | 21 | a2ddc07 | kvc_top | distinct-column masks from the head key: global route did not converge (932 report entries at iteration 55), stopped at 57 | | | | not converging | not routed | | run21-release.rst |
-| 21 | aeb30d7 | kvc_top | west pins split between the band's halves: global route with no overflow, detailed route running at landing (1,770 violations after five passes) | -0.022 (GR) | -0.301 (GR) | -0.0155 (GR) | 0 | running | | run21-release.rst |
+| 21 | aeb30d7 | kvc_top | west pins split between the band's halves: global route with no overflow, detailed route running at landing (1,574 violations after six passes) | -0.022 (GR) | -0.301 (GR) | -0.0155 (GR) | 0 | running | | run21-release.rst |
 
 Runs 6 to 9 were made in a session whose commits did not land. Its files were committed again as
 d553f30, df8c5c3 and 0342b61, so the commits named for those runs are not in this history.
