@@ -1,5 +1,5 @@
 Run 21, release run 3: independent sketch rows, the slice rebuilt on a new machine
-================================================================================
+==================================================================================
 
 Issue 24 asks for sketch rows that are hashed independently, for the project's own checks on
 revision B, and for both levels and both revisions laid out and signed off again. The machine
