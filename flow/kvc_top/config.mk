@@ -73,6 +73,8 @@ export KVC_BAND_HEIGHT = 65.0
 export KVC_REGFILE_CHANNEL = 8.0
 export KVC_REGFILE_GAP = 0.0
 export KVC_REGFILE_WEST = 50.0
+# A strip along the band's west edge without cells, for the pins' wires (floorplan_top.tcl)
+export KVC_WEST_PIN_STRIP = 6.0
 export MACRO_PLACE_HALO = 1.0 1.0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0

@@ -120,3 +120,14 @@ foreach channel $channels {
   create_blockage -region [list $left $bottom [expr {$left + $pin_clearance}] $top]
   create_blockage -region [list [expr {$right - $pin_clearance}] $bottom $right $top]
 }
+
+# West pin strip
+# Some 630 pins enter on the band's west edge, on M4 and M6. In run 21 the request
+# registers, the hold cells moved onto them and the pins' wires shared the first 10 um of
+# the band: 1,721 cells between y = 148 and 168 um there, 956 of them HB1xp67, and the
+# global route's guides filled more than 90% of the tracks of most of those gcells on M2
+# to M6. Detailed routing went down only 4 to 7% a pass from its fifth pass on. Cells keep
+# KVC_WEST_PIN_STRIP um from that edge over the band's height, so that the pins' wires
+# reach the cells without crossing cell pins.
+set west_pin_strip $::env(KVC_WEST_PIN_STRIP)
+create_blockage -region [list $margin $band_bottom [expr {$margin + $west_pin_strip}] $band_top]
