@@ -128,6 +128,12 @@ foreach channel $channels {
 # global route's guides filled more than 90% of the tracks of most of those gcells on M2
 # to M6. Detailed routing went down only 4 to 7% a pass from its fifth pass on. Cells keep
 # KVC_WEST_PIN_STRIP um from that edge over the band's height, so that the pins' wires
-# reach the cells without crossing cell pins.
+# reach the cells without crossing cell pins. The strip starts after the rows' end caps,
+# which the tap cell step puts in later (in the strip, they failed the placement check).
 set west_pin_strip $::env(KVC_WEST_PIN_STRIP)
-create_blockage -region [list $margin $band_bottom [expr {$margin + $west_pin_strip}] $band_top]
+set end_cap [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+if {$end_cap eq "NULL"} {
+  error "floorplan_top: no end cap $::env(TAP_CELL_NAME)"
+}
+set strip_left [expr {$margin + [$end_cap getWidth] / double($dbu)}]
+create_blockage -region [list $strip_left $band_bottom [expr {$margin + $west_pin_strip}] $band_top]
