@@ -21,7 +21,7 @@ How it ran
   covered the rows' end caps (232 of them, DPL-0033, "placed in rows check failed").
   dece9b7 starts the strip after the end caps.
 * The run 21 route went on beside the new layout as a fallback, on one core in its late
-  passes.
+  passes, until 23:32 UTC.
 
 Run 21's layout in detailed routing
 -----------------------------------
@@ -35,7 +35,9 @@ violations  29,213  7,137  5,854  2,017  1,770  1,574  1,503  1,441  1,332  1,28
 minutes     26      29     25     18     9      6      6      7      7      8      9
 ==========  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
-Passes 11 to 16 left 841, 678, 660, 653, 630 and 626. From the fifth pass on, each pass's
+Passes 11 to 16 left 841, 678, 660, 653, 630 and 626, and pass 17, which rips up more,
+3,357. It was stopped there at 23:32 UTC, to leave the memory to the new layout's route
+(33 of 47 GB were in use). From the fifth pass on, each pass's
 CPU time equalled its elapsed time: one routing worker held the remaining violations, so the
 twelve threads did not help. Runs 19 and 20 had reached 167 and 174 violations after their
 fourth passes, on the old hash and the old pin split.
