@@ -25,7 +25,7 @@ item                                                 figure
 ``axil_aclk`` period, mode func                      2.222 ns
 period of both clock ports, mode shift               10 ns
 skew between the two clock ports, either direction   at most 20 ps
-clock insertion delay inside a slice, slow corner     0.366 ns (mean)
+clock insertion delay inside a slice, slow corner     0.363 ns (mean)
 clock insertion delay of the block, slow corner      0.670 ns (mean)
 ==================================================== ==================
 
@@ -33,9 +33,10 @@ The skew limit holds at the block boundary in every mode, scan shift included, w
 block's constraints add it to the setup and hold uncertainty of every path between the two clocks in both
 modes, so any larger skew is not covered by sign-off. Both figures are the mean clock arrival at the
 flip-flops from the clock pin, measured on the routed layouts with their extracted parasitics
-(``scripts/check_targets.sh``). The slice's is from run 13c, the signed-off slice: 0.338 to 0.386 ns at the
-slow corner (47.2 ps of skew) and 0.219 ns at the mean at the fast corner (0.203 to 0.236 ns). The block's is over the top's
-own ``core_clk`` flip-flops in run 11, which arrive between 0.591 and 0.807 ns (0.351 to 0.498 ns at the fast
+(``scripts/check_targets.sh``). The slice's is from run 21, the signed-off slice: 0.336 to 0.381 ns at the
+slow corner (44.2 ps of skew with the SRAM clock pins) and 0.217 ns at the mean at the fast corner (0.200 to
+0.234 ns). The block's is still run 11's, on a layout that make no longer builds, over the top's
+own ``core_clk`` flip-flops, which arrive between 0.591 and 0.807 ns (0.351 to 0.498 ns at the fast
 corner, mean 0.404 ns). Its ``axil_aclk`` flip-flops arrive at 0.692 ns on average (0.390 ns at the fast
 corner). Note that the port budgets below count from the mean clock arrival at the block's registers, not
 from the clock ports.
