@@ -6,8 +6,8 @@ pineapple-kvc Integration Notes
 ``kvc_slice`` and the top logic in a horizontal band between them. Requests and the AXI4-Lite port enter on the
 west edge of the band, and responses and promotion reports leave on its east edge. The block is timed as one
 synchronous design on two related clocks, and most of what it needs from the die concerns those clocks, the
-supply from above and the timing at its ports. Both levels are routed, and the figures below come from
-their routed layouts (run 11). The block is not signed off yet, and its open items are listed in the
+supply from above and the timing at its ports. Each figure below names the routed layout it was read from;
+the block's come from run 11 to 15, on layouts that make no longer builds. The block is not signed off yet, and its open items are listed in the
 project's pending list. Ports are listed in the pineapple-kvc Interface
 Specification and the design is described in the pineapple-kvc Specification.
 
