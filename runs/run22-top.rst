@@ -95,10 +95,32 @@ worst square by guides (above)      206                     157 (x 10-15, y 160-
 All but the clock spread moved the right way (the latest sink is 13 ps later), so the new
 layout went on to detailed routing at 23:05 UTC.
 
-Still open at the time of writing
----------------------------------
+Detailed route of the new layout
+--------------------------------
 
-The new layout's detailed route, ECO, finish, views and sign-off; the top's revision B; the
-hand-off; the own checks on the routed top (``after_top_own.sh`` in the clone runs
-``check_targets.sh``, ``check_floorplan.sh``, ``scan_shift.sh`` and ``flat_timing.sh`` once
-the views stand). Figures are added below as they come.
+0 violations after seven passes, in 7,099 s for the stage (1 h 54 min in the router),
+576,855 um of wire:
+
+==========  ======  =====  =====  =====  =====  =====  =====
+pass        0       1      2      3      4      5      6
+==========  ======  =====  =====  =====  =====  =====  =====
+violations  26,964  4,812  3,951  297    92     20     0
+minutes     22      32     27     18     7      4      2
+==========  ======  =====  =====  =====  =====  =====  =====
+
+Runs 19 and 20, on the old hash, had 167 and 174 left after their fourth passes; this one
+had 92.
+
+The ECO's extraction of the routed top (flow parasitics, not sign-off's) reads setup
+-65.3 ps at SS, 264.1 ps at FF, hold -0.4 ps at SS and -2.5 ps at FF, with 213 endpoints
+under its 8 ps swap target. Setup lost about 52 ps against the global-route stage's
+estimate (-12.8 ps). The ECO's setup step swaps threshold voltages on paths under 5 ps; what
+it leaves is recorded with the ECO's outcome.
+
+Still open at landing
+---------------------
+
+The ECO was running at landing. Its outcome, the finish, views and sign-off of the top, the
+top's revision B, the hand-off and the own checks on the routed top (``check_targets.sh``,
+``check_floorplan.sh``, ``scan_shift.sh`` and ``flat_timing.sh``, queued in the clone for
+when the views stand) have no result yet.
