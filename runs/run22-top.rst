@@ -114,8 +114,29 @@ had 92.
 The ECO's extraction of the routed top (flow parasitics, not sign-off's) reads setup
 -65.3 ps at SS, 264.1 ps at FF, hold -0.4 ps at SS and -2.5 ps at FF, with 213 endpoints
 under its 8 ps swap target. Setup lost about 52 ps against the global-route stage's
-estimate (-12.8 ps). The ECO's setup step swaps threshold voltages on paths under 5 ps; what
-it leaves is recorded with the ECO's outcome.
+estimate (-12.8 ps). Nine endpoints are under zero (TNS -159.6 ps), read with the same
+extraction in a scratch session (``report_checks``, each corner reading the SPEF):
+
+=============================================  =========  ==============================
+endpoint                                       setup, SS  hold at its worst corner
+=============================================  =========  ==============================
+``u_req_in/head_wdata[114]``                   -65.3 ps   +153.0 ps
+``u_req_in/spill[124]``                        -44.6 ps   +141.6 ps
+``u_req_in/head_set[1]``, ``[2]``, ``[6]``,    -13.9 to   +29.0 ps (``head_set[1]``)
+``[7]``                                        -2.8 ps
+``u_promote/g_store[4]``, ``[5]`` clock-gate   -5.6 and
+enables                                        -0.1 ps
+``u_req_in/head_wdata[111]``                   -11.6 ps
+=============================================  =========  ==============================
+
+The two worst share one input, ``req_wdata[114]``, through six HB1xp67 hold cells that the
+tree stage put in (``hold21304`` to ``hold23612``, 84 to 122 ps each at SS, with slews up to
+152 ps). Routed, both registers are clocked early (651.5 and 654.5 ps against the mean of
+718.3 ps that the port budget counts from), so their hold slack is about 150 ps: the hold
+cells that the tree stage's estimate asked for are no longer needed, and they cost the setup.
+Threshold-voltage swaps, the ECO's only setup step, cannot give back 65 ps through cells that
+hold repair chose for their delay. A setup step that takes hold cells out of such paths, where
+every endpoint behind them keeps its hold target, is the next change; it is not written yet.
 
 Still open at landing
 ---------------------

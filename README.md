@@ -20,9 +20,11 @@ detailed route. With the west pins split between the band's two halves, its glob
 reached no overflow, but its detailed route stalled at the band's west edge, where pins,
 request registers and their hold cells stood together (run 22, `runs/run22-top.rst`: 626
 violations after 16 passes). The band now keeps a 6 um strip along that edge free of cells
-(commit dece9b7); with it the top's global route has no overflow and reads -12.8 ps of setup
-and +1.8 ps of hold in its estimate, and its detailed route is running. Its ECO, sign-off
-and revision B have not run. The top's last sign-off run is run
+(commit dece9b7); with it the top routed to 0 violations in seven passes. The routed top
+misses setup by 65.3 ps at SS on the flow's extraction, on input paths through hold cells
+that the tree stage put in and that the routed clock no longer needs, which the ECO's
+threshold-voltage swaps cannot give back. The ECO was running at landing; the top's
+sign-off and its revision B have not run. The top's last sign-off run is run
 15's, on a layout that make no longer builds, which read OPEN on IR drop alone (2.27%/2.46%
 against 2.0%). Every open item is in `signoff/pending`. RTL freeze is declared at commit
 5fb3a94, with two later changes, the last of them the hash at commit a2ddc07 (see `doc/spec.rst`, RTL
