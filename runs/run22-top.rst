@@ -138,10 +138,15 @@ Threshold-voltage swaps, the ECO's only setup step, cannot give back 65 ps throu
 hold repair chose for their delay. A setup step that takes hold cells out of such paths, where
 every endpoint behind them keeps its hold target, is the next change; it is not written yet.
 
+The ECO's own log, at landing: after its transition swaps (17 drivers to a faster threshold
+voltage) and its first hold swap round (97 cells to a slower one), setup at SS read -40.9 ps
+and hold at SS -23.1 ps (FF: -5.6 ps); rounds 2 to 4 swapped 14, 8 and 0 cells with no change
+in those figures, and 63 endpoints stayed under 8 ps for the edit.
+
 Still open at landing
 ---------------------
 
-The ECO was running at landing. Its outcome, the finish, views and sign-off of the top, the
+The ECO's relist and edit were running at landing. Its outcome, the finish, views and sign-off of the top, the
 top's revision B, the hand-off and the own checks on the routed top (``check_targets.sh``,
 ``check_floorplan.sh``, ``scan_shift.sh`` and ``flat_timing.sh``, queued in the clone for
 when the views stand) have no result yet.
