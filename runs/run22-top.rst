@@ -1,5 +1,5 @@
 Run 22: the top's detailed route, and a strip without cells along the band's west edge
-=====================================================================================
+======================================================================================
 
 Run 21 left the top (commit aeb30d7, the new sketch-row hash) in detailed routing when its
 session ended, and the route stopped with it. The build folders of the release clone
