@@ -6,9 +6,9 @@ pineapple-kvc Integration Notes
 ``kvc_slice`` and the top logic in a horizontal band between them. Requests and the AXI4-Lite port enter on the
 west edge of the band, and responses and promotion reports leave on its east edge. The block is timed as one
 synchronous design on two related clocks, and most of what it needs from the die concerns those clocks, the
-supply from above and the timing at its ports. Each figure below names the routed layout it was read from;
-the block's come from run 11 to 15, on layouts that make no longer builds. The block is not signed off yet, and its open items are listed in the
-project's pending list. Ports are listed in the pineapple-kvc Interface
+supply from above and the timing at its ports. Each figure below names the routed layout it was read from.
+The block's own clock arrivals and IR drop are not yet measured on the layout to be handed off. The block is not
+signed off yet, and its open items are listed in the project's pending list. Ports are listed in the pineapple-kvc Interface
 Specification and the design is described in the pineapple-kvc Specification.
 
 Clocks and their alignment
@@ -26,7 +26,7 @@ item                                                 figure
 period of both clock ports, mode shift               10 ns
 skew between the two clock ports, either direction   at most 20 ps
 clock insertion delay inside a slice, slow corner     0.363 ns (mean)
-clock insertion delay of the block, slow corner      0.670 ns (mean)
+clock insertion delay of the block, slow corner      not yet measured
 ==================================================== ==================
 
 The skew limit holds at the block boundary in every mode, scan shift included, whichever clock is early. The
@@ -35,10 +35,7 @@ modes, so any larger skew is not covered by sign-off. Both figures are the mean 
 flip-flops from the clock pin, measured on the routed layouts with their extracted parasitics
 (``scripts/check_targets.sh``). The slice's is from run 21, the signed-off slice: 0.336 to 0.381 ns at the
 slow corner (44.2 ps of skew with the SRAM clock pins) and 0.217 ns at the mean at the fast corner (0.200 to
-0.234 ns). The block's is still run 11's, on a layout that make no longer builds, over the top's
-own ``core_clk`` flip-flops, which arrive between 0.591 and 0.807 ns (0.351 to 0.498 ns at the fast
-corner, mean 0.404 ns). Its ``axil_aclk`` flip-flops arrive at 0.692 ns on average (0.390 ns at the fast
-corner). Note that the port budgets below count from the mean clock arrival at the block's registers, not
+0.234 ns). Note that the port budgets below count from the mean clock arrival at the block's registers, not
 from the clock ports.
 
 Resets
@@ -81,13 +78,9 @@ static IR drop, M7 feed points to slice pins and top cells  2% of the supply
 For the IR analysis we assume a feed point on every M7 strap wherever an M8 strap of the same net crosses it,
 with one M8 strap of each net every 21.6 um, eight times the M7 pitch. The die's M8 straps must not be farther
 apart than that. ``scripts/power_sources.tcl`` writes these points from the routed top for sign-off's IR analysis.
-With M7 straps every 10.8 um, sign-off measured 2.95% on VDD and 3.01% on VSS at the top (run 11), worst inside
-``u_slice_nw``, so the M7 pitch was halved in run 12 and gave 2.27% and 2.46% (run 14). Sign-off draws each slice's current
-at the centre of its M6 pins, so the flow now halves the pitch again to 2.7 um, which read 1.65% at worst in a what-if on the
-placed top (``runs/run15-top-grid.rst``). Run 16 builds the top on that grid; the same analysis on its tree-stage database
-reads 1.53% on VDD and 1.65% on VSS (``runs/run16-top.rst``), and sign-off has not yet measured it. The routed layouts of
-runs 14 and 15 have the 5.4 um pitch. The feed rule above is unchanged by either step. Inside a slice, sign-off measured
-0.65% (4.58 mV) on the signed-off slice with the workload's 48.6 mW (run 13c). The two shares make up the
+Sign-off has not yet measured the drop on the layout to be handed off, whose M7 straps stand every 2.7 um.
+Inside a slice, sign-off measured 0.66% (4.61 mV) on the signed-off slice with the workload's 48.6 mW (run 21).
+The two shares make up the
 block's whole budget of 3% per rail, and the drop in the die's own grid above the M7 feed points is outside it.
 
 Pins and port timing
@@ -192,7 +185,7 @@ cells                                    revision A                      buffers
                                                                          some cells resized or moved
 ======================================== =============================== ===============================
 
-The slice's revision B (run 15) added 350 cells and resized 12, 38.08 um2 of cell area (1.01%), and moved 9
+The slice's revision B (run 21) adds 504 cells and resizes 12, 48.32 um2 of cell area (1.29%), and moves 8
 cells (0.04%); its abstract is identical to revision A's, and its Liberty views have the same pins with new delays. The top's
 revision B reads the slice's revision B views and has not been built yet. A die built for one revision takes
 the other's GDS, abstract and Liberty views without change to its floorplan or supply.

@@ -165,7 +165,7 @@ SIGNOFF FAIL, 26 passed:
   at 0.327 ns.
 - ``goals``: setup slack not negative, missed.
 
-This is the first of the three attempts that the issue asks for. Neither cause was read in this
+This is the first of three attempts at revision B of the slice. Neither cause was read in this
 session. Afterwards ``make slice-revb-check`` started the revision B ECO again instead of only
 checking its result, so its stamp had not matched; that run was stopped, and the budget check
 (``scripts/check_eco_budget.sh``) has not run on this result.

@@ -1,7 +1,7 @@
 Run 19, release run: make signoff from a clean checkout
 =======================================================
 
-Issue 10's release asks for one ``make signoff`` from a clean checkout. Run 19 started it at
+The release is one ``make signoff`` from a clean checkout. Run 19 started it at
 20:43 UTC on 2026-12-25: a fresh clone of commit ca7bde1, an empty build folder, and
 ``nice -n 19 make signoff``, beside the top's detailed route (12 threads at normal priority).
 It is the first time ``make signoff`` has run from a clean checkout.

@@ -147,7 +147,7 @@ A scratch process (``/var/cache/kvc/probe20g``, two threads) loaded the stage's 
 pin access and a fresh global route with the stage's settings and read -2.5 ps of setup: the
 worst core_clk endpoints are the promotion unit's clock-gate enables
 (``u_promote/g_recent[5].u_gate/u_icg_clone1/ENA`` at -2.5 ps, then seven within +2.5 ps),
-the class that issue 9 names (return registers to the promotion ICG enables). So the -20.2 ps
+the class of paths from the return registers to the promotion unit's clock-gate enables. So the -20.2 ps
 is the estimate of the incremental route in the stage's own process; the fresh route is nearer
 what detailed routing follows.
 

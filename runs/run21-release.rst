@@ -1,8 +1,9 @@
 Run 21, release run 3: independent sketch rows, the slice rebuilt on a new machine
 ==================================================================================
 
-Issue 24 asks for sketch rows that are hashed independently, for the project's own checks on
-revision B, and for both levels and both revisions laid out and signed off again. The machine
+The sketch rows were rotations of one fold, and each row now has a hash of its own
+(pineapple-kvc Specification, Hash); the project's own checks now run on revision B too, and
+both levels and both revisions are to be laid out and signed off again. The machine
 that ran run 20 was replaced between sessions, so its build folder was gone and every stage
 started from an empty folder: a fresh clone in ``/var/cache/kvc/release/main`` with its own
 build folder, at the pinned thread counts (eight at the slice, twelve at the top, four for

@@ -8,27 +8,14 @@ two `fakeram7_256x32` each) under `kvc_top` (eight `fakeregfile_128x64` for the 
 
 ![kvc_slice after routing](doc/images/kvc_slice_routed.png)
 
-**Status: `kvc_slice` revision A signed off again from a clean checkout on a new machine (run 21,
-SIGNOFF PASS, the same layout and figures as run 20); `kvc_slice` revision B rebuilt and signed off in the
-same run (SIGNOFF PASS, run 20's figures); `kvc_top` not signed off, and its revision B not run.** Issue 24
-replaced the sketch's row hash: each row index bit is now the parity of the key under its own
-mask, every row gives each key bit a distinct column, and the rows are hashed from the head key
-in cycle 1 (`doc/spec.rst`, Hash). The top is laid out again for it in run 21
-(`runs/run21-release.rst`), which is `make KVC_SLICE_VIEWS_FROM=grt signoff` on a fresh clone: the
-top's layout starts from the globally routed slice's views, so that it runs beside the slice's
-detailed route. With the west pins split between the band's two halves, its global route
-reached no overflow, but its detailed route stalled at the band's west edge, where pins,
-request registers and their hold cells stood together (run 22, `runs/run22-top.rst`: 626
-violations after 16 passes). The band now keeps a 6 um strip along that edge free of cells
-(commit dece9b7); with it the top routed to 0 violations in seven passes. The routed top
-misses setup by 65.3 ps at SS on the flow's extraction, on input paths through hold cells
-that the tree stage put in and that the routed clock no longer needs, which the ECO's
-threshold-voltage swaps cannot give back. The ECO was running at landing; the top's
-sign-off and its revision B have not run. The top's last sign-off run is run
-15's, on a layout that make no longer builds, which read OPEN on IR drop alone (2.27%/2.46%
-against 2.0%). Every open item is in `signoff/pending`. RTL freeze is declared at commit
-5fb3a94, with two later changes, the last of them the hash at commit a2ddc07 (see `doc/spec.rst`, RTL
-freeze).
+**Status: `kvc_slice` revisions A and B signed off (SIGNOFF PASS, run 21, a clean checkout);
+`kvc_top` signed off in neither revision.** The sketch rows were rotations of one fold; each row
+now has a hash of its own (pineapple-kvc Specification, Hash), so `kvc_top` is synthesized and laid out
+again. Its layout (run 22, commit dece9b7) routes to 0 violations; its post-route ECO, sign-off,
+revision B, hand-off and own checks have not finished. The top's rows in the table below are
+from run 15, on a layout that make no longer builds. Every open item, with its figure and cause,
+is in `signoff/pending`. RTL freeze is declared at commit 5fb3a94, with two later changes, the
+last of them the hash at commit a2ddc07 (pineapple-kvc Specification, RTL freeze).
 
 ## Targets and results
 
@@ -37,7 +24,7 @@ freeze).
 | sustained lookups | at least 900 M/s | 900.1 M/s | sign-off `bench`, `+test=workload` |
 | read-hit latency | at most 13 cycles | 10 cycles | same run |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels (734 and 272 at the top, 248 and 69 at the slice) | sign-off `coverage`, commit 3a921db |
-| sketch rows | keys that differ in two bits, or only in bits 31:0, never share all four counters | no key difference of one or two bits zeroes any row; bits 31:0 proven (`make formal-hash`, CryptoMiniSat); the testbench's `hash_rows` case reports no key C two bits from a hot key | commit 3a921db, `doc/spec.rst` (Hash) |
+| sketch rows | keys that differ in two bits, or only in bits 31:0, never share all four counters | no key difference of one or two bits zeroes any row; bits 31:0 proven (`make formal-hash`, CryptoMiniSat); the testbench's `hash_rows` case reports no key C two bits from a hot key | commit 3a921db, pineapple-kvc Specification (Hash) |
 | mutants (top bench) | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 in control logic; survivors 23 and 25 proven equivalent (`make formal-mutants`, run 12; mutant 25's top task again on a2ddc07) | sign-off `mutants`, commit 3a921db |
 | slice setup WNS, SS | 0 | +0.0438 ns (func), +5.616 ns (shift) | run 21 (clean checkout on a new machine, the slice's stages as at commit 309c6a7), `runs/signoff.csv`, `runs/run21-release.rst`; run 20 gave the same layout and figures |
 | slice hold WNS, FF | 0 | +0.0063 ns (+0.0264 ns at SS, +0.0151 ns at TT); 54 cells moved to a slower threshold voltage, no delay cell | run 21 |
@@ -85,6 +72,8 @@ every second request needs at least 7 (pineapple-kvc Specification, Flow control
 - `doc/spec.rst`: the specification, with pipeline, floorplan, clocking, resets and budgets.
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet.
 - `doc/design_review.rst`: the review table.
+- `doc/integration.rst`: the integration notes (clocks, resets, supply, pins and port budgets).
+- `doc/eco.rst`: revision B, the ECO that follows revision A at both levels.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Tools
