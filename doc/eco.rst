@@ -85,13 +85,6 @@ routed net. In the slice's second attempt that difference took 3.3 ps of hold fr
 input whose 3.1 ps margin the ECO had seen, and it put the output ``wb_urgent``, 85 um from its
 driver, at 152 ps where the estimate had read under the limit.
 
-An earlier version rerouted, after a DRT-1231, the nets of every cell within a micron of a
-changed cell as well. On the run 13 slice that took 6,435 nets for 166 changed cells, close to a
-whole detailed route, and it was dropped once the split wires were found to be the cause.
-Revision A's own ECO stages (``flow/scripts/eco_hold.tcl`` at the slice, ``eco_top.tcl`` at
-the top) kept it until run 20, where it had handed the top's router 4,568 nets for 160 changed
-cells in run 19.
-
 Note that the ECO cannot mend a clock pin over 120 ps, because every clock net is dont_touch. In
 the routed slice before revision A's hold ECO, the leaf clock buffers of the write-buffer slots
 sit up to 40 um from the BUFx12 that drives them, and their inputs see about 250 ps at SS. Those
@@ -121,31 +114,23 @@ revision A's results as they stand instead of bringing its stages up to date fir
 Results
 =======
 
-The slice's revision B took three attempts (``runs/run13-slice-signoff.rst``,
-``runs/run14-slice-revb.rst``, ``runs/run15-slice-revb.rst``). The first timed the nets it made
-without wire and used HB1xp67 as a wire buffer, and missed setup by 0.215 ns. The second
-missed hold at FF by 0.19 ps on one scan input and left ``wb_urgent`` at 152 ps. The third, with
-a 6 ps hold margin and a repeater halfway to ``wb_urgent``, gave these figures (run 15, commit
-8ed654a). Run 20 ran the same script on the slice that a clean checkout rebuilds and signed it
-off (SIGNOFF PASS): 504 cells added, 12 resized, 8 moved (0.04%), 48.32 um2 (1.29%), 916 nets
-rerouted; setup +0.0320 ns at SS, hold +0.0022 ns at FF, no pin over 120 ps
-(``runs/run20-release.rst``). The top's revision B has not run.
+Figures from run 21, a clean checkout (``runs/run21-release.rst``), signed off (SIGNOFF PASS)
+at the slice; the top's revision B has not run on the layout to be handed off.
 
 ================================ ======================== ==============
 item                             kvc_slice                kvc_top
 ================================ ======================== ==============
-cells added                      350 (1 removed)          not yet run
+revision A under revision B's    setup +43.8 ps at SS,    not yet run
+constraints, the ECO's view      hold +0.3 ps at FF,
+                                 229 pins over 120 ps
+cells added                      504                      not yet run
 cells resized                    12                       not yet run
-added cell area                  38.08 um2, 1.01%         not yet run
-cells moved                      9 of 21,399, 0.04%       not yet run
-nets rerouted                    624 by the ECO, 1,164    not yet run
-                                 in sign-off's count
-setup WNS, SS                    +0.0125 ns (func),       not yet run
-                                 +5.609 ns (shift)
-hold WNS, SS and FF              +0.017 ns, +0.0029 ns    not yet run
+added cell area                  48.32 um2, 1.29%         not yet run
+cells moved                      8 of 21,186, 0.04%       not yet run
+nets rerouted                    916                      not yet run
+setup WNS, SS                    +0.0320 ns (func),       not yet run
+                                 +5.617 ns (shift)
+hold WNS, SS and FF              +0.0215 ns, +0.0022 ns   not yet run
 pins over 120 ps                 none at SS, TT and FF    not yet run
 DRC                              0                        not yet run
 ================================ ======================== ==============
-
-Before the ECO, revision A read under revision B's constraints +30.2 ps of setup at SS and
--1.8 ps of hold at FF in the ECO's view, with 277 pins over 120 ps.
