@@ -146,7 +146,7 @@ $(KVC_TOP)/report.stamp: $(KVC_TOP)/place.stamp kvc-always
 # Clock tree, routing and GDS
 # Global routing is a stage of its own, so that congestion and timing are judged there
 # before detailed routing starts.
-.PHONY: slice-cts slice-grt slice-route slice-eco slice-finish top-cts top-grt top-route top-eco top-finish
+.PHONY: slice-cts slice-grt slice-route slice-eco slice-finish top-cts top-grt top-route top-eco top-eco-final top-finish
 slice-cts: $(KVC_SLICE)/cts.stamp
 slice-grt: $(KVC_SLICE)/grt.stamp
 slice-route: $(KVC_SLICE)/route.stamp
@@ -156,6 +156,7 @@ top-cts: $(KVC_TOP)/cts.stamp
 top-grt: $(KVC_TOP)/grt.stamp
 top-route: $(KVC_TOP)/route.stamp
 top-eco: $(KVC_TOP)/eco.stamp
+top-eco-final: $(KVC_TOP)/eco_final.stamp
 top-finish: $(KVC_TOP)/finish.stamp
 
 KVC_ROUTE_STEPS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -260,8 +261,18 @@ $(KVC_TOP)/eco.stamp: $(KVC_TOP)/route.stamp $(KVC_SLICE_FINAL_VIEWS).content kv
 	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_FINAL_VIEWS) \
 	    RUN_SCRIPT=$(KVC_SCRIPTS)/port_nets_top.tcl RUN_LOG_NAME_STEM=5_5_port_nets run)
 
+# The top's last ECO round on the database that the ECO wrote (flow/scripts/eco_final_top.tcl):
+# the slices take the routed slice's abstract, the nets that it blocks are routed again, and
+# each hold endpoint still under 2 ps takes one delay cell.
+$(KVC_TOP)/eco_final.stamp: $(KVC_TOP)/eco.stamp $(KVC_SLICE_FINAL_VIEWS).content kvc-always
+	$(call kvc_stage,$@,$< $(KVC_SLICE_FINAL_VIEWS).content $(KVC_SCRIPTS)/eco_final_top.tcl $(KVC_SCRIPTS)/eco_reroute.tcl, \
+	  for step in extract list edit; do \
+	    $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_FINAL_VIEWS) KVC_ECO_STEP=$$step \
+	      RUN_SCRIPT=$(KVC_SCRIPTS)/eco_final_top.tcl RUN_LOG_NAME_STEM=5_6_eco_final_$$step run || exit 1; \
+	  done)
+
 # The top's GDS takes the routed slice's own.
-$(KVC_TOP)/finish.stamp: $(KVC_TOP)/eco.stamp $(KVC_SLICE)/finish.stamp kvc-always
+$(KVC_TOP)/finish.stamp: $(KVC_TOP)/eco_final.stamp $(KVC_SLICE)/finish.stamp kvc-always
 	$(call kvc_stage,$@,$< $(KVC_SLICE)/finish.stamp, \
 	  $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_FINAL_VIEWS) \
 	    ADDITIONAL_GDS=$(KVC_SLICE)/results/asap7/kvc_slice/base/6_final.gds $(KVC_FINISH_STEPS))

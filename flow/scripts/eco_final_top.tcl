@@ -1,0 +1,284 @@
+# The top's last ECO round on the routed database that the post-route ECO wrote (5_route.odb):
+# the slice instances take the abstract of the routed slice, the nets that the larger
+# abstract now blocks are routed again, and each hold endpoint still under the target
+# takes one delay cell.
+#
+# Why: a top laid out from the globally routed slice's views (KVC_SLICE_VIEWS_FROM=grt)
+# keeps that slice abstract in its database, while the routed slice's abstract is the one
+# handed off and the one sign-off compares the layout with. The routed slice's obstructions
+# reach 0.95 um further west, 0.67 um further east and 0.8 um further north (run 23): the
+# top's router had put wires of 30 or so nets there, in the slices' corners by the channel.
+# And the ECO's delay cells are sized from the extraction before their own wires were
+# routed: run 23's top read hold -1.9 ps at SS on three endpoints after it.
+#
+# Three sessions (KVC_ECO_STEP), since insert_buffer after read_spef crashed OpenSTA:
+# 'extract' writes the SPEF of 5_route.odb, 'list' lists the hold endpoints under the
+# target, 'edit' swaps the abstract, puts in the delay cells, reroutes and writes 5_route.odb
+# again. Run a second time, it finds the abstract in place and lists only what is still
+# under the target.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+# Settings (ps)
+set hold_target 2.0
+set setup_reserve 40.0
+set cell_delay_slow 30.0
+set delay_cell HB1xp67_ASAP7_75t_R
+
+set block [ord::get_db_block]
+set spef $::env(RESULTS_DIR)/5_6_eco_final.spef
+set list_file $::env(RESULTS_DIR)/5_6_eco_final.txt
+
+proc kvc_final_worst {} {
+  set out {}
+  foreach scene [sta::scenes] {
+    lappend out [format "%s setup %.1f hold %.1f" $scene \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+  return [join $out ", "]
+}
+
+if {$::env(KVC_ECO_STEP) eq "extract"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  puts "eco_final: extracted"
+  exit 0
+}
+
+if {$::env(KVC_ECO_STEP) eq "list"} {
+  set ::clock_tree_built 1
+  source $::env(KVC_SDC)
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $spef
+  }
+  puts "eco_final: routed database: [kvc_final_worst] ps"
+  set fh [open $list_file w]
+  set listed 0
+  set left 0
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max [expr {$hold_target * 1e-12}] -sort_by_slack] {
+    set pin [$path_end pin]
+    set pin_name [get_full_name $pin]
+    set hold [expr {[$path_end slack] * 1e12}]
+    if {[$pin is_top_level_port]} {
+      puts [format "eco_final: left %s: hold %.1f ps at a port" $pin_name $hold]
+      incr left
+      continue
+    }
+    set setup ""
+    foreach setup_end [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1] {
+      set setup [expr {[$setup_end slack] * 1e12}]
+    }
+    if {$setup ne "" && $setup < $setup_reserve + $cell_delay_slow} {
+      puts [format "eco_final: left %s: hold %.1f ps, setup %.1f ps" $pin_name $hold $setup]
+      incr left
+      continue
+    }
+    puts $fh [list $pin_name [format %.1f $hold] [expr {$setup eq "" ? "none" : [format %.1f $setup]}]]
+    puts [format "eco_final: %s: hold %.1f ps, setup %s ps, one delay cell" $pin_name $hold $setup]
+    incr listed
+  }
+  close $fh
+  puts "eco_final: $listed endpoints under $hold_target ps listed, $left left"
+  exit 0
+}
+
+if {$::env(KVC_ECO_STEP) ne "edit"} {
+  error "eco_final: unknown step $::env(KVC_ECO_STEP)"
+}
+
+# The routed slice's abstract. A library is named after its file, and the database already
+# holds one named kvc_slice, so the abstract is read from a copy named apart.
+set views_lef $::env(KVC_SLICE_VIEWS)/kvc_slice.lef
+set library_name kvc_slice_routed
+set library [[ord::get_db] findLib $library_name]
+if {$library eq "NULL"} {
+  set copy $::env(OBJECTS_DIR)/$library_name.lef
+  file copy -force $views_lef $copy
+  read_lef -library $copy
+  set library [[ord::get_db] findLib $library_name]
+  if {$library eq "NULL"} {
+    error "eco_final: $views_lef not read"
+  }
+}
+set new_master [$library findMaster kvc_slice]
+if {$new_master eq "NULL"} {
+  error "eco_final: $views_lef has no MACRO kvc_slice"
+}
+
+# Obstruction boxes of a master by layer, in the instance's placement. getOrigin is where the
+# master's (0, 0) lands: MX mirrors y about it, MY mirrors x.
+proc kvc_final_obstructions {inst master} {
+  lassign [$inst getOrigin] ox oy
+  set orient [$inst getOrient]
+  set boxes [dict create]
+  foreach box [$master getObstructions] {
+    if {[$box isVia]} {
+      continue
+    }
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    switch -- $orient {
+      R0 { set rect [list [expr {$ox + $x0}] [expr {$oy + $y0}] [expr {$ox + $x1}] [expr {$oy + $y1}]] }
+      MX { set rect [list [expr {$ox + $x0}] [expr {$oy - $y1}] [expr {$ox + $x1}] [expr {$oy - $y0}]] }
+      MY { set rect [list [expr {$ox - $x1}] [expr {$oy + $y0}] [expr {$ox - $x0}] [expr {$oy + $y1}]] }
+      R180 { set rect [list [expr {$ox - $x1}] [expr {$oy - $y1}] [expr {$ox - $x0}] [expr {$oy - $y0}]] }
+      default { error "eco_final: [$inst getName] has orientation $orient" }
+    }
+    dict lappend boxes [[$box getTechLayer] getName] $rect
+  }
+  return $boxes
+}
+
+proc kvc_final_inside {inner boxes} {
+  lassign $inner x0 y0 x1 y1
+  foreach box $boxes {
+    lassign $box a b c d
+    if {$x0 >= $a && $y0 >= $b && $x1 <= $c && $y1 <= $d} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# For each slice instance: the parts of the new obstructions that the old ones did not cover
+set blocked [dict create]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne "kvc_slice" || $master eq $new_master} {
+    continue
+  }
+  set old [kvc_final_obstructions $inst $master]
+  set new [kvc_final_obstructions $inst $new_master]
+  if {![$inst swapMaster $new_master]} {
+    error "eco_final: [$inst getName] does not take the abstract in $views_lef"
+  }
+  incr swapped
+  dict for {layer boxes} $new {
+    set old_boxes [expr {[dict exists $old $layer] ? [dict get $old $layer] : {}}]
+    foreach box $boxes {
+      dict lappend blocked $layer [list $box $old_boxes]
+    }
+  }
+}
+puts "eco_final: $swapped slice instances take the abstract in $views_lef"
+
+# Nets with a wire shape where a new obstruction reaches beyond the old ones
+set moved_nets {}
+if {[dict size $blocked] > 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set itr [odb::dbWirePathItr]
+    $itr begin $wire
+    set path [odb::dbWirePath]
+    set hit 0
+    while {!$hit && [$itr getNextPath $path]} {
+      set path_shape [odb::dbWirePathShape]
+      while {!$hit && [$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          continue
+        }
+        set layer [[$shape getTechLayer] getName]
+        if {![dict exists $blocked $layer]} {
+          continue
+        }
+        foreach entry [dict get $blocked $layer] {
+          lassign $entry box old_boxes
+          lassign $box a b c d
+          set x0 [expr {max([$shape xMin], $a)}]
+          set y0 [expr {max([$shape yMin], $b)}]
+          set x1 [expr {min([$shape xMax], $c)}]
+          set y1 [expr {min([$shape yMax], $d)}]
+          if {$x0 < $x1 && $y0 < $y1 && ![kvc_final_inside [list $x0 $y0 $x1 $y1] $old_boxes]} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend moved_nets $net
+    }
+  }
+}
+puts "eco_final: [llength $moved_nets] nets with wires inside the new obstructions"
+foreach net [lrange $moved_nets 0 49] {
+  puts "eco_final: blocked net [$net getName]"
+}
+
+# Delay cells
+set fh [open $list_file]
+set entries [split [string trim [read $fh]] "\n"]
+close $fh
+
+remove_fillers
+global_route -start_incremental
+set ::clock_tree_built 1
+source $::env(KVC_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+set touched $moved_nets
+set inserted 0
+foreach entry $entries {
+  if {$entry eq ""} {
+    continue
+  }
+  set pin_name [lindex $entry 0]
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    error "eco_final: no pin $pin_name"
+  }
+  lappend touched [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  set db_inst [sta::sta_to_db_inst [$pin instance]]
+  lassign [[$db_inst findITerm [lindex [split $pin_name /] end]] getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set name kvc_eco_final_hold_[incr inserted]
+  set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [list $pin_name] -location $location \
+    -buffer_name $name -net_name ${name}_net]
+  lappend touched [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
+}
+puts "eco_final: [llength $entries] endpoints, $inserted delay cells"
+
+# Only the new cells move
+set locked {}
+foreach inst [$block getInsts] {
+  if {![string match *kvc_eco_final_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {200 40}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set changed {}
+foreach inst [$block getInsts] {
+  if {[string match *kvc_eco_final_* [$inst getName]]} {
+    lappend changed $inst
+  }
+}
+source [file join [file dirname [info script]] eco_reroute.tcl]
+kvc_eco_reroute $changed $touched $::env(REPORTS_DIR)/5_6_eco_final_drc.rpt
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+puts "eco_final: done"
