@@ -39,12 +39,14 @@ kvc_revb_spef_check = test -n "$(2)" && test -n "$(3)" || { echo "revb: no $(KVC
       { echo "revb: $$spef is older than revision A's database"; exit 1; }; \
   done
 
-# Digest of the parasitics the stage reads. Every extraction writes a new *DATE line, which is
-# left out, so that a sign-off rerun on the same database does not start the ECO again.
+# Digest of the parasitics the stage reads: each file's name and content. Every extraction
+# writes a new *DATE line, which is left out, so that a sign-off rerun on the same database does
+# not start the ECO again; the folder is left out too, so that a build folder in another place
+# does not either.
 # $(1) level, $(2) digest file
 kvc_revb_spef_digest = @mkdir -p $(dir $(2)); \
   sum=$$(for spef in $(call kvc_revb_spef,$(1),SS) $(call kvc_revb_spef,$(1),FF); do \
-    echo "$$spef"; grep -v '^\*DATE' "$$spef"; done | sha256sum | cut -d' ' -f1); \
+    basename "$$spef"; grep -v '^\*DATE' "$$spef"; done | sha256sum | cut -d' ' -f1); \
   if [ ! -f $(2) ] || [ "$$(cat $(2))" != "$$sum" ]; then echo "$$sum" > $(2); fi
 
 # Revision A's own stages are brought up to date first. With KVC_REVA_STAGES=0 its results
