@@ -57,12 +57,16 @@ if {$::env(KVC_ECO_STEP) eq "list"} {
   set fh [open $list_file w]
   set listed 0
   set left 0
+  # Names and slacks first: a later find_timing_paths frees the path ends of an earlier one
+  set found {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                       -slack_max [expr {$hold_target * 1e-12}] -sort_by_slack] {
-    set pin [$path_end pin]
-    set pin_name [get_full_name $pin]
-    set hold [expr {[$path_end slack] * 1e12}]
-    if {[$pin is_top_level_port]} {
+    lappend found [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
+  }
+  foreach entry $found {
+    lassign $entry pin_name hold
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "" || $pin eq "NULL" || [get_property $pin direction] ne "input"} {
       puts [format "eco_final: left %s: hold %.1f ps at a port" $pin_name $hold]
       incr left
       continue
@@ -76,8 +80,9 @@ if {$::env(KVC_ECO_STEP) eq "list"} {
       incr left
       continue
     }
-    puts $fh [list $pin_name [format %.1f $hold] [expr {$setup eq "" ? "none" : [format %.1f $setup]}]]
-    puts [format "eco_final: %s: hold %.1f ps, setup %s ps, one delay cell" $pin_name $hold $setup]
+    set setup_text [expr {$setup eq "" ? "none" : [format %.1f $setup]}]
+    puts $fh [list $pin_name [format %.1f $hold] $setup_text]
+    puts [format "eco_final: %s: hold %.1f ps, setup %s ps, one delay cell" $pin_name $hold $setup_text]
     incr listed
   }
   close $fh
