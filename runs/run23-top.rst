@@ -1,0 +1,127 @@
+Run 23: the top's post-route ECO, its first sign-off, and a last ECO round
+========================================================================
+
+Run 22 left the top (commit dece9b7, the west pin strip) routed to 0 violations, with its
+post-route ECO stopped at landing. The second clone (``/var/cache/kvc/release22``) and its build
+folder survived, so this run started from the routed database. Thread counts as pinned: twelve at
+the top, four for revision B. Figures name the parasitics they were read with: the flow's
+extraction, or sign-off's.
+
+How it ran
+----------
+
+* 01:35 UTC on 2026-12-27: the clone pulled to 83438a0 (documents only since dece9b7) and
+  ``make KVC_SLICE_VIEWS_FROM=grt top-views`` started again. Every stage through the route read
+  "unchanged", so the ECO stage ran from the routed database with fill.
+* 03:27: ECO done, 03:35 finish, 03:38 views; then the top's whole sign-off
+  (``signoff run signoff/kvc_top.toml --record -j 12``) and the own checks beside it.
+* 03:47: sign-off's ``macros`` check failed on the slice abstract (below). The new
+  ``eco_final`` stage (commits dd1f9d3 and its fix) was written and started at 03:55 on the
+  ECO's database; the first sign-off run went on for the figures it still had to give.
+* 03:41: the revision B waiter started on the first sign-off's parasitics and found the slice's
+  revision B ECO stamp out of date (below). It was stopped; the slice's revision B was started
+  again on its own at 03:50, four threads.
+
+The post-route ECO
+------------------
+
+From the flow's extraction of the routed database (``eco_hold.tcl`` then ``eco_top.tcl``):
+
+=====================================================  ===========  ===========  ===========
+step                                                   setup SS     hold SS      hold FF
+=====================================================  ===========  ===========  ===========
+routed, extracted                                      -65.3 ps     -0.4 ps      -2.5 ps
+17 transition drivers to a faster threshold voltage,   -40.9 ps     -23.1 ps     -5.6 ps
+then 119 cells to a slower one for hold (4 rounds)
+85 cells to a faster threshold voltage on the paths    +11.8 ps     -23.1 ps     -5.6 ps
+under 5 ps of setup (2 rounds, hold kept 20 ps)
+=====================================================  ===========  ===========  ===========
+
+The hold step at SS fell from -0.4 to -23.1 ps in the round that followed the transition swaps;
+the worst endpoints were ``u_merge`` registers with about 880 ps of setup, which the delay cells
+then took. Which swap moved them was not traced. The setup swaps took the input paths through
+the tree stage's hold cells (``u_req_in/head_wdata[114]``, ``spill[124]``, ``head_set[*]``)
+back to +11.8 ps without removing any hold cell, so the step that takes surplus hold cells out,
+planned in run 22, was not needed and was not written.
+
+The edit put 339 HB1xp67 delay cells in front of 245 hold endpoints under 4 ps, 5 transition
+buffers (three of them halfway from ``u_slice_ne/sres_valid`` to ``g_return[1]``'s clock-gate
+enables) and resized one output driver. 510 nets were rerouted (74 of them split on a pin) in
+seven passes, 99 minutes:
+
+==========  ======  =====  =====  ====  ====  ====  ====
+pass        0       1      2      3     4     5     6
+==========  ======  =====  =====  ====  ====  ====  ====
+violations  3,417   2,812  2,791  27    4     4     0
+==========  ======  =====  =====  ====  ====  ====  ====
+
+Finish took 8 minutes and the views 219 s.
+
+First sign-off of the top (ECO database)
+----------------------------------------
+
+Read off the run as it went (``build/signoff/kvc_top``):
+
+* passed: placement, size, grid, design, structure, crossings, electrical, parasitics,
+  corners, equiv, lvs, bench, coverage, clocks, constrained, sdc, gatesim.
+* ``slack`` failed: hold -0.0019 ns at SS in func and shift, three endpoints
+  (``u_merge/rsp_value[123]``, ``g_store[10].entry_data[147]``, ``g_store[9].entry_data[147]``),
+  3.3 ps in all. Setup passed. The flow's extraction read the same three at -1.9, -0.8 and
+  -0.7 ps (setup -0.4 ps at SS on ``u_req_in/head_set[1]``, which sign-off passed).
+* ``macros`` failed: "12 differences from the LEF that the layout was made with", the
+  obstructions on M1 to M6 and the threshold-voltage layers of ``kvc_slice``.
+
+The top had been laid out from the globally routed slice's views
+(``KVC_SLICE_VIEWS_FROM=grt``), and its database kept that abstract. The routed slice's
+abstract, the one handed off, blocks x from 0.133 um (was 1.080), to 148.787 um (was
+148.122) and y to 101.804 um (was 101.003). A scan of the routed wires against the new
+obstructions found 18 top nets with wires there, all in the slices' corners by the channel
+between them (for example ``slice_value[843]`` at x = 155.23 to 155.75 um, 0.45 um inside
+``u_slice_ne``). The slices' pin-access wires lie inside the old obstructions as well and were
+not counted.
+
+Own checks on the same database
+-------------------------------
+
+===============================  =====================================================================
+check                            result
+===============================  =====================================================================
+``scripts/check_targets.sh``     11 passed, 2 failed: core_clk skew 171.2 ps at SS and 76.5 ps at FF
+                                 (budget 50 ps); hold buffers 7.09% of the top's cell area (10,349:
+                                 10,005 from the flow's hold repair, 339 ECO delay cells, 5 ECO
+                                 transition buffers), 5.31% with the slices; SLVT 11.02% (9.71% with
+                                 the slices)
+``scripts/check_floorplan.sh``   25 of 25 passed, the register-file row among them (8 of 8 west of
+                                 152.793 um)
+``scripts/scan_shift.sh``        96 of 96 chains shift, 0 faults (367 s)
+``scripts/flat_timing.sh``       FAIL: setup +0.015 ns at SS (func); hold -0.002 ns at SS and
+                                 -0.008 ns at FF in func, -0.011 ns at FF in shift
+===============================  =====================================================================
+
+Flat hold at FF misses on scan inputs into ``u_slice_sw`` (``scan_in[32]`` to its reset pipe,
+-8 ps in func and -11 ps in shift), on slice outputs into the top's return registers
+(``u_slice_se/sres_value[123]`` to ``g_return[3].value[123]``, -3 ps) and on a few top input
+ports (-3 ps). Sign-off, which times each slice through its Liberty view, passes all of them.
+
+Core_clk insertion at the top's flip-flops: 680.9 to 788.0 ps at SS (mean 735.1 ps), 410.6 to
+462.4 ps at FF (mean 437.4 ps); ``axil_aclk`` 792.3 to 798.8 ps at SS (mean 794.6 ps).
+
+The last ECO round
+------------------
+
+``flow/scripts/eco_final_top.tcl`` (stage ``eco_final``, between the ECO and finish) reads the
+ECO's database and extracts it, lists the hold endpoints under 2 ps at any corner, swaps the
+slices to the routed slice's abstract, puts one HB1xp67 in front of each listed endpoint with
+setup to spare, and reroutes the new cells' nets, the 18 blocked nets and the nets split on a
+pin. Its first list step stopped in OpenSTA (a second ``find_timing_paths`` inside the loop over
+the first one's path ends); the fix lists names first. On run 23's database it listed the three
+endpoints above and rerouted 44 nets.
+
+Revision B's parasitics digest
+------------------------------
+
+The slice's revision B ECO stage hashes a digest of revision A's sign-off parasitics. The
+digest held each file's absolute path, and the slice's build folders had been copied from the
+release clone, so the digest changed with the folder alone and the stage started again on
+unchanged inputs. The digest now takes each file's name and content. The slice's revision B
+was started again in this clone to give its stage a stamp from the committed flow.
