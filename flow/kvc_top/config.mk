@@ -49,6 +49,13 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
+# Register arrays stay registers. Without this, read_slang takes every array with an unpacked
+# dimension as a memory, and Yosys widens the sketch's per-bank arrays (hold_word, write_word,
+# sweep_address, bank_wait and the rest) into memories and maps them back to flip-flops named
+# by memory word and bit: the netlist's hold_word[0] and hold_word[1] hold 256 bits each for the
+# RTL's eight banks of 64. Sign-off's rtl check pairs registers by name, and on run 23's top
+# found 132 registers and 156 register-file inputs different from the RTL.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
