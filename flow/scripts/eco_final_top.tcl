@@ -57,10 +57,11 @@ if {$::env(KVC_ECO_STEP) eq "list"} {
   set fh [open $list_file w]
   set listed 0
   set left 0
-  # Names and slacks first: a later find_timing_paths frees the path ends of an earlier one
+  # Names and slacks first: a later find_timing_paths frees the path ends of an earlier one.
+  # -slack_max is in the SDC's unit (ps); a path end's slack is in seconds.
   set found {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                      -slack_max [expr {$hold_target * 1e-12}] -sort_by_slack] {
+                      -slack_max $hold_target -sort_by_slack] {
     lappend found [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
   }
   foreach entry $found {
