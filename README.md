@@ -10,12 +10,17 @@ two `fakeram7_256x32` each) under `kvc_top` (eight `fakeregfile_128x64` for the 
 
 **Status: `kvc_slice` revisions A and B signed off (SIGNOFF PASS, run 21, a clean checkout);
 `kvc_top` signed off in neither revision.** The sketch rows were rotations of one fold; each row
-now has a hash of its own (pineapple-kvc Specification, Hash), so `kvc_top` is synthesized and laid out
-again. Its layout (run 22, commit dece9b7) routes to 0 violations; its post-route ECO, sign-off,
-revision B, hand-off and own checks have not finished. The top's rows in the table below are
-from run 15, on a layout that make no longer builds. Every open item, with its figure and cause,
-is in `signoff/pending`. RTL freeze is declared at commit 5fb3a94, with two later changes, the
-last of them the hash at commit a2ddc07 (pineapple-kvc Specification, RTL freeze).
+now has a hash of its own (pineapple-kvc Specification, Hash), so `kvc_top` is synthesized and
+laid out again. Its layout (run 22, commit dece9b7) routes to 0 violations, and its first
+sign-off after the post-route ECO (run 23) failed three checks: hold at SS by 1.9 ps on three
+endpoints, the slice abstract in the top's database (the globally routed slice's, not the
+handed-off one), and `rtl`, where that synthesis had named the sketch's register arrays by
+memory word and bit. A last ECO round on the routed database now mends the first two; the
+third needs the top synthesized again, which the flow now does with the arrays kept as
+registers. The top's revision B has not been built on this layout. Every open item, with its
+figure and cause, is in `signoff/pending`. RTL freeze is declared at commit 5fb3a94, with two
+later changes, the last of them the hash at commit a2ddc07 (pineapple-kvc Specification, RTL
+freeze).
 
 ## Targets and results
 
@@ -35,22 +40,23 @@ last of them the hash at commit a2ddc07 (pineapple-kvc Specification, RTL freeze
 | slice die, cell area | die at most 15,300 um2 | 15,227.6 um2, cells 3,746.7 um2 | run 21 |
 | slice power, workload | | 48.55 mW | run 21 |
 | slice cells | about 15,000, corrected from 24,000 | 15,078 synthesized, 21,186 placed and routed | run 21, sign-off `size` and `placement` |
-| top cells (own logic) | about 41,000, corrected from the first plan of 16,000 at first synthesis; sign-off bar 48,000 | 39,433 at synthesis with the new hash, the four slice and eight register-file instances included (Yosys); 40,962 at synthesis (run 2), 38,816 in run 11's final netlist (sign-off `size`) | run 21, synthesis report |
+| top cells (own logic) | about 41,000, corrected from the first plan of 16,000 at first synthesis; sign-off bar 48,000 | 39,421 synthesized, the four slice and eight register-file instances included; 59,077 placed and routed | run 23, sign-off `size` and `placement` |
 | slice utilization | 56% | 55.90% scan netlist | run 21, `scripts/check_targets.sh` |
-| hold buffers | at most 10% of cell area | slice 4.30% (2,641 cells, 161.2 um2: 2,639 from hold repair and 2 transition buffers of the ECO, run 21), its revision B 5.52% (3,145 cells with every cell its ECO added, run 21); top: not measured on run 21's layout (run 14's 6.88% counted the flow's hold repair only, without the ECO's delay cells) | `scripts/check_targets.sh` |
-| SLVT cells | at most 35% | slice 8.80%, its revision B 8.70% (run 21); top: not measured on run 21's layout (run 14: 9.84%, 9.13% with the four slices) | `scripts/check_targets.sh` |
-| channel between slices | at most 10 um | 5.02 um | run 11, `scripts/check_floorplan.sh` on the routed top |
-| scan chains | at most 400, within 10% | 96 at the top, 358 to 368 flip-flops (1.028), one lock-up latch; 96 of 96 shift in the routed top | run 11, `scripts/scan_shift.sh` |
-| top global route | no overflow | run 21: 0 after the first route's extra iterations (690,099 um) and 0 in the whole-design route after the repairs (693,316 um); setup -22.2 ps (TNS -300.8 ps) and hold -15.5 ps in that route's estimate, 49 transition violators taken by 56 buffers | run 21, commit aeb30d7, `runs/run21-release.rst` |
-| top setup WNS, SS | 0 | +0.022 ns (func), +4.578 ns (shift) at SS; met at TT and FF | run 15, commit a81c939, `runs/run15-top-eco.rst` |
-| top hold WNS | 0 | +0.0033 ns at SS, +0.0020 ns at FF; 459 threshold-voltage swaps and 290 delay cells by the ECO | run 15 |
-| flat timing, both netlists | 0 | setup -0.008 ns at SS on one scan output (scan_out[2] from u_slice_nw, open); hold +0.003 ns at SS, +0.001 ns at FF | run 15, `scripts/flat_timing.sh` |
-| top clock skew | at most 50 ps at SS, slices at their own insertion | 156.4 ps at SS, 80.1 ps at FF (open, run 11: 216 ps); sign-off's clock checks pass | run 15, `scripts/check_targets.sh` |
-| top detailed route | no violation | router 0 (ECO reroute of 7,350 nets in 3 h 11 min); sign-off routing and DRC clean | run 15 |
+| hold buffers | at most 10% of cell area | slice 4.30% (2,641 cells, 161.2 um2: 2,639 from hold repair and 2 transition buffers of the ECO), its revision B 5.52% (3,145 cells with every cell its ECO added), run 21; top 7.09% (10,349 cells, 605.1 um2: 10,005 from hold repair, 339 delay cells and 5 transition buffers of the ECO), 5.31% with the four slices, run 23 before its last ECO round | `scripts/check_targets.sh` |
+| SLVT cells | at most 35% | slice 8.80%, its revision B 8.70% (run 21); top 11.02%, 9.71% with the four slices (run 23) | `scripts/check_targets.sh` |
+| channel between slices | at most 10 um | 5.022 um | run 23, `scripts/check_floorplan.sh` on the routed top (25 of 25 items pass, the register-file row among them) |
+| scan chains | at most 400, within 10% | 96 at the top, 355 to 368 flip-flops (1.037), one lock-up latch; 96 of 96 shift in the routed top | run 23, `scripts/check_floorplan.sh`, `scripts/scan_shift.sh` |
+| top global route | no overflow | 0 (679,801 um); setup -12.8 ps and hold +1.8 ps in the stage's estimate after its repairs | run 22, commit dece9b7, `runs/run22-top.rst` |
+| top setup WNS, SS | 0 | +0.0074 ns (func), +4.484 ns (shift) at SS; met at TT and FF | run 23, first sign-off of the ECO's database, `runs/run23-top.rst` |
+| top hold WNS | 0 | -0.0019 ns at SS (three endpoints, 3.3 ps in all; open), +0.0001 ns at FF, after the ECO's 221 threshold-voltage swaps (17 for transition, 119 for hold, 85 for setup) and 339 delay cells; the last ECO round puts a delay cell before each of the three | run 23, first sign-off |
+| flat timing, both netlists | 0 | setup +0.015 ns at SS; hold -0.002 ns at SS and -0.008 ns at FF in func, -0.011 ns at FF in shift, on scan inputs into `u_slice_sw`, slice outputs into the top's return registers and a few input ports (open) | run 23 before its last ECO round, `scripts/flat_timing.sh` |
+| top clock skew | at most 50 ps at SS, slices at their own insertion | 171.2 ps at SS, 76.5 ps at FF (open); sign-off's clock checks pass (port skew 35.7 ps at SS against 55.6) | run 23, `scripts/check_targets.sh` |
+| top detailed route | no violation | router 0 (ECO reroute of 510 nets in seven passes, 99 min); sign-off routing clean | run 23 |
 | slice revision B | setup not negative in every mode, hold with 10 ps uncertainty, transition at most 120 ps, at most 4% area added and 5% of cells moved | SIGNOFF PASS (28 passed): setup +0.0320 ns (func) and +5.617 ns (shift) at SS; hold +0.0215 ns at SS, +0.0022 ns at FF; no pin over 120 ps (worst 0.119 ns); 504 cells added, 12 resized, 8 moved (0.04%), 48.32 um2 (1.29%); DRC 0 | run 21 (clean checkout on a new machine), `runs/run21-release.rst`; run 20 gave the same figures |
-| top power, workload | | 271.2 mW, each slice at its own run's power | run 15 |
-| top IR drop | at most 2.0% | 2.27% on VDD, 2.46% on VSS on run 14's grid (open); 1.65% in a what-if with M7 every 2.7 um, which the flow now builds | run 15, `runs/run15-top-grid.rst` |
-| top DRC | none | 0 in the judged rules, deck on 174 of the die's 868 windows | run 15 |
+| top revision B | as the slice's | not built on run 23's layout | |
+| top power, workload | | 271.7 mW, each slice at its own run's power | run 23, first sign-off |
+| top IR drop | at most 2.0% | 1.54% on VDD, 1.65% on VSS (M7 straps every 2.7 um) | run 23, first sign-off |
+| top DRC | none | 0 in the judged rules, deck on 174 of the die's 868 windows | run 23, first sign-off |
 
 Slice clock figures (run 21, final SPEF, `scripts/check_targets.sh`): insertion 0.363 ns at the mean at
 SS (0.217 ns at FF), skew 44.2 ps at SS and 34.1 ps at FF. At the top, the axil_aclk tree's mean is within 5 ps of core_clk's at SS and
