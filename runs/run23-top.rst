@@ -60,16 +60,31 @@ Finish took 8 minutes and the views 219 s.
 First sign-off of the top (ECO database)
 ----------------------------------------
 
-Read off the run as it went (``build/signoff/kvc_top``):
+``signoff run signoff/kvc_top.toml --record -j 12`` on the ECO's database, 3,240 s:
+**SIGNOFF FAIL**, 25 checks passed; failed ``slack``, ``macros`` and ``rtl``. Report kept as
+``/var/cache/kvc/notes/run23/top_first_report.json`` on the machine (not committed).
 
-* passed: placement, size, grid, design, structure, crossings, electrical, parasitics,
-  corners, equiv, lvs, bench, coverage, clocks, constrained, sdc, gatesim.
-* ``slack`` failed: hold -0.0019 ns at SS in func and shift, three endpoints
-  (``u_merge/rsp_value[123]``, ``g_store[10].entry_data[147]``, ``g_store[9].entry_data[147]``),
-  3.3 ps in all. Setup passed. The flow's extraction read the same three at -1.9, -0.8 and
-  -0.7 ps (setup -0.4 ps at SS on ``u_req_in/head_set[1]``, which sign-off passed).
-* ``macros`` failed: "12 differences from the LEF that the layout was made with", the
-  obstructions on M1 to M6 and the threshold-voltage layers of ``kvc_slice``.
+=================================  ==========================================================
+item                               figure
+=================================  ==========================================================
+setup, SS (func / shift)           +0.0074 ns (``req_key[52]`` to ``u_req_in/head_set[1]``) /
+                                   +4.484 ns; TT +0.191 ns, FF +0.286 ns
+hold, SS                           -0.0019 ns (``u_merge/pick[162]`` to ``rsp_value[123]``),
+                                   3 of 25,414 endpoints, 3.3 ps in all, func and shift
+hold, TT / FF                      +0.0028 ns / +0.00014 ns (``u_slice_se/sres_value[107]`` to
+                                   ``g_return[3].value[107]``)
+transition                         no pin over 0.15 ns (worst ``prm_key[105]`` 0.1499 ns at SS)
+clocks                             pass; core_clk port skew 35.7 ps at SS (at most 55.6)
+IR drop                            1.54% on VDD (10.7 mV, ``u_slice_ne``), 1.65% on VSS
+                                   (11.5 mV, ``u_slice_nw``), at most 2.0%: pass
+power, workload                    271.7 mW at TT
+DRC                                0 in the judged rules, 174 of 868 windows
+routing, lvs, equiv, gatesim       pass
+wire                               577,465 um, 644,563 vias
+=================================  ==========================================================
+
+``macros`` failed: "12 differences from the LEF that the layout was made with", the
+obstructions on M1 to M6 and the threshold-voltage layers of ``kvc_slice``.
 
 The top had been laid out from the globally routed slice's views
 (``KVC_SLICE_VIEWS_FROM=grt``), and its database kept that abstract. The routed slice's
@@ -79,6 +94,21 @@ obstructions found 18 top nets with wires there, all in the slices' corners by t
 between them (for example ``slice_value[843]`` at x = 155.23 to 155.75 um, 0.45 um inside
 ``u_slice_ne``). The slices' pin-access wires lie inside the old obstructions as well and were
 not counted.
+
+``rtl`` failed: 132 of 11,203 registers' next states and 156 of 2,924 register-file inputs
+differ from the RTL (``u_sketch`` ``write_word[1]``, ``sweep_address[1]``,
+``modify_address[1]``, the inputs of register-file bank 4). The RTL has not changed since the
+top's synthesis (commit a2ddc07). The check's points list 188 RTL registers and 189 netlist
+registers without a partner, all in ``u_sketch``'s per-bank arrays: the netlist has
+``hold_word[0]`` and ``hold_word[1]`` of 256 bits each where the RTL has eight banks of 64,
+``bank_wait[0]`` and ``[1]`` of 16 bits where it has eight of 4. A Yosys run of ``kvc_sketch``
+with ``read_slang`` (as the flow reads it) shows each of these arrays inferred as a memory
+(``$mem_v2``, one word of 8 entries); mapped back to flip-flops they are named by memory word
+and bit, so the same name stands for different bits on the two sides. With
+``--no-implicit-memories`` the same run infers no memory. The top's configuration now passes
+that option (commit 692ac1b); it takes effect at the top's next synthesis, so run 23's layout
+keeps the failure (pending row ``kvc_top:rtl``). The gate-level bench passes on the same
+netlist.
 
 Own checks on the same database
 -------------------------------
@@ -114,8 +144,11 @@ ECO's database and extracts it, lists the hold endpoints under 2 ps at any corne
 slices to the routed slice's abstract, puts one HB1xp67 in front of each listed endpoint with
 setup to spare, and reroutes the new cells' nets, the 18 blocked nets and the nets split on a
 pin. Its first list step stopped in OpenSTA (a second ``find_timing_paths`` inside the loop over
-the first one's path ends); the fix lists names first. On run 23's database it listed the three
-endpoints above and rerouted 44 nets.
+the first one's path ends); the fix lists names first. It gave ``find_timing_paths`` the target
+in seconds where the SDC's unit is ps, so it listed only the endpoints under zero: the three
+above, each with 167 to 858 ps of setup, and not the FF endpoint at +0.14 ps (fixed in 2ca3858
+after the run had started). It rerouted 44 nets: the 18 blocked ones, the new cells' and 21
+split on a pin.
 
 Revision B's parasitics digest
 ------------------------------
