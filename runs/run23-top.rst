@@ -110,6 +110,13 @@ that option (commit 692ac1b); it takes effect at the top's next synthesis, so ru
 keeps the failure (pending row ``kvc_top:rtl``). The gate-level bench passes on the same
 netlist.
 
+A probe took the new synthesis (commit 91ee108, a third clone ``/var/cache/kvc/release24``)
+through sign-off's rtl check alone, with the synthesized database standing in for the final
+one (``signoff run signoff/kvc_top.toml --only rtl`` in a scratch checkout whose build folder
+held only that netlist): every item passed, 40 of 37,571 compare points resting on random
+cycles (the hashed row indices), and the only failure was the pending row itself, under which
+nothing failed. That run is a probe of the netlist, not a sign-off of a layout.
+
 Own checks on the same database
 -------------------------------
 
