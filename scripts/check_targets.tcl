@@ -43,6 +43,7 @@ proc is_physical_only {master} {
 # of placement repair are not hold buffers.
 #   hold<N>              repair_timing -hold: tree stage, global route, revision B's ECO
 #   kvc_eco_hold_<N>     delay cells of the routed ECO (flow/scripts/eco_hold.tcl, eco_top.tcl)
+#   kvc_eco_final_hold_<N> delay cells of the top's last ECO round (flow/scripts/eco_final_top.tcl)
 #   kvc_revb_hold_<N>    delay cells of revision B's ECO (eco/revb.tcl)
 #   kvc_eco_slew_<N>     transition buffers of the routed ECO
 #   kvc_revb_port_<N>    output port buffers of revision B's ECO
@@ -51,7 +52,7 @@ proc hold_kind {name} {
   if {[regexp {(^|/)hold[0-9]+$} $name]} {
     return repair
   }
-  if {[regexp {(^|/)kvc_(eco|revb)_hold_[0-9]+$} $name]} {
+  if {[regexp {(^|/)kvc_(eco|eco_final|revb)_hold_[0-9]+$} $name]} {
     return eco_delay
   }
   if {[regexp {(^|/)kvc_(eco_slew|revb_port)_[0-9]+$} $name]} {
