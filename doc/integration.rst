@@ -7,8 +7,9 @@ pineapple-kvc Integration Notes
 west edge of the band, and responses and promotion reports leave on its east edge. The block is timed as one
 synchronous design on two related clocks, and most of what it needs from the die concerns those clocks, the
 supply from above and the timing at its ports. Each figure below names the routed layout it was read from.
-The block's are from run 23, the layout to be handed off. The block is not signed off yet, and its open items
-are listed in the project's pending list. Ports are listed in the pineapple-kvc Interface
+The block's are from run 23's layout; the block is to be synthesized and laid out again before hand-off, so
+its figures are not yet measured on the layout to be handed off. The block is not signed off yet, and its open
+items are listed in the project's pending list. Ports are listed in the pineapple-kvc Interface
 Specification and the design is described in the pineapple-kvc Specification.
 
 Clocks and their alignment
@@ -81,7 +82,8 @@ static IR drop, M7 feed points to slice pins and top cells  2% of the supply
 For the IR analysis we assume a feed point on every M7 strap wherever an M8 strap of the same net crosses it,
 with one M8 strap of each net every 21.6 um, eight times the M7 pitch. The die's M8 straps must not be farther
 apart than that. ``scripts/power_sources.tcl`` writes these points from the routed top for sign-off's IR analysis.
-Sign-off has not yet measured the drop on the layout to be handed off, whose M7 straps stand every 2.7 um.
+On run 23's layout, with M7 straps every 2.7 um, sign-off measured 1.54% on VDD and 1.65% on VSS at the top, worst inside
+``u_slice_ne`` and ``u_slice_nw``.
 Inside a slice, sign-off measured 0.66% (4.61 mV) on the signed-off slice with the workload's 48.6 mW (run 21).
 The two shares make up the
 block's whole budget of 3% per rail, and the drop in the die's own grid above the M7 feed points is outside it.
