@@ -155,8 +155,8 @@ the first one's path ends); the fix lists names first. It gave ``find_timing_pat
 in seconds where the SDC's unit is ps, so it listed only the endpoints under zero: the three
 above, each with 167 to 858 ps of setup, and not the FF endpoint at +0.14 ps (fixed in 2ca3858
 after the run had started). It rerouted 44 nets: the 18 blocked ones, the new cells' and 21
-split on a pin. The router took five passes (1,665, 1,232, 1,246, 6, 0 violations): most of
-them were wires of other nets now within spacing of the larger obstructions. The stage took
+split on a pin. The router took five passes (1,665, 1,232, 1,246, 6, 0 violations; the markers were not read, so where so many came from for 44 nets is not known).
+The stage took
 7,284 s at twelve threads, beside the slice's revision B route and the third clone's
 synthesis and floorplan (the third clone was paused for 40 minutes of it).
 
