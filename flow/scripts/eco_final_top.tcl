@@ -174,6 +174,29 @@ foreach inst [$block getInsts] {
 }
 puts "eco_final: $swapped slice instances take the abstract in $views_lef"
 
+# The old abstract goes once no instance uses it: sign-off finds a master by name, and took
+# the old one while it stood beside the new (run 23).
+foreach lib [[ord::get_db] getLibs] {
+  set master [$lib findMaster kvc_slice]
+  if {$master eq "NULL" || $master eq $new_master} {
+    continue
+  }
+  set users 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $master} {
+      incr users
+    }
+  }
+  if {$users > 0} {
+    error "eco_final: $users instances still use kvc_slice of library [$lib getName]"
+  }
+  odb::dbMaster_destroy $master
+  puts "eco_final: kvc_slice of library [$lib getName] removed"
+}
+if {[[[ord::get_db] findMaster kvc_slice] getLib] ne $library} {
+  error "eco_final: kvc_slice is not found in $library_name"
+}
+
 # Nets with a wire shape where a new obstruction reaches beyond the old ones
 set moved_nets {}
 if {[dict size $blocked] > 0} {
