@@ -160,6 +160,28 @@ The stage took
 7,284 s at twelve threads, beside the slice's revision B route and the third clone's
 synthesis and floorplan (the third clone was paused for 40 minutes of it).
 
+The round's database through finish (481 s) and views (230 s) went to the checks that the
+round changes, on their own out folder (``signoff run signoff/kvc_top.toml --only
+macros,routing,slack,electrical,lvs``; the layout keeps the ``rtl`` failure, so a whole run
+could not pass):
+
+* ``slack`` passed, 36 of 36 items: setup +0.0072 ns at SS (func), +4.482 ns (shift); hold
+  +0.0010 ns at SS, +0.0032 ns at TT, +0.00019 ns at FF.
+* ``macros`` still failed with the same 12 differences. The database now held both
+  libraries with a ``kvc_slice`` master, and a master is found by name: sign-off took the old
+  one. On a copy of the database with the old master removed, ``signoff run --only macros``
+  passed 11 of 11 items (a scratch checkout). The stage now removes the old master once no
+  instance uses it (commit 409a014); that version has not run in the flow.
+* ``electrical`` failed on one pin: ``prm_key[105]`` at 0.150 ns against 0.15 ns at SS, in
+  func and shift (0.1499 ns in the first run). The round has no transition step.
+* ``routing`` (6 of 6) and ``lvs`` (7 of 7) passed. The run took 490 s: SIGNOFF FAIL on
+  macros and electrical, 3 passed, the rest not run.
+
+Own checks on the round's database: ``scripts/check_targets.sh`` as before (hold buffers 7.09%,
+10,352 cells with the round's three; SLVT 11.02%; core_clk skew 171.0 ps at SS and 76.4 ps at FF,
+failed), ``scripts/check_floorplan.sh`` 25 of 25, ``scripts/scan_shift.sh`` 96 of 96 chains
+(385 s).
+
 Revision B's parasitics digest
 ------------------------------
 
@@ -167,4 +189,18 @@ The slice's revision B ECO stage hashes a digest of revision A's sign-off parasi
 digest held each file's absolute path, and the slice's build folders had been copied from the
 release clone, so the digest changed with the folder alone and the stage started again on
 unchanged inputs. The digest now takes each file's name and content. The slice's revision B
-was started again in this clone to give its stage a stamp from the committed flow.
+was started again in this clone to give its stage a stamp from the committed flow: ECO stage
+6,311 s at four threads beside the top (916 nets rerouted in seven passes, 4,462, 783, 739, 57,
+16, 12, 0, as in run 21), finish 186 s, views 109 s. Its whole sign-off (1,912 s): **SIGNOFF
+PASS**, 28 checks passed, with run 21's figures (setup +0.0320 ns at SS, hold +0.0215 ns at SS
+and +0.0022 ns at FF, 504 cells added, 12 resized, 8 moved, cell area 3,795.0 um2, IR 0.66%).
+
+The top laid out again
+----------------------
+
+The top's revision B was not built on run 23's layout, which cannot pass ``rtl``. A third clone
+(``/var/cache/kvc/release24``, commit 91ee108, the slice's stages and sign-off copied from run
+23's clone, every slice stage "unchanged") synthesizes and lays out the top again with the
+register arrays kept as registers, on the routed slice's views from the start. Synthesis took
+100 s, floorplan 163 s, placement 3,907 s (40 minutes of it paused to leave the cores to the
+route above). It was in its tree stage at landing and goes on while the machine stands.
