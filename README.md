@@ -8,19 +8,19 @@ two `fakeram7_256x32` each) under `kvc_top` (eight `fakeregfile_128x64` for the 
 
 ![kvc_slice after routing](doc/images/kvc_slice_routed.png)
 
-**Status: `kvc_slice` revisions A and B signed off (SIGNOFF PASS, run 21, a clean checkout);
-`kvc_top` signed off in neither revision.** The sketch rows were rotations of one fold; each row
-now has a hash of its own (pineapple-kvc Specification, Hash), so `kvc_top` is synthesized and
-laid out again. Its layout (run 22, commit dece9b7) routes to 0 violations, and its first
-sign-off after the post-route ECO (run 23) failed three checks: hold at SS by 1.9 ps on three
-endpoints, the slice abstract in the top's database (the globally routed slice's, not the
-handed-off one), and `rtl`, where that synthesis had named the sketch's register arrays by
-memory word and bit. A last ECO round on the routed database now mends the first two; the
-third needs the top synthesized again, which the flow now does with the arrays kept as
-registers. The top's revision B has not been built on this layout. Every open item, with its
-figure and cause, is in `signoff/pending`. RTL freeze is declared at commit 5fb3a94, with two
-later changes, the last of them the hash at commit a2ddc07 (pineapple-kvc Specification, RTL
-freeze).
+**Status: `kvc_slice` revisions A and B signed off (SIGNOFF PASS, run 21, a clean checkout;
+revision B again in run 23); `kvc_top` signed off in neither revision.** The sketch rows were
+rotations of one fold; each row now has a hash of its own (pineapple-kvc Specification, Hash),
+so `kvc_top` is synthesized and laid out again. Run 23's top routes to 0 violations and meets
+setup and hold at every corner in sign-off after its last ECO round, but fails three checks:
+`rtl`, since its synthesis named the sketch's register arrays by memory word and bit (the flow
+now keeps them as registers, and that netlist passed the check in a probe); `macros`, since the
+database still held the globally routed slice's abstract beside the routed one (the last ECO
+round now removes it); and `electrical`, one output pin at 0.150 ns against 0.15 ns. The top is
+being synthesized and laid out again (run 23, third clone); its revision B has not been built.
+Every open item, with its figure and cause, is in `signoff/pending`. RTL freeze is declared at
+commit 5fb3a94, with two later changes, the last of them the hash at commit a2ddc07
+(pineapple-kvc Specification, RTL freeze).
 
 ## Targets and results
 
@@ -42,17 +42,17 @@ freeze).
 | slice cells | about 15,000, corrected from 24,000 | 15,078 synthesized, 21,186 placed and routed | run 21, sign-off `size` and `placement` |
 | top cells (own logic) | about 41,000, corrected from the first plan of 16,000 at first synthesis; sign-off bar 48,000 | 39,421 synthesized, the four slice and eight register-file instances included; 59,077 placed and routed | run 23, sign-off `size` and `placement` |
 | slice utilization | 56% | 55.90% scan netlist | run 21, `scripts/check_targets.sh` |
-| hold buffers | at most 10% of cell area | slice 4.30% (2,641 cells, 161.2 um2: 2,639 from hold repair and 2 transition buffers of the ECO), its revision B 5.52% (3,145 cells with every cell its ECO added), run 21; top 7.09% (10,349 cells, 605.1 um2: 10,005 from hold repair, 339 delay cells and 5 transition buffers of the ECO), 5.31% with the four slices, run 23 before its last ECO round | `scripts/check_targets.sh` |
+| hold buffers | at most 10% of cell area | slice 4.30% (2,641 cells, 161.2 um2: 2,639 from hold repair and 2 transition buffers of the ECO), its revision B 5.52% (3,145 cells with every cell its ECO added), run 21; top 7.09% (10,352 cells, 605.3 um2: 10,005 from hold repair, 342 delay cells and 5 transition buffers of the ECOs), 5.31% with the four slices, run 23 | `scripts/check_targets.sh` |
 | SLVT cells | at most 35% | slice 8.80%, its revision B 8.70% (run 21); top 11.02%, 9.71% with the four slices (run 23) | `scripts/check_targets.sh` |
 | channel between slices | at most 10 um | 5.022 um | run 23, `scripts/check_floorplan.sh` on the routed top (25 of 25 items pass, the register-file row among them) |
 | scan chains | at most 400, within 10% | 96 at the top, 355 to 368 flip-flops (1.037), one lock-up latch; 96 of 96 shift in the routed top | run 23, `scripts/check_floorplan.sh`, `scripts/scan_shift.sh` |
 | top global route | no overflow | 0 (679,801 um); setup -12.8 ps and hold +1.8 ps in the stage's estimate after its repairs | run 22, commit dece9b7, `runs/run22-top.rst` |
-| top setup WNS, SS | 0 | +0.0074 ns (func), +4.484 ns (shift) at SS; met at TT and FF | run 23, first sign-off of the ECO's database, `runs/run23-top.rst` |
-| top hold WNS | 0 | -0.0019 ns at SS (three endpoints, 3.3 ps in all; open), +0.0001 ns at FF, after the ECO's 221 threshold-voltage swaps (17 for transition, 119 for hold, 85 for setup) and 339 delay cells; the last ECO round puts a delay cell before each of the three | run 23, first sign-off |
+| top setup WNS, SS | 0 | +0.0072 ns (func), +4.482 ns (shift) at SS; met at TT and FF | run 23 after its last ECO round (`signoff run --only macros,routing,slack,electrical,lvs`), `runs/run23-top.rst` |
+| top hold WNS | 0 | +0.0010 ns at SS, +0.0032 ns at TT, +0.00019 ns at FF, after the ECO's 221 threshold-voltage swaps (17 for transition, 119 for hold, 85 for setup) and 339 delay cells and the last round's 3 | run 23 after its last ECO round |
 | flat timing, both netlists | 0 | setup +0.015 ns at SS; hold -0.002 ns at SS and -0.008 ns at FF in func, -0.011 ns at FF in shift, on scan inputs into `u_slice_sw`, slice outputs into the top's return registers and a few input ports (open) | run 23 before its last ECO round, `scripts/flat_timing.sh` |
-| top clock skew | at most 50 ps at SS, slices at their own insertion | 171.2 ps at SS, 76.5 ps at FF (open); sign-off's clock checks pass (port skew 35.7 ps at SS against 55.6) | run 23, `scripts/check_targets.sh` |
-| top detailed route | no violation | router 0 (ECO reroute of 510 nets in seven passes, 99 min); sign-off routing clean | run 23 |
-| slice revision B | setup not negative in every mode, hold with 10 ps uncertainty, transition at most 120 ps, at most 4% area added and 5% of cells moved | SIGNOFF PASS (28 passed): setup +0.0320 ns (func) and +5.617 ns (shift) at SS; hold +0.0215 ns at SS, +0.0022 ns at FF; no pin over 120 ps (worst 0.119 ns); 504 cells added, 12 resized, 8 moved (0.04%), 48.32 um2 (1.29%); DRC 0 | run 21 (clean checkout on a new machine), `runs/run21-release.rst`; run 20 gave the same figures |
+| top clock skew | at most 50 ps at SS, slices at their own insertion | 171.0 ps at SS, 76.4 ps at FF (open); sign-off's clock checks pass (port skew 35.7 ps at SS against 55.6) | run 23, `scripts/check_targets.sh` |
+| top detailed route | no violation | router 0 (ECO reroute of 510 nets in seven passes, 99 min; last round 44 nets in five passes); sign-off routing clean | run 23 |
+| slice revision B | setup not negative in every mode, hold with 10 ps uncertainty, transition at most 120 ps, at most 4% area added and 5% of cells moved | SIGNOFF PASS (28 passed): setup +0.0320 ns (func) and +5.617 ns (shift) at SS; hold +0.0215 ns at SS, +0.0022 ns at FF; no pin over 120 ps (worst 0.119 ns); 504 cells added, 12 resized, 8 moved (0.04%), 48.32 um2 (1.29%); DRC 0 | run 21 (clean checkout on a new machine), `runs/run21-release.rst`; runs 20 and 23 gave the same figures |
 | top revision B | as the slice's | not built on run 23's layout | |
 | top power, workload | | 271.7 mW, each slice at its own run's power | run 23, first sign-off |
 | top IR drop | at most 2.0% | 1.54% on VDD, 1.65% on VSS (M7 straps every 2.7 um) | run 23, first sign-off |
