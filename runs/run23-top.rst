@@ -180,7 +180,23 @@ could not pass):
 Own checks on the round's database: ``scripts/check_targets.sh`` as before (hold buffers 7.09%,
 10,352 cells with the round's three; SLVT 11.02%; core_clk skew 171.0 ps at SS and 76.4 ps at FF,
 failed), ``scripts/check_floorplan.sh`` 25 of 25, ``scripts/scan_shift.sh`` 96 of 96 chains
-(385 s).
+(385 s), ``scripts/flat_timing.sh`` FAIL (314 s): setup +0.016 ns at SS, hold under zero by
+less than 1 ps at SS (``u_slice_ne/sres_value[236]`` to ``g_return[1].value[236]``), -0.009 ns
+at FF in func and -0.011 ns at FF in shift, on the same paths as before the round. The routed
+picture in the README is of this database (``scripts/layout_image.py``).
+
+CI: ``.ci/run`` in a fresh clone of commit 0aa5453 with an empty HOME passed in 1,116 s.
+
+What is left
+------------
+
+* The top laid out again on the new synthesis (third clone, running), its post-route ECO and
+  last round, its whole sign-off; then its revision B and that sign-off, the hand-off and the
+  own checks on both revisions.
+* Flat hold at FF (-9 to -11 ps) on paths into and out of the slices: no ECO step reads flat
+  timing. The slices' Liberty views give those paths more hold than flat timing does.
+* A transition step in the last ECO round.
+* Core_clk skew at the top (171.0 ps at SS against the plan's 50 ps), from the tree builder.
 
 Revision B's parasitics digest
 ------------------------------
