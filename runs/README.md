@@ -54,8 +54,9 @@
 | 22 | 96217d1 (release clone of run 21) | kvc_top | run 21's global route routed in detail again: the same first six passes, then 1,503 to 626 violations in passes 6 to 16 on one routing worker, at the band's west edge; 3,357 after pass 17, stopped | -0.022 (GR) | -0.301 (GR) | -0.0155 (GR) | 0 | 3,357 after 17 passes (626 after 16) | | run22-top.rst |
 | 22 | dece9b7 | kvc_top | a 6 um strip without cells along the band's west edge: placement, tree and global route with no overflow (679,801 um), detailed route to 0 violations in seven passes (576,855 um); the ECO's extraction reads setup -65.3 ps at SS, hold -2.5 ps at FF; ECO running at landing | -0.0653 (flow extraction) | | -0.0025 (FF, flow extraction, before the ECO) | 0 | 0 router violations | | run22-top.rst |
 | 23 | 83438a0 (run 22's clone) | kvc_top | post-route ECO of run 22's layout (221 threshold-voltage swaps, 339 delay cells, 510 nets rerouted to 0 in seven passes), GDS, whole sign-off (SIGNOFF FAIL: slack, macros, rtl; 25 passed) | +0.0074 | 0.000 (sign-off) | -0.0019 (SS), +0.00014 (FF) | 0 | 0 | 8,535 | run23-top.rst |
-| 23 | dbcaad5 (run 22's clone) | kvc_top | last ECO round (eco_final): the routed slice's abstract, 18 blocked nets and 3 delay cells, 44 nets rerouted; running at the time of writing | | | | | | | run23-top.rst |
-| 23 | 91ee108 (third clone) | kvc_top | synthesized again with the register arrays kept as registers; the netlist passes sign-off's rtl check in a probe; layout started | | | | | | | run23-top.rst |
+| 23 | dbcaad5 (run 22's clone) | kvc_top | last ECO round (eco_final): the routed slice's abstract, 18 blocked nets and 3 delay cells, 44 nets rerouted to 0 in five passes; GDS, sign-off of macros, routing, slack, electrical, lvs (FAIL: macros on the old master left in the database, one pin at 0.150 ns) | +0.0072 | 0.000 (sign-off) | +0.0010 (SS), +0.00019 (FF) | 0 | | 8,535 | run23-top.rst |
+| 23 | 6452692 (run 22's clone) | kvc_slice_revb | revision B rebuilt after its stamp was lost (504 cells added, 12 resized, 8 moved, 916 nets rerouted to 0 in seven passes), whole sign-off SIGNOFF PASS (28 passed), run 21's figures | +0.0320 | 0.000 (sign-off) | +0.0022 (FF) | 0 | 0 | 3,795 | run23-top.rst |
+| 23 | 91ee108 (third clone) | kvc_top | synthesized again with the register arrays kept as registers (the netlist passes sign-off's rtl check in a probe), on the routed slice's views; placed, in its tree stage at landing | | | | | | | run23-top.rst |
 
 Runs 6 to 9 were made in a session whose commits did not land. Its files were committed again as
 d553f30, df8c5c3 and 0342b61, so the commits named for those runs are not in this history.
