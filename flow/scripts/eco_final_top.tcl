@@ -1,7 +1,8 @@
 # The top's last ECO round on the routed database that the post-route ECO wrote (5_route.odb):
 # the slice instances take the abstract of the routed slice, the nets that the larger
 # abstract now blocks are routed again, and each hold endpoint still under the target
-# takes one delay cell.
+# takes one delay cell, and each driver of a pin over the transition limit takes the next size
+# of its own cell.
 #
 # Why: a top laid out from the globally routed slice's views (KVC_SLICE_VIEWS_FROM=grt)
 # keeps that slice abstract in its database, while the routed slice's abstract is the one
@@ -25,10 +26,14 @@ set hold_target 2.0
 set setup_reserve 40.0
 set cell_delay_slow 30.0
 set delay_cell HB1xp67_ASAP7_75t_R
+# Transition: pins within this share of the SDC's limit count as over it, since sign-off's
+# extraction read prm_key[105] at 0.150 ns where the flow's read it under 0.15 ns (run 23)
+set slew_margin 0.99
 
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_6_eco_final.spef
 set list_file $::env(RESULTS_DIR)/5_6_eco_final.txt
+set slew_file $::env(RESULTS_DIR)/5_6_eco_final_slew.txt
 
 proc kvc_final_worst {} {
   set out {}
@@ -88,6 +93,60 @@ if {$::env(KVC_ECO_STEP) eq "list"} {
   }
   close $fh
   puts "eco_final: $listed endpoints under $hold_target ps listed, $left left"
+
+  # Drivers of the pins over the transition limit less the margin (run 23: prm_key[105] at
+  # 0.150 ns after the round's reroute). An output port is a load of its net, whose driver the
+  # database names. The limit is the SDC's set_max_transition on the design.
+  set fh [open $::env(KVC_SDC)]
+  set sdc_text [read $fh]
+  close $fh
+  if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} $sdc_text -> limit]} {
+    error "eco_final: $::env(KVC_SDC) sets no max_transition on the design"
+  }
+  set_max_transition [expr {$limit * $slew_margin}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [sta::find_pin $pin_name]
+    set driver ""
+    if {$pin eq "" || $pin eq "NULL" || [$pin is_top_level_port]} {
+      set bterm [$block findBTerm $pin_name]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        foreach iterm [[$bterm getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [[$iterm getInst] getName]
+          }
+        }
+      }
+    } elseif {[get_property $pin direction] eq "output"} {
+      set driver [get_full_name [$pin instance]]
+    } else {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        set out [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        if {$out ne ""} {
+          set driver [get_full_name [$out instance]]
+        }
+      }
+    }
+    if {$driver eq ""} {
+      puts "eco_final: slew at $pin_name: no driving cell, left"
+      continue
+    }
+    puts "eco_final: slew at $pin_name: driver $driver"
+    lappend drivers $driver
+  }
+  set fh [open $slew_file w]
+  foreach driver [lsort -unique $drivers] {
+    puts $fh $driver
+  }
+  close $fh
+  puts "eco_final: [llength [lsort -unique $drivers]] transition drivers listed"
   exit 0
 }
 
@@ -282,10 +341,46 @@ foreach entry $entries {
 }
 puts "eco_final: [llength $entries] endpoints, $inserted delay cells"
 
+# Transition drivers: the next size of the same cell and threshold voltage
+set fh [open $slew_file]
+set slew_entries [split [string trim [read $fh]] "\n"]
+close $fh
+set resized {}
+foreach name $slew_entries {
+  if {$name eq ""} {
+    continue
+  }
+  set db_inst [$block findInst $name]
+  if {$db_inst eq "NULL"} {
+    error "eco_final: no cell $name"
+  }
+  set master [[$db_inst getMaster] getName]
+  set larger ""
+  if {[regexp {^(.*)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> function size suffix vt]} {
+    for {set next [expr {$size + 1}]} {$next <= 2 * $size && $larger eq ""} {incr next} {
+      foreach candidate [list ${function}x${next}_ASAP7_75t_$vt ${function}x${next}f_ASAP7_75t_$vt] {
+        if {[[ord::get_db] findMaster $candidate] ne "NULL"} {
+          set larger $candidate
+          break
+        }
+      }
+    }
+  }
+  if {$larger eq ""} {
+    puts "eco_final: transition driver $name ($master): no larger size, left"
+    continue
+  }
+  puts "eco_final: transition driver $name: $master to $larger"
+  replace_cell [sta::find_instance $name] [lindex [get_lib_cells $larger] 0]
+  lappend resized $db_inst
+}
+puts "eco_final: [llength $resized] transition drivers resized"
+
 # Only the new cells move
 set locked {}
 foreach inst [$block getInsts] {
-  if {![string match *kvc_eco_final_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![string match *kvc_eco_final_* [$inst getName]] && [lsearch -exact $resized $inst] < 0 \
+        && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -296,7 +391,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-set changed {}
+set changed $resized
 foreach inst [$block getInsts] {
   if {[string match *kvc_eco_final_* [$inst getName]]} {
     lappend changed $inst
