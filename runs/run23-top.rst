@@ -195,7 +195,12 @@ What is left
   own checks on both revisions.
 * Flat hold at FF (-9 to -11 ps) on paths into and out of the slices: no ECO step reads flat
   timing. The slices' Liberty views give those paths more hold than flat timing does.
-* A transition step in the last ECO round.
+* The last ECO round's two changes since it ran: it removes the old slice abstract (commit
+  409a014) and resizes the driver of each pin within 1% of the transition limit (commit
+  4d3c174). A probe of both on a copy of the round's database (stopped at the reroute)
+  removed the old master and listed and resized four drivers, ``output1155`` for
+  ``prm_key[105]`` among them; neither has run in the flow. The resizing follows the hold list,
+  so a resized driver's loads lose hold that the list did not see.
 * Core_clk skew at the top (171.0 ps at SS against the plan's 50 ps), from the tree builder.
 
 Revision B's parasitics digest
