@@ -53,6 +53,7 @@ commit 5fb3a94, with two later changes, the last of them the hash at commit a2dd
 | top clock skew | at most 50 ps at SS, slices at their own insertion | 171.0 ps at SS, 76.4 ps at FF (open); sign-off's clock checks pass (port skew 35.7 ps at SS against 55.6) | run 23, `scripts/check_targets.sh` |
 | top detailed route | no violation | router 0 (ECO reroute of 510 nets in seven passes, 99 min; last round 44 nets in five passes); sign-off routing clean | run 23 |
 | slice revision B | setup not negative in every mode, hold with 10 ps uncertainty, transition at most 120 ps, at most 4% area added and 5% of cells moved | SIGNOFF PASS (28 passed): setup +0.0320 ns (func) and +5.617 ns (shift) at SS; hold +0.0215 ns at SS, +0.0022 ns at FF; no pin over 120 ps (worst 0.119 ns); 504 cells added, 12 resized, 8 moved (0.04%), 48.32 um2 (1.29%); DRC 0 | run 21 (clean checkout on a new machine), `runs/run21-release.rst`; runs 20 and 23 gave the same figures |
+| top slew | at most 0.15 ns | `prm_key[105]` at 0.150 ns at SS in func and shift after the last ECO round (open; 0.1499 ns before it), no other pin over | run 23 after its last ECO round, sign-off `electrical` |
 | top revision B | as the slice's | not built on run 23's layout | |
 | top power, workload | | 271.7 mW, each slice at its own run's power | run 23, first sign-off |
 | top IR drop | at most 2.0% | 1.54% on VDD, 1.65% on VSS (M7 straps every 2.7 um) | run 23, first sign-off |
