@@ -63,7 +63,13 @@ the slice and on the top's own twelve at the top (``flow/handoff.mk``):
    the registers held at their size, then hold with a 6 ps margin (``repair_timing -hold``),
    then transition and hold once more. HB1xp67 is allowed inside hold repair only, since as a
    wire or slew buffer it drove 14 fF at 0.33 ns. Endpoints that hold repair leaves get a chain
-   of up to four HB1xp67 delay cells in front of them where setup has 40 ps to spare. Each hold
+   of up to four HB1xp67 delay cells in front of them where setup has 40 ps to spare. At the
+   top, the hold that counts there is the ECO's own plus the difference by which flat timing
+   read that pin worse before the ECO: ``scripts/flat_timing.sh --revision B --hold-list 6``
+   runs first, on revision A's top with the slice's revision B netlist, and lists each pin
+   under 6 ps, an endpoint in the top or the slice input pin that a path enters a slice by.
+   Slice boundary paths read up to 11 ps worse flat than through the slice's Liberty view
+   (run 23, revision A). Each hold
    repair may add buffers up to 10% of the instances. Setup is repaired once more after hold.
    Clock gates take back their own size if repair changed it.
 #. Lock every unchanged cell, legalize, and unlock them again. Legalizing moves new cells by

@@ -85,6 +85,53 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(REPORTS_DIR)
 puts "revb: revision A under revision B constraints: [kvc_worst] ps"
+
+# The top only: flat timing's hold list (scripts/flat_timing.sh --revision B --hold-list, on
+# revision A's database with the slice's revision B netlist, in modes func and shift at SS and
+# FF). Where flat timing reads a top pin's hold worse than this session does, as at the slices'
+# boundary (run 23: up to 11 ps), the difference is kept and added to this session's slack at
+# that pin when the delay cells below are counted.
+set flat_offset [dict create]
+if {[info exists ::env(KVC_FLAT_HOLD_DIR)] && $::env(KVC_FLAT_HOLD_DIR) ne ""} {
+  set flat_files [lsort [glob -nocomplain $::env(KVC_FLAT_HOLD_DIR)/hold_list_*.txt]]
+  if {[llength $flat_files] != 4} {
+    error "revb: [llength $flat_files] flat hold lists in $::env(KVC_FLAT_HOLD_DIR), expected 4"
+  }
+  set flat [dict create]
+  foreach file $flat_files {
+    set in [open $file]
+    foreach line [split [string trim [read $in]] "\n"] {
+      if {$line eq ""} {
+        continue
+      }
+      lassign $line load slack end
+      if {$load in {- ?}} {
+        puts [format "revb: flat %s: hold %.1f ps, no top pin to mend it" $end $slack]
+        continue
+      }
+      if {![dict exists $flat $load] || $slack < [dict get $flat $load]} {
+        dict set flat $load $slack
+      }
+    }
+    close $in
+  }
+  dict for {pin_name slack} $flat {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "" || $pin eq "NULL" || [get_property $pin direction] ne "input"} {
+      puts [format "revb: flat %s: hold %.1f ps, not an input pin here" $pin_name $slack]
+      continue
+    }
+    set here ""
+    foreach path_end [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1] {
+      set here [expr {[$path_end slack] * 1e12}]
+    }
+    if {$here ne "" && $slack < $here} {
+      dict set flat_offset $pin_name [expr {$slack - $here}]
+      puts [format "revb: flat %s: hold %.1f ps, here %.1f ps" $pin_name $slack $here]
+    }
+  }
+  puts "revb: [dict size $flat] pins in flat timing's hold lists, [dict size $flat_offset] read worse there"
+}
 puts "revb: [kvc_slew_count $reports/revb_slew_before.rpt] pins over the transition limit"
 
 # Starting point of every instance
@@ -201,7 +248,27 @@ set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_p
   -slack_max $hold_margin -sort_by_slack]
 set found {}
 foreach path_end $ends {
-  lappend found [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
+  set pin_name [get_full_name [$path_end pin]]
+  set hold [expr {[$path_end slack] * 1e12}]
+  if {[dict exists $flat_offset $pin_name]} {
+    set hold [expr {$hold + [dict get $flat_offset $pin_name]}]
+  }
+  lappend found [list $pin_name $hold]
+}
+# Pins that flat timing reads under the margin while this session does not
+dict for {pin_name offset} $flat_offset {
+  if {[lsearch -exact -index 0 $found $pin_name] >= 0} {
+    continue
+  }
+  set hold ""
+  foreach path_end [find_timing_paths -path_delay min -to [sta::find_pin $pin_name] -group_path_count 1 \
+                      -endpoint_path_count 1] {
+    set hold [expr {[$path_end slack] * 1e12 + $offset}]
+  }
+  if {$hold ne "" && $hold < $hold_margin} {
+    puts [format "revb: flat %s: %.1f ps with flat timing's difference" $pin_name $hold]
+    lappend found [list $pin_name $hold]
+  }
 }
 set inserted 0
 set left 0

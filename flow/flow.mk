@@ -263,11 +263,26 @@ $(KVC_TOP)/eco.stamp: $(KVC_TOP)/route.stamp $(KVC_SLICE_FINAL_VIEWS).content kv
 
 # The top's last ECO round on the database that the ECO wrote (flow/scripts/eco_final_top.tcl):
 # the slices take the routed slice's abstract, the nets that it blocks are routed again, and
-# each hold endpoint still under 2 ps takes one delay cell.
+# each hold endpoint still under 2 ps, in the top's own timing or in flat timing, takes one
+# delay cell. Flat timing (scripts/flat_timing.sh) reads the extracted database and the routed
+# slice; it fails while hold is under zero, so only its hold lists are required of it here.
+KVC_TOP_FLAT_HOLD = $(KVC_TOP)/eco_final_flat
 $(KVC_TOP)/eco_final.stamp: $(KVC_TOP)/eco.stamp $(KVC_SLICE_FINAL_VIEWS).content kvc-always
-	$(call kvc_stage,$@,$< $(KVC_SLICE_FINAL_VIEWS).content $(KVC_SCRIPTS)/eco_final_top.tcl $(KVC_SCRIPTS)/eco_reroute.tcl, \
+	$(call kvc_stage,$@,$< $(KVC_SLICE_FINAL_VIEWS).content $(KVC_SCRIPTS)/eco_final_top.tcl $(KVC_SCRIPTS)/eco_reroute.tcl \
+	  $(KVC_FLOW_DIR)/../scripts/flat_timing.sh $(KVC_FLOW_DIR)/../scripts/flat_timing.tcl, \
 	  for step in extract list edit; do \
+	    if [ $$step = list ]; then \
+	      env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(KVC_FLOW_DIR)/../scripts/flat_timing.sh --build $(KVC_BUILD) \
+	        --out $(KVC_TOP_FLAT_HOLD) --hold-list 2 \
+	        $(KVC_TOP_RESULTS)/5_route.odb $(KVC_SLICE_RESULTS)/6_final.odb \
+	        $(KVC_TOP_RESULTS)/5_6_eco_final.spef $(KVC_SLICE_RESULTS)/6_final.spef \
+	        > $(KVC_TOP)/eco_final_flat.log 2>&1; \
+	      tail -n 3 $(KVC_TOP)/eco_final_flat.log; \
+	      test $$(ls $(KVC_TOP_FLAT_HOLD)/hold_list_*.txt 2> /dev/null | wc -l) -eq 4 || \
+	        { echo "eco_final: flat timing wrote no hold lists (see $(KVC_TOP)/eco_final_flat.log)"; exit 1; }; \
+	    fi; \
 	    $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_FINAL_VIEWS) KVC_ECO_STEP=$$step \
+	      KVC_FLAT_HOLD_DIR=$(KVC_TOP_FLAT_HOLD) \
 	      RUN_SCRIPT=$(KVC_SCRIPTS)/eco_final_top.tcl RUN_LOG_NAME_STEM=5_6_eco_final_$$step run || exit 1; \
 	  done)
 

@@ -120,12 +120,27 @@ KVC_TOP_REVB_SLICE = KVC_SLICE_VIEWS=$(KVC_SLICE_REVB)/views
 $(KVC_TOP_REVB)/parasitics.sum: $(KVC_TOP_REVA_STAMP) kvc-always
 	$(call kvc_revb_spef_digest,kvc_top,$@)
 
+# Flat timing of revision A's top with the slice's revision B netlist and revision B's
+# constraints comes first: its hold list (endpoints under the ECO's 6 ps margin) tells the ECO
+# where flat timing reads hold worse than the top's own timing. It fails while hold is under
+# zero, so only its hold lists are required of it here.
+KVC_TOP_REVB_FLAT = $(KVC_TOP_REVB)/flat_before
 $(KVC_TOP_REVB)/eco.stamp: $(KVC_TOP_REVA_STAMP) $(KVC_TOP_REVB)/parasitics.sum $(KVC_SLICE_REVB)/views.stamp kvc-always
 	$(call kvc_stage,$@,$(KVC_TOP_RESULTS)/6_final.odb $(KVC_TOP_RESULTS)/1_2_yosys.v \
 	  $(KVC_TOP_REVB)/parasitics.sum $(KVC_SLICE_REVB)/views.stamp $(KVC_REVB_SCRIPTS) \
-	  $(KVC_FLOW_DIR)/kvc_top/kvc_top.sdc $(KVC_FLOW_DIR)/kvc_top/kvc_top_revb.sdc, \
+	  $(KVC_FLOW_DIR)/kvc_top/kvc_top.sdc $(KVC_FLOW_DIR)/kvc_top/kvc_top_revb.sdc \
+	  $(KVC_FLOW_DIR)/../scripts/flat_timing.sh $(KVC_FLOW_DIR)/../scripts/flat_timing.tcl, \
+	  env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(KVC_FLOW_DIR)/../scripts/flat_timing.sh --revision B \
+	    --build $(KVC_BUILD) --out $(KVC_TOP_REVB_FLAT) --hold-list 6 \
+	    $(KVC_TOP_RESULTS)/6_final.odb $(KVC_SLICE_REVB_RESULTS)/6_final.odb \
+	    $(KVC_TOP_RESULTS)/6_final.spef $(KVC_SLICE_REVB_RESULTS)/6_final.spef \
+	    > $(KVC_TOP_REVB)/flat_before.log 2>&1; \
+	  tail -n 3 $(KVC_TOP_REVB)/flat_before.log; \
+	  test $$(ls $(KVC_TOP_REVB_FLAT)/hold_list_*.txt 2> /dev/null | wc -l) -eq 4 || \
+	    { echo "revb: flat timing wrote no hold lists (see $(KVC_TOP_REVB)/flat_before.log)"; exit 1; }; \
 	  $(call kvc_revb_eco,kvc_top,$(KVC_TOP_REVB),$(call kvc_revb_spef,kvc_top,SS),$(call kvc_revb_spef,kvc_top,FF), \
-	    $(KVC_TOP_REVB_SLICE) KVC_BLOCK_LEFS=$(KVC_SLICE_REVB)/views/kvc_slice_revb.lef))
+	    $(KVC_TOP_REVB_SLICE) KVC_BLOCK_LEFS=$(KVC_SLICE_REVB)/views/kvc_slice_revb.lef \
+	    KVC_FLAT_HOLD_DIR=$(KVC_TOP_REVB_FLAT)))
 
 $(KVC_TOP_REVB)/finish.stamp: $(KVC_TOP_REVB)/eco.stamp kvc-always
 	$(call kvc_stage,$@,$<, \

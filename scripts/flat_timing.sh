@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
 # Flat timing of kvc_top with its four slices as netlists, in OpenSTA
-# usage: flat_timing.sh [--revision A|B] [--build DIR] [--estimate] [--out DIR] [TOP_ODB SLICE_ODB [TOP_SPEF SLICE_SPEF]]
+# usage: flat_timing.sh [--revision A|B] [--build DIR] [--estimate] [--out DIR] [--hold-list PS] [TOP_ODB SLICE_ODB [TOP_SPEF SLICE_SPEF]]
+# --hold-list PS also writes hold_list_MODE_CORNER.txt: each hold endpoint under PS ps, with the
+# top's pin where a delay cell would go (read by the top's last ECO round)
 set -u
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 
 usage() {
-  echo "usage: $0 [--revision A|B] [--build DIR] [--estimate] [--out DIR] [TOP_ODB SLICE_ODB [TOP_SPEF SLICE_SPEF]]" >&2
+  echo "usage: $0 [--revision A|B] [--build DIR] [--estimate] [--out DIR] [--hold-list PS] [TOP_ODB SLICE_ODB [TOP_SPEF SLICE_SPEF]]" >&2
   exit 2
 }
 
@@ -15,12 +17,14 @@ revision=A
 build=$root/build
 estimate=0
 out=""
+hold_list=""
 while [ $# -gt 0 ]; do
   case $1 in
     --revision) [ $# -ge 2 ] || usage; revision=$2; shift 2 ;;
     --build) [ $# -ge 2 ] || usage; build=$2; shift 2 ;;
     --estimate) estimate=1; shift ;;
     --out) [ $# -ge 2 ] || usage; out=$2; shift 2 ;;
+    --hold-list) [ $# -ge 2 ] && [[ $2 =~ ^-?[0-9]+(\.[0-9]+)?$ ]] || usage; hold_list=$2; shift 2 ;;
     -*) usage ;;
     *) break ;;
   esac
@@ -54,7 +58,7 @@ fail() {
 
 # Inputs
 mkdir -p "$out" || fail "cannot make $out"
-rm -f "$out"/kvc_top.v "$out"/kvc_slice.v "$out"/netlist_* "$out"/timing_* "$out"/setup_* "$out"/hold_* "$out"/summary*.txt
+rm -f "$out"/kvc_top.v "$out"/kvc_slice.v "$out"/netlist_* "$out"/timing_* "$out"/setup_* "$out"/hold_* "$out"/summary*.txt "$out"/hold_list_*
 echo "INFO  revision $revision: $top_odb, $slice_odb, constraints $sdc"
 for tool in openroad sta make; do
   command -v $tool > /dev/null || fail "$tool not found"
@@ -116,7 +120,7 @@ timing() {
   local mode=$1 corner=$2
   KVC_STEP=timing KVC_MODE=$mode KVC_CORNER=$corner KVC_LIBS="$3" KVC_TOP_NETLIST=$out/kvc_top.v \
     KVC_SLICE_NETLIST=$out/kvc_slice.v KVC_TOP_SPEF=$top_spef KVC_SLICE_SPEF=$slice_spef KVC_ESTIMATE=$estimate \
-    KVC_SDC=$sdc KVC_OUT=$out \
+    KVC_SDC=$sdc KVC_OUT=$out KVC_HOLD_LIST=$hold_list \
     timeout 3600 sta -no_init -no_splash -threads 1 -exit "$root/scripts/flat_timing.tcl" > "$out/timing_${mode}_$corner.log" 2>&1
   echo $? > "$out/timing_${mode}_$corner.status"
 }
@@ -148,6 +152,10 @@ for mode in $modes; do
       status=1
     fi
     [ -f "$out/summary_$session.txt" ] && cat "$out/summary_$session.txt" >> "$out/summary.txt"
+    if [ -n "$hold_list" ] && [ ! -f "$out/hold_list_$session.txt" ]; then
+      echo "FAIL  $mode $corner wrote no hold list"
+      status=1
+    fi
   done
 done
 grep -q '^FAIL' "$out"/timing_*.log && status=1

@@ -201,5 +201,60 @@ foreach check $checks {
   }
 }
 
+# Hold list for the top's last ECO round (--hold-list): each hold endpoint under the target,
+# with the top's pin where a delay cell would go. That is the endpoint when it lies in the
+# top, and the slice's input pin that the path enters by when it lies in a slice. A path
+# wholly inside one slice gets '-': the top cannot mend it.
+if {[info exists ::env(KVC_HOLD_LIST)] && $::env(KVC_HOLD_LIST) ne ""} {
+  set target $::env(KVC_HOLD_LIST)
+  set list_name $out/hold_list_${mode}_$corner.txt
+  set fh [open $list_name w]
+  set entries 0
+  # -slack_max is in the constraints' unit (ps); a path end's slack is in seconds
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $target -sort_by_slack] {
+    set end [get_full_name [$path_end pin]]
+    set slack [format %.1f [expr {[$path_end slack] * 1e12}]]
+    set end_region [region $end $slices]
+    set load ""
+    if {$end_region eq "top"} {
+      set load $end
+    } else {
+      # Pins from the endpoint back to the start: the first outside the slice drives the
+      # top net that enters it
+      set outside ""
+      foreach pin [[$path_end path] pins] {
+        if {[region [get_full_name $pin] $slices] ne $end_region} {
+          set outside $pin
+          break
+        }
+      }
+      if {$outside ne ""} {
+        set net [get_nets -quiet -of_objects $outside]
+        if {$net eq ""} {
+          set net [get_nets -quiet [get_full_name $outside]]
+        }
+        foreach pin [get_pins -quiet -of_objects $net] {
+          set name [get_full_name $pin]
+          if {[$pin is_hierarchical] && [string match $end_region/* $name] \
+                && [string first / [string range $name [string length $end_region/] end]] < 0} {
+            set load $name
+          }
+        }
+        if {$load eq ""} {
+          item FAIL "hold list ($session)" "no input pin of $end_region on the net of [get_full_name $outside] ($end)"
+          set load "?"
+        }
+      } else {
+        set load "-"
+      }
+    }
+    puts $fh [list $load $slack $end]
+    incr entries
+  }
+  close $fh
+  item INFO "hold list ($session)" "$entries endpoints under $target ps in [file tail $list_name]"
+}
+
 close $summary
 puts "flat_timing: corner done"

@@ -30,6 +30,10 @@ run() {
 # Options
 run revision --revision C
 expect "unknown revision" "$work/revision.log" "^usage: " $status 2
+run hold_list --hold-list ps
+expect "hold list target not a number" "$work/hold_list.log" "^usage: " $status 2
+run hold_list_missing --hold-list
+expect "hold list without a target" "$work/hold_list_missing.log" "^usage: " $status 2
 run arguments "$work/top.odb"
 expect "one database alone" "$work/arguments.log" "^usage: " $status 2
 

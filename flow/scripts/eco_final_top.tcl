@@ -14,8 +14,9 @@
 #
 # Three sessions (KVC_ECO_STEP), since insert_buffer after read_spef crashed OpenSTA:
 # 'extract' writes the SPEF of 5_route.odb, 'list' lists the hold endpoints under the
-# target, 'edit' swaps the abstract, puts in the delay cells, reroutes and writes 5_route.odb
-# again. Run a second time, it finds the abstract in place and lists only what is still
+# target, from the top's own timing and from flat timing's hold list (KVC_FLAT_HOLD_DIR,
+# which flow/flow.mk runs on that SPEF between the two), 'edit' swaps the abstract, puts in
+# the delay cells, reroutes and writes 5_route.odb again. Run a second time, it finds the abstract in place and lists only what is still
 # under the target.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -25,6 +26,9 @@ load_design 5_route.odb 5_route.sdc
 set hold_target 2.0
 set setup_reserve 40.0
 set cell_delay_slow 30.0
+# A delay cell's delay at FF, by which the cells for one endpoint are counted, and their limit
+set cell_delay_fast 10.0
+set max_cells 3
 set delay_cell HB1xp67_ASAP7_75t_R
 # Transition: pins within this share of the SDC's limit count as over it, since sign-off's
 # extraction read prm_key[105] at 0.150 ns where the flow's read it under 0.15 ns (run 23)
@@ -87,12 +91,77 @@ if {$::env(KVC_ECO_STEP) eq "list"} {
       continue
     }
     set setup_text [expr {$setup eq "" ? "none" : [format %.1f $setup]}]
-    puts $fh [list $pin_name [format %.1f $hold] $setup_text]
+    puts $fh [list $pin_name [format %.1f $hold] $setup_text 1]
     puts [format "eco_final: %s: hold %.1f ps, setup %s ps, one delay cell" $pin_name $hold $setup_text]
     incr listed
   }
-  close $fh
   puts "eco_final: $listed endpoints under $hold_target ps listed, $left left"
+
+  # Flat timing's hold list (scripts/flat_timing.sh --hold-list, in modes func and shift at
+  # SS and FF): the slices timed as netlists with their own parasitics, where their Liberty
+  # views read boundary paths up to 11 ps better (run 23). Each top pin under the target there
+  # takes one delay cell too, on the same setup terms.
+  if {[info exists ::env(KVC_FLAT_HOLD_DIR)] && $::env(KVC_FLAT_HOLD_DIR) ne ""} {
+    set flat_files [lsort [glob -nocomplain $::env(KVC_FLAT_HOLD_DIR)/hold_list_*.txt]]
+    if {[llength $flat_files] != 4} {
+      error "eco_final: [llength $flat_files] flat hold lists in $::env(KVC_FLAT_HOLD_DIR), expected 4"
+    }
+    set flat [dict create]
+    set flat_inside 0
+    foreach file $flat_files {
+      set in [open $file]
+      foreach line [split [string trim [read $in]] "\n"] {
+        if {$line eq ""} {
+          continue
+        }
+        lassign $line load slack end
+        if {$load in {- ?}} {
+          puts [format "eco_final: flat %s: hold %.1f ps, no top pin to mend it (%s)" $end $slack [file tail $file]]
+          incr flat_inside
+          continue
+        }
+        if {![dict exists $flat $load] || $slack < [lindex [dict get $flat $load] 0]} {
+          dict set flat $load [list $slack $end [file tail $file]]
+        }
+      }
+      close $in
+    }
+    set listed_pins {}
+    foreach entry $found {
+      lappend listed_pins [lindex $entry 0]
+    }
+    set flat_listed 0
+    dict for {pin_name info} $flat {
+      lassign $info hold end source
+      if {$pin_name in $listed_pins} {
+        continue
+      }
+      set pin [sta::find_pin $pin_name]
+      if {$pin eq "" || $pin eq "NULL" || [get_property $pin direction] ne "input"} {
+        puts [format "eco_final: flat %s left: hold %.1f ps, not an input pin of the top's database" $pin_name $hold]
+        incr left
+        continue
+      }
+      set setup ""
+      foreach setup_end [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1] {
+        set setup [expr {[$setup_end slack] * 1e12}]
+      }
+      # As many cells as the miss needs at FF, where flat timing's misses lie (run 23: -10.6 ps)
+      set count [expr {min($max_cells, max(1, int(ceil(($hold_target - $hold) / $cell_delay_fast))))}]
+      if {$setup ne "" && $setup < $setup_reserve + $count * $cell_delay_slow} {
+        puts [format "eco_final: flat %s left: hold %.1f ps, setup %.1f ps" $pin_name $hold $setup]
+        incr left
+        continue
+      }
+      set setup_text [expr {$setup eq "" ? "none" : [format %.1f $setup]}]
+      puts $fh [list $pin_name [format %.1f $hold] $setup_text $count]
+      puts [format "eco_final: flat %s: hold %.1f ps (%s, %s), setup %s ps, %d delay cells" \
+        $pin_name $hold $end $source $setup_text $count]
+      incr flat_listed
+    }
+    puts "eco_final: flat timing: $flat_listed more pins listed, $flat_inside endpoints inside a slice left"
+  }
+  close $fh
 
   # Drivers of the pins over the transition limit less the margin (run 23: prm_key[105] at
   # 0.150 ns after the round's reroute). An output port is a load of its net, whose driver the
@@ -334,10 +403,18 @@ foreach entry $entries {
   lassign [[$db_inst findITerm [lindex [split $pin_name /] end]] getAvgXY] found x y
   set dbu [$block getDbUnitsPerMicron]
   set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  set name kvc_eco_final_hold_[incr inserted]
-  set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [list $pin_name] -location $location \
-    -buffer_name $name -net_name ${name}_net]
-  lappend touched [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
+  set count [lindex $entry 3]
+  if {$count eq ""} {
+    set count 1
+  }
+  set load_pins [list $pin_name]
+  for {set i 0} {$i < $count} {incr i} {
+    set name kvc_eco_final_hold_[incr inserted]
+    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $load_pins -location $location \
+      -buffer_name $name -net_name ${name}_net]
+    lappend touched [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
+    set load_pins [list "[get_full_name $buffer]/A"]
+  }
 }
 puts "eco_final: [llength $entries] endpoints, $inserted delay cells"
 

@@ -122,7 +122,7 @@ function run 363 s, the top's 394 s, the mutants 438 s, and the layout steps abo
 | `formal-mutants` | unbounded proofs that the two surviving mutants are equivalent (about 20 minutes) |
 | `slice-revb`, `top-revb`, `slice-revb-check`, `top-revb-check` | revision B ECO of each level and its area and moved-cell budget check |
 | `slice-synth` to `slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-finish`, `slice-views`, `slice-report` | the slice flow stages (`slice-eco` is the hold ECO on the routed slice) |
-| `top-synth` to `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-eco-final`, `top-finish`, `top-views`, `top-report` | the top flow stages (`top-eco-final` is the last ECO round on the routed database: the routed slice's abstract, one delay cell per hold endpoint under 2 ps and the next size for each driver of a pin within 1% of the transition limit; `KVC_SLICE_VIEWS_FROM=grt` starts the top from the globally routed slice; from `top-eco` on, the routed slice's views are read) |
+| `top-synth` to `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-eco-final`, `top-finish`, `top-views`, `top-report` | the top flow stages (`top-eco-final` is the last ECO round on the routed database: the routed slice's abstract, one delay cell per hold endpoint under 2 ps, as many as a pin needs (up to three) where flat timing of the extracted database with the slices' netlists reads it under 2 ps, and the next size for each driver of a pin within 1% of the transition limit; `KVC_SLICE_VIEWS_FROM=grt` starts the top from the globally routed slice; from `top-eco` on, the routed slice's views are read) |
 | `handoff`, `handoff-slice`, `handoff-top`, `handoff-slice-revb`, `handoff-top-revb`, `top-revb-views` | for each revision and level in `build/handoff/reva` and `revb`: GDS, netlist, LEF, Liberty at SS, FF and TT, sign-off's SPEF at each corner, each mode's resolved SDC, and worst setup and hold paths with transition and capacitance checks per mode and corner (needs that configuration's whole sign-off run) |
 | `power-sources` | `signoff/kvc_top.power.toml` from the routed top |
 | `signoff`, `signoff-own` | both levels and both revisions rebuilt and signed off whole, each as soon as its layout stands, then the hand-off, the project's own checks on both levels of both revisions, and revision B's budgets (hours, outside CI) |
