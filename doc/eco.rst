@@ -68,8 +68,9 @@ the slice and on the top's own twelve at the top (``flow/handoff.mk``):
    read that pin worse before the ECO: ``scripts/flat_timing.sh --revision B --hold-list 6``
    runs first, on revision A's top with the slice's revision B netlist, and lists each pin
    under 6 ps, an endpoint in the top or the slice input pin that a path enters a slice by.
-   Slice boundary paths read up to 11 ps worse flat than through the slice's Liberty view
-   (run 23, revision A). Each hold
+   The slice's Liberty view gives one hold and one clock-to-output figure a pin, taken with
+   an ideal clock edge, while the top's tree reaches the slices' clock pins with up to 92 ps
+   of slew at FF; run 23's paths out of the slices read 3 ps worse flat. Each hold
    repair may add buffers up to 10% of the instances. Setup is repaired once more after hold.
    Clock gates take back their own size if repair changed it.
 #. Lock every unchanged cell, legalize, and unlock them again. Legalizing moves new cells by

@@ -88,9 +88,10 @@ puts "revb: revision A under revision B constraints: [kvc_worst] ps"
 
 # The top only: flat timing's hold list (scripts/flat_timing.sh --revision B --hold-list, on
 # revision A's database with the slice's revision B netlist, in modes func and shift at SS and
-# FF). Where flat timing reads a top pin's hold worse than this session does, as at the slices'
-# boundary (run 23: up to 11 ps), the difference is kept and added to this session's slack at
-# that pin when the delay cells below are counted.
+# FF). Where flat timing reads a top pin's hold worse than this session does, as on paths out
+# of the slices (the slice's Liberty view has one figure a pin, taken with an ideal clock edge;
+# run 23: 3 ps), the difference is kept and added to this session's slack at that pin when the
+# delay cells below are counted.
 set flat_offset [dict create]
 if {[info exists ::env(KVC_FLAT_HOLD_DIR)] && $::env(KVC_FLAT_HOLD_DIR) ne ""} {
   set flat_files [lsort [glob -nocomplain $::env(KVC_FLAT_HOLD_DIR)/hold_list_*.txt]]

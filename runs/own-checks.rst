@@ -38,3 +38,16 @@ and ``make test`` runs the scan shift test. ``scripts/flat_timing.sh`` was only 
 estimated parasitics on placed databases, and its failure on a missing SPEF was seen. It has since run on
 the routed levels (runs 14 and 15). Its revision and mode options (commit 62ca72e) ran on a
 stand-in top of four placed slices only, not yet on routed databases.
+
+``scripts/flat_timing.sh`` took the reference of the port budgets (the constraints'
+``at_mean_arrival``) from every register it could see, the slices' flip-flops among them,
+where sign-off, timing each slice as a block, takes the top's own registers. On run 23's final
+databases (run 24) its sessions took ``u_slice_se/s1_key[114]`` at 370.2 ps at FF as the
+reference, 14.4 ps ahead of the top's own mean, so that every input port read 14.4 ps less hold
+and every output port 14.4 ps less setup than in the top's own timing. From run 24 on,
+the constraints are read with the top's own registers alone. On the same databases flat timing
+then read setup +0.007 ns at SS (+0.016 ns before; sign-off: +0.0072 ns), hold -0.003 ns at FF
+in func (-0.009 ns before) on slice outputs into the top's return registers, and +0.004 ns at
+FF in shift (-0.011 ns before). The hold list (``--hold-list``) was run on the same databases:
+58 endpoints under 2 ps at FF in func, each with a top pin; its failure on a path whose slice
+input pin it cannot find was not seen.

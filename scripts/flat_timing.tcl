@@ -116,9 +116,34 @@ foreach slice $slices {
 }
 
 # Constraints of the top in this session's mode
+# The port budgets are set against the top's mean clock arrival (the constraints' at_mean_arrival,
+# from the sign-off command's SDC helper), which takes its registers from all_registers and
+# leaves out blocks and SRAMs. With the slices linked as netlists, their flip-flops would count
+# too: run 23's flat sessions took a slice flip-flop 14.4 ps earlier than the top's own mean as
+# the reference, and read every input port's hold 14.4 ps worse than the top's own timing. While
+# the constraints are read, all_registers answers with the top's own registers only.
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built [expr {!$estimate}]
+set ::kvc_flat_slices $slices
+rename ::sta::all_registers ::sta::kvc_all_registers
+proc ::sta::all_registers {args} {
+  set found {}
+  foreach object [::sta::kvc_all_registers {*}$args] {
+    set name [get_full_name $object]
+    if {[region $name $::kvc_flat_slices] ne "top"} {
+      continue
+    }
+    set instance [expr {"-cells" in $args ? $object : [$object instance]}]
+    if {[string match fake* [get_property $instance ref_name]]} {
+      continue
+    }
+    lappend found $object
+  }
+  return $found
+}
 read_sdc $::env(KVC_SDC)
+rename ::sta::all_registers {}
+rename ::sta::kvc_all_registers ::sta::all_registers
 
 # The slice's SRAMs have a typical view only. The slice's own constraints derate
 # them by 10%, and the top's constraints do not see them, so the derate is set here.

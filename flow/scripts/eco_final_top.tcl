@@ -98,9 +98,11 @@ if {$::env(KVC_ECO_STEP) eq "list"} {
   puts "eco_final: $listed endpoints under $hold_target ps listed, $left left"
 
   # Flat timing's hold list (scripts/flat_timing.sh --hold-list, in modes func and shift at
-  # SS and FF): the slices timed as netlists with their own parasitics, where their Liberty
-  # views read boundary paths up to 11 ps better (run 23). Each top pin under the target there
-  # takes one delay cell too, on the same setup terms.
+  # SS and FF): the slices timed as netlists with their own parasitics. The slice's Liberty view
+  # has one hold and one clock-to-output figure a pin, taken with an ideal clock edge, while
+  # the top's tree reaches the slices' clock pins with up to 92 ps of slew at FF (run 23). Run
+  # 23's slice outputs into the top's return registers read -3 ps flat and +0.2 ps here. Each
+  # top pin under the target there takes delay cells too, on the same setup terms.
   if {[info exists ::env(KVC_FLAT_HOLD_DIR)] && $::env(KVC_FLAT_HOLD_DIR) ne ""} {
     set flat_files [lsort [glob -nocomplain $::env(KVC_FLAT_HOLD_DIR)/hold_list_*.txt]]
     if {[llength $flat_files] != 4} {
@@ -146,7 +148,7 @@ if {$::env(KVC_ECO_STEP) eq "list"} {
       foreach setup_end [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1] {
         set setup [expr {[$setup_end slack] * 1e12}]
       }
-      # As many cells as the miss needs at FF, where flat timing's misses lie (run 23: -10.6 ps)
+      # As many cells as the miss needs at FF, where flat timing's misses lie
       set count [expr {min($max_cells, max(1, int(ceil(($hold_target - $hold) / $cell_delay_fast))))}]
       if {$setup ne "" && $setup < $setup_reserve + $count * $cell_delay_slow} {
         puts [format "eco_final: flat %s left: hold %.1f ps, setup %.1f ps" $pin_name $hold $setup]

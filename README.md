@@ -104,8 +104,8 @@ slice, the scan shift simulation of the placed slice and its test on a broken co
 
 The test set runs in three lanes side by side (`make -j3` over one make per lane): the model,
 four-state, hash proof and slice function checks; the top's function run and then the mutants; the layout
-steps in order. In a fresh clone with an empty HOME, `.ci/run` passed in 1,116 s on commit
-0aa5453 (run 23), beside the layout runs of two other clones. The same set run one step
+steps in order. In a fresh clone with an empty HOME, `.ci/run` passed in 1,130 s on commit
+de926ff (run 24), beside the top's detailed route in another clone. The same set run one step
 after another took 2,411 s on commit 4b7717e, beside a single-threaded flow process: the slice's
 function run 363 s, the top's 394 s, the mutants 438 s, and the layout steps about 20 minutes.
 
