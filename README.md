@@ -11,16 +11,17 @@ two `fakeram7_256x32` each) under `kvc_top` (eight `fakeregfile_128x64` for the 
 **Status: `kvc_slice` revisions A and B signed off (SIGNOFF PASS, run 21, a clean checkout;
 revision B again in run 23); `kvc_top` signed off in neither revision.** The sketch rows were
 rotations of one fold; each row now has a hash of its own (pineapple-kvc Specification, Hash),
-so `kvc_top` is synthesized and laid out again. Run 23's top routes to 0 violations and meets
-setup and hold at every corner in sign-off after its last ECO round, but fails three checks:
-`rtl`, since its synthesis named the sketch's register arrays by memory word and bit (the flow
-now keeps them as registers, and that netlist passed the check in a probe); `macros`, since the
-database still held the globally routed slice's abstract beside the routed one (the last ECO
-round now removes it); and `electrical`, one output pin at 0.150 ns against 0.15 ns. The top is
-being synthesized and laid out again (run 23, third clone); its revision B has not been built.
-Every open item, with its figure and cause, is in `signoff/pending`. RTL freeze is declared at
-commit 5fb3a94, with two later changes, the last of them the hash at commit a2ddc07
-(pineapple-kvc Specification, RTL freeze).
+so `kvc_top` is synthesized and laid out again. Run 23's layout of the earlier synthesis routes
+to 0 violations and meets setup and hold in sign-off, but fails `rtl` (its synthesis named the
+sketch's register arrays by memory word and bit), `macros` (the globally routed slice's
+abstract left in its database) and `electrical` (one output pin at 0.150 ns against 0.15 ns);
+the README's top figures below are that layout's. The new synthesis (register arrays kept as
+registers) is laid out in run 24: routed to 0 violations, setup -2.4 ps at SS and hold -0.0 ps
+at FF in the flow's extraction before its ECO; its ECO, last ECO round, sign-off and revision B
+had not ended at landing. Flat timing's hold list now feeds the top's last ECO round and
+revision B's top ECO. Every open item, with its figure and cause, is in `signoff/pending`. RTL
+freeze is declared at commit 5fb3a94, with two later changes, the last of them the hash at
+commit a2ddc07 (pineapple-kvc Specification, RTL freeze).
 
 ## Targets and results
 
