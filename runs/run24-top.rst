@@ -52,7 +52,25 @@ transition drivers to a faster one, then 6 cells to a faster one on the paths un
 setup (SS -2.4 to +5.2 ps). The edit put 4 delay cells in front of the 4 endpoints still under
 4 ps, resized one output driver and put 8 transition buffers halfway along slice output nets
 (``u_slice_ne/sres_valid`` to ``g_return[1]``'s clock-gate enables, ``u_slice_sw/sres_value``
-bits 131, 132 and 157) and one top net. 238 nets were rerouted, 216 of them split on a pin.
+bits 131, 132 and 157) and one top net. 238 nets were rerouted, 216 of them split on a pin,
+in nine passes (3,404, 2,811, 2,811, 83, 11, 11, 2, 2, 0 violations); the stage took 7,224 s.
+The router's passes 0 to 2 match run 23's ECO reroute (3,417, 2,812, 2,791) closely, for half
+as many nets; where those violations lie was not read.
+
+The last ECO round
+------------------
+
+``eco_final`` ran with the landed scripts. Flat timing of its extraction with the routed slice's
+netlist and SPEF (``scripts/flat_timing.sh --hold-list 2``, 7 minutes) passed in both modes at
+both corners: setup +0.005 ns at SS (func) and +5.318 ns (shift); hold +0.007 ns at SS and
++0.002 ns at FF in func, +0.007 ns and +0.005 ns in shift. Its hold lists were empty.
+
+The top's own timing of the same extraction read setup +4.8 ps at SS, hold +7.3 ps at SS and
++4.0 ps at FF, so no endpoint was listed. The transition step listed four drivers within 1% of
+the limit: three buffers took the next size, and ``hold26890`` (an HB1xp67 driving two
+``u_promote/g_recent[*].entry_key[71]`` inputs) has no larger size and was left. The slices'
+master was swapped to a copy of the same routed abstract under a library of its own, with no
+net inside a new obstruction, and the old master removed.
 
 Flat timing's hold list and port reference
 ------------------------------------------

@@ -50,7 +50,7 @@ commit a2ddc07 (pineapple-kvc Specification, RTL freeze).
 | top global route | no overflow | 0 (679,801 um); setup -12.8 ps and hold +1.8 ps in the stage's estimate after its repairs | run 22, commit dece9b7, `runs/run22-top.rst` |
 | top setup WNS, SS | 0 | +0.0072 ns (func), +4.482 ns (shift) at SS; met at TT and FF | run 23 after its last ECO round (`signoff run --only macros,routing,slack,electrical,lvs`), `runs/run23-top.rst` |
 | top hold WNS | 0 | +0.0010 ns at SS, +0.0032 ns at TT, +0.00019 ns at FF, after the ECO's 221 threshold-voltage swaps (17 for transition, 119 for hold, 85 for setup) and 339 delay cells and the last round's 3 | run 23 after its last ECO round |
-| flat timing, both netlists | 0 | setup +0.007 ns at SS; hold under zero by less than 0.001 ns at SS, -0.003 ns at FF in func on one slice's outputs into the top's return registers (open), +0.004 ns at FF in shift | run 23's final databases, `scripts/flat_timing.sh` as of run 24 (port budgets against the top's own registers) |
+| flat timing, both netlists | 0 | setup +0.005 ns at SS (func), +5.318 ns (shift); hold +0.007 ns at SS and +0.002 ns at FF in func, +0.005 ns at FF in shift; run 23's final databases: hold -0.003 ns at FF in func (open) | run 24 after its ECO (the last ECO round's flat step), `scripts/flat_timing.sh` with the port budgets against the top's own registers |
 | top clock skew | at most 50 ps at SS, slices at their own insertion | 171.0 ps at SS, 76.4 ps at FF (open); sign-off's clock checks pass (port skew 35.7 ps at SS against 55.6) | run 23, `scripts/check_targets.sh` |
 | top detailed route | no violation | router 0 (ECO reroute of 510 nets in seven passes, 99 min; last round 44 nets in five passes); sign-off routing clean | run 23 |
 | slice revision B | setup not negative in every mode, hold with 10 ps uncertainty, transition at most 120 ps, at most 4% area added and 5% of cells moved | SIGNOFF PASS (28 passed): setup +0.0320 ns (func) and +5.617 ns (shift) at SS; hold +0.0215 ns at SS, +0.0022 ns at FF; no pin over 120 ps (worst 0.119 ns); 504 cells added, 12 resized, 8 moved (0.04%), 48.32 um2 (1.29%); DRC 0 | run 21 (clean checkout on a new machine), `runs/run21-release.rst`; runs 20 and 23 gave the same figures |
