@@ -114,3 +114,20 @@ Probes, on run 23's final databases, not on this run's layout:
   the reference fix), 639 read worse flat than in the ECO's own session. The largest
   differences, 22 to 49 ps, were on input ports and slice scan inputs and came from the port
   reference.
+
+The slice's revision B
+----------------------
+
+Run again in the clone on revision A's routed slice and sign-off parasitics (copied from run 23's
+clone), four threads: the ECO stage took 5,592 s with run 21's figures (504 cells added, 12
+resized, 8 moved, 916 nets rerouted to 0 in seven passes: 4,462, 783, 739, 57, 16, 12, 0), finish
+147 s and views 91 s. Its whole sign-off (``signoff run signoff/kvc_slice_revb.toml --record -j 4``,
+1,788 s): **SIGNOFF PASS**, 28 passed; setup +0.0320 ns, hold +0.0022 ns, 0.037% of cells moved.
+
+At landing
+----------
+
+The last ECO round was rerouting 147 nets (3 resized drivers, 141 nets split on a pin; 1,605
+violations after the first pass). Finish, views, the top's whole sign-off with the own checks
+beside it, then the top's revision B and its sign-off follow in the clone's scripts while the
+machine stands. None of their figures is in this record.

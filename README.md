@@ -9,7 +9,7 @@ two `fakeram7_256x32` each) under `kvc_top` (eight `fakeregfile_128x64` for the 
 ![kvc_slice after routing](doc/images/kvc_slice_routed.png)
 
 **Status: `kvc_slice` revisions A and B signed off (SIGNOFF PASS, run 21, a clean checkout;
-revision B again in run 23); `kvc_top` signed off in neither revision.** The sketch rows were
+revision B again in runs 23 and 24); `kvc_top` signed off in neither revision.** The sketch rows were
 rotations of one fold; each row now has a hash of its own (pineapple-kvc Specification, Hash),
 so `kvc_top` is synthesized and laid out again. Run 23's layout of the earlier synthesis routes
 to 0 violations and meets setup and hold in sign-off, but fails `rtl` (its synthesis named the
@@ -53,7 +53,7 @@ commit a2ddc07 (pineapple-kvc Specification, RTL freeze).
 | flat timing, both netlists | 0 | setup +0.005 ns at SS (func), +5.318 ns (shift); hold +0.007 ns at SS and +0.002 ns at FF in func, +0.005 ns at FF in shift; run 23's final databases: hold -0.003 ns at FF in func (open) | run 24 after its ECO (the last ECO round's flat step), `scripts/flat_timing.sh` with the port budgets against the top's own registers |
 | top clock skew | at most 50 ps at SS, slices at their own insertion | 171.0 ps at SS, 76.4 ps at FF (open); sign-off's clock checks pass (port skew 35.7 ps at SS against 55.6) | run 23, `scripts/check_targets.sh` |
 | top detailed route | no violation | router 0 (ECO reroute of 510 nets in seven passes, 99 min; last round 44 nets in five passes); sign-off routing clean | run 23 |
-| slice revision B | setup not negative in every mode, hold with 10 ps uncertainty, transition at most 120 ps, at most 4% area added and 5% of cells moved | SIGNOFF PASS (28 passed): setup +0.0320 ns (func) and +5.617 ns (shift) at SS; hold +0.0215 ns at SS, +0.0022 ns at FF; no pin over 120 ps (worst 0.119 ns); 504 cells added, 12 resized, 8 moved (0.04%), 48.32 um2 (1.29%); DRC 0 | run 21 (clean checkout on a new machine), `runs/run21-release.rst`; runs 20 and 23 gave the same figures |
+| slice revision B | setup not negative in every mode, hold with 10 ps uncertainty, transition at most 120 ps, at most 4% area added and 5% of cells moved | SIGNOFF PASS (28 passed): setup +0.0320 ns (func) and +5.617 ns (shift) at SS; hold +0.0215 ns at SS, +0.0022 ns at FF; no pin over 120 ps (worst 0.119 ns); 504 cells added, 12 resized, 8 moved (0.04%), 48.32 um2 (1.29%); DRC 0 | run 21 (clean checkout on a new machine), `runs/run21-release.rst`; runs 20, 23 and 24 gave the same figures |
 | top slew | at most 0.15 ns | `prm_key[105]` at 0.150 ns at SS in func and shift after the last ECO round (open; 0.1499 ns before it), no other pin over | run 23 after its last ECO round, sign-off `electrical` |
 | top revision B | as the slice's | not built on run 23's layout | |
 | top power, workload | | 271.7 mW, each slice at its own run's power | run 23, first sign-off |
