@@ -57,7 +57,7 @@
 | 23 | dbcaad5 (run 22's clone) | kvc_top | last ECO round (eco_final): the routed slice's abstract, 18 blocked nets and 3 delay cells, 44 nets rerouted to 0 in five passes; GDS, sign-off of macros, routing, slack, electrical, lvs (FAIL: macros on the old master left in the database, one pin at 0.150 ns) | +0.0072 | 0.000 (sign-off) | +0.0010 (SS), +0.00019 (FF) | 0 | | 8,535 | run23-top.rst |
 | 23 | 6452692 (run 22's clone) | kvc_slice_revb | revision B rebuilt after its stamp was lost (504 cells added, 12 resized, 8 moved, 916 nets rerouted to 0 in seven passes), whole sign-off SIGNOFF PASS (28 passed), run 21's figures | +0.0320 | 0.000 (sign-off) | +0.0022 (FF) | 0 | 0 | 3,795 | run23-top.rst |
 | 23 | 91ee108 (third clone) | kvc_top | synthesized again with the register arrays kept as registers (the netlist passes sign-off's rtl check in a probe), on the routed slice's views; placed, in its tree stage at landing | | | | | | | run23-top.rst |
-| 24 | a812cbc (third clone, from 91ee108) | kvc_top | run 23's new synthesis through global route (no overflow, 679,731 um) and detailed route (0 violations in nine passes, 7,280 s); ECO (191 threshold-voltage swaps, 4 delay cells, 8 transition buffers, 238 nets rerouted to 0 in nine passes, 7,224 s): setup +4.8 ps at SS, hold +4.0 ps at FF; flat timing passes on it; last ECO round rerouting at landing | +0.0048 (flow extraction, after the ECO) | | +0.0040 (FF, flow extraction, after the ECO) | 0 | 0 router violations (ECO) | | run24-top.rst |
+| 24 | a812cbc (third clone, from 91ee108) | kvc_top | run 23's new synthesis through global route (no overflow, 679,731 um) and detailed route (0 violations in nine passes, 7,280 s); ECO (194 threshold-voltage swaps, 4 delay cells, 8 transition buffers, 238 nets rerouted to 0 in nine passes, 7,224 s): setup +4.8 ps at SS, hold +4.0 ps at FF; flat timing passes on it; last ECO round rerouting at landing | +0.0048 (flow extraction, after the ECO) | | +0.0040 (FF, flow extraction, after the ECO) | 0 | 0 router violations (ECO) | | run24-top.rst |
 | 24 | a812cbc (third clone) | kvc_slice_revb | revision B run again (its ECO script changed for the top): run 21's figures, whole sign-off SIGNOFF PASS (28 passed) | +0.0320 | 0.000 (sign-off) | +0.0022 (FF) | 0 | 0 | 3,795 | run24-top.rst |
 
 Runs 6 to 9 were made in a session whose commits did not land. Its files were committed again as
