@@ -16,9 +16,10 @@ to 0 violations and meets setup and hold in sign-off, but fails `rtl` (its synth
 sketch's register arrays by memory word and bit), `macros` (the globally routed slice's
 abstract left in its database) and `electrical` (one output pin at 0.150 ns against 0.15 ns);
 the README's top figures below are that layout's. The new synthesis (register arrays kept as
-registers) is laid out in run 24: routed to 0 violations, setup -2.4 ps at SS and hold -0.0 ps
-at FF in the flow's extraction before its ECO; its ECO, last ECO round, sign-off and revision B
-had not ended at landing. Flat timing's hold list now feeds the top's last ECO round and
+registers) was laid out in run 24: routed to 0 violations, setup -2.4 ps at SS and hold -0.0 ps
+at FF in the flow's extraction before its ECO, +4.8 ps and +4.0 ps after it. The machine was
+replaced before that layout's last ECO round, sign-off and revision B ended, and its build
+folder with it; run 25 builds every stage again from committed files. Flat timing's hold list now feeds the top's last ECO round and
 revision B's top ECO. Every open item, with its figure and cause, is in `signoff/pending`. RTL
 freeze is declared at commit 5fb3a94, with two later changes, the last of them the hash at
 commit a2ddc07 (pineapple-kvc Specification, RTL freeze).
@@ -105,8 +106,8 @@ slice, the scan shift simulation of the placed slice and its test on a broken co
 
 The test set runs in three lanes side by side (`make -j3` over one make per lane): the model,
 four-state, hash proof and slice function checks; the top's function run and then the mutants; the layout
-steps in order. In a fresh clone with an empty HOME, `.ci/run` passed in 1,130 s on commit
-de926ff (run 24), beside the top's detailed route in another clone. The same set run one step
+steps in order. In a fresh clone with an empty HOME, `.ci/run` passed in 1,279 s on commit
+71c7926 (run 25), beside the slice's early stages in another clone. The same set run one step
 after another took 2,411 s on commit 4b7717e, beside a single-threaded flow process: the slice's
 function run 363 s, the top's 394 s, the mutants 438 s, and the layout steps about 20 minutes.
 
