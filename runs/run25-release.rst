@@ -38,8 +38,27 @@ placement              557
 clock tree             197       ``4_1_cts.odb`` 9f6d328fb6 (MD5), as in runs 20 and 21
 global route           461
 views (global route)   73
-detailed route                   10,791, 1,826, ... violations, as in runs 20 and 21
+detailed route         6,581     10,791, 1,826, 1,462, 37, 6, 6, 0 violations, as in runs 20
+                                 and 21; slower beside the top's tree, global and detailed route
+ECO                    6,852     the same figures as run 20 (below)
+finish                 211
+views                  80
 =====================  ========  ===============================================================
+
+The ECO read slow setup +35.7 ps and hold +24.9 ps, fast hold +3.0 ps, with 131 endpoints under
+8 ps; 53 cells took a slower threshold voltage in two rounds (fast hold +8.0 ps after them), no
+delay cell went in, and a BUFx4 went in front of each of the two transition drivers
+(``u_wbuf/_10628_``, a NOR2x2, and ``_4566_``, an AOI21x1, neither with a larger size in the
+cells the flow may use). 29 nets were rerouted in nine passes (1,117, 954, 924, 21, 14, 13, 13,
+2, 0), as in run 20.
+
+The slice's whole sign-off, ``signoff run signoff/kvc_slice.toml --record --out
+build/signoff/kvc_slice -j 4`` (1,815 s): **SIGNOFF PASS**, 27 passed; ``lock``, ``frozen``,
+``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable. Its 15 figures
+in ``runs/signoff.csv`` are run 21's, unchanged: setup +0.0438 ns in func at SS, hold +0.0063 ns
+at FF, 3,746.7 um2 of cells, 208,687 um of wire. Its items are run 21's, with the minimum-period
+and pulse-width items that sign-off 1.6d adds (worst pulse-width slack 0.463 ns at SS). Excerpt:
+``runs/excerpts/kvc_slice_signoff_run25.txt``.
 
 The top
 -------
@@ -50,4 +69,18 @@ stage                  time (s)  note
 synthesis              147
 floorplan              206
 placement              1,308
+clock tree             2,624
+global route           1,889     no overflow after the second routing process, 680,920 um;
+                                 estimate after it setup -26.2 ps, hold -1.4 ps
+detailed route                   26,602, 4,843, ... violations
 =====================  ========  ===============================================================
+
+The globally routed slice's abstract obstructs less than the routed slice's: its obstruction on
+M1 to M6 ends at 1.08 to 148.122 um by 0 to 101.003 um, the routed slice's at 0.133 to 148.787
+um by 0 to 101.804 um (24 of the LEF's 5,979 lines differ). The Liberty views differ in 7,352 of
+17,839 lines, in the timing figures. The top's last ECO round swaps the slices to the routed
+slice's abstract and routes again the nets that it blocks, as in run 23.
+
+The global route's repairs reached setup -1.9 ps (global-route parasitics); the stage's second
+routing process read -26.2 ps after it. Run 24 read -2.5 ps at the same point. The paths behind
+the difference were not read.
