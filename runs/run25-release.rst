@@ -46,7 +46,8 @@ views                  80
 =====================  ========  ===============================================================
 
 The ECO read slow setup +35.7 ps and hold +24.9 ps, fast hold +3.0 ps, with 131 endpoints under
-8 ps; 53 cells took a slower threshold voltage in two rounds (fast hold +8.0 ps after them), no
+8 ps; 5 transition drivers took a faster threshold voltage and 54 cells a slower one in three
+rounds (fast hold +8.0 ps after them), no
 delay cell went in, and a BUFx4 went in front of each of the two transition drivers
 (``u_wbuf/_10628_``, a NOR2x2, and ``_4566_``, an AOI21x1, neither with a larger size in the
 cells the flow may use). 29 nets were rerouted in nine passes (1,117, 954, 924, 21, 14, 13, 13,

@@ -59,7 +59,7 @@
 | 23 | 91ee108 (third clone) | kvc_top | synthesized again with the register arrays kept as registers (the netlist passes sign-off's rtl check in a probe), on the routed slice's views; placed, in its tree stage at landing | | | | | | | run23-top.rst |
 | 24 | a812cbc (third clone, from 91ee108) | kvc_top | run 23's new synthesis through global route (no overflow, 679,731 um) and detailed route (0 violations in nine passes, 7,280 s); ECO (194 threshold-voltage swaps, 4 delay cells, 8 transition buffers, 238 nets rerouted to 0 in nine passes, 7,224 s): setup +4.8 ps at SS, hold +4.0 ps at FF; flat timing passes on it; last ECO round rerouting at landing | +0.0048 (flow extraction, after the ECO) | | +0.0040 (FF, flow extraction, after the ECO) | 0 | 0 router violations (ECO) | | run24-top.rst |
 | 24 | a812cbc (third clone) | kvc_slice_revb | revision B run again (its ECO script changed for the top): run 21's figures, whole sign-off SIGNOFF PASS (28 passed) | +0.0320 | 0.000 (sign-off) | +0.0022 (FF) | 0 | 0 | 3,795 | run24-top.rst |
-| 25 | 71c7926 (clean checkout, replaced machine) | kvc_slice | every stage rebuilt from an empty build folder: tree stage 9f6d328fb6, route 10,791 to 0 in seven passes, ECO of 53 swaps and 2 buffers (29 nets rerouted in nine passes), whole sign-off SIGNOFF PASS (27 passed), run 21's figures | +0.0438 | 0.000 (sign-off) | +0.0063 (FF) | 0 | 0 | 3,747 | run25-release.rst |
+| 25 | 71c7926 (clean checkout, replaced machine) | kvc_slice | every stage rebuilt from an empty build folder: tree stage 9f6d328fb6, route 10,791 to 0 in seven passes, ECO of 54 hold swaps and 2 buffers (29 nets rerouted in nine passes), whole sign-off SIGNOFF PASS (27 passed), run 21's figures | +0.0438 | 0.000 (sign-off) | +0.0063 (FF) | 0 | 0 | 3,747 | run25-release.rst |
 | 25 | 71c7926 (clean checkout, replaced machine) | kvc_top | from the globally routed slice's views: global route with no overflow (680,920 um, setup -26.2 ps estimated), detailed route running at landing | -0.0262 (GR) | -0.0514 (GR) | -0.0014 (GR) | 0 | running | | run25-release.rst |
 
 Runs 6 to 9 were made in a session whose commits did not land. Its files were committed again as
