@@ -9,7 +9,8 @@ two `fakeram7_256x32` each) under `kvc_top` (eight `fakeregfile_128x64` for the 
 ![kvc_slice after routing](doc/images/kvc_slice_routed.png)
 
 **Status: `kvc_slice` revisions A and B signed off (SIGNOFF PASS, run 21, a clean checkout;
-revision B again in runs 23 and 24); `kvc_top` signed off in neither revision.** The sketch rows were
+revision B again in runs 23 and 24, revision A again in run 25 on a replaced machine with run 21's
+figures); `kvc_top` signed off in neither revision.** The sketch rows were
 rotations of one fold; each row now has a hash of its own (pineapple-kvc Specification, Hash),
 so `kvc_top` is synthesized and laid out again. Run 23's layout of the earlier synthesis routes
 to 0 violations and meets setup and hold in sign-off, but fails `rtl` (its synthesis named the
