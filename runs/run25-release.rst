@@ -73,7 +73,8 @@ placement              1,308
 clock tree             2,624
 global route           1,889     no overflow after the second routing process, 680,920 um;
                                  estimate after it setup -26.2 ps, hold -1.4 ps
-detailed route                   26,602, 4,843, ... violations
+detailed route                   26,602, 4,843, 3,952 violations after passes 0 to 2 (run 24:
+                                 27,694, 4,752, 3,870), running at landing
 =====================  ========  ===============================================================
 
 The globally routed slice's abstract obstructs less than the routed slice's: its obstruction on
@@ -85,3 +86,27 @@ slice's abstract and routes again the nets that it blocks, as in run 23.
 The global route's repairs reached setup -1.9 ps (global-route parasitics); the stage's second
 routing process read -26.2 ps after it. Run 24 read -2.5 ps at the same point. The paths behind
 the difference were not read.
+
+The slice's revision B
+----------------------
+
+``make KVC_REVA_STAGES=0 slice-revb-views`` from the slice's sign-off parasitics, four threads,
+started at 17:39 after the slice's sign-off. Its ECO's figures are run 21's: revision A under
+revision B's constraints after the round on legal cells at slow setup +39.6 ps and hold +21.5
+ps, fast hold +6.0 ps, no pin over the transition limit; 504 cells added, 12 resized, 8 of them
+moved, 0.37% of cell area added; 916 nets to reroute. The reroute was running at landing.
+
+At landing
+----------
+
+Running in the clone's three scripts while the machine stands, none of their figures in this
+record:
+
+* the top's detailed route, then (with ``make KVC_SLICE_VIEWS_FROM=grt top-views``) its ECO,
+  last ECO round, finish and views; the same variable must be given to any later make in that
+  build folder, or the top starts again from synthesis on the routed slice's views;
+* the slice's revision B reroute, finish, views and whole sign-off;
+* after the top's views: the top's whole sign-off (the clone's local copy of
+  ``signoff/pending`` without the rows ``kvc_top:rtl``, ``kvc_top:macros`` and
+  ``kvc_top:electrical``, which this layout is to close) with the own checks beside it, then the
+  top's revision B and its sign-off.
