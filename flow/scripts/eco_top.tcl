@@ -240,6 +240,9 @@ if {$::env(KVC_ECO_STEP) eq "relist"} {
 # Edit: fill out and the incremental route opened before any change
 remove_fillers
 global_route -start_incremental
+# The clock nets' non-default rule would make the reroute lay them again (eco_clock_rules.tcl)
+source [file join [file dirname [info script]] eco_clock_rules.tcl]
+kvc_eco_drop_clock_rules
 set ::clock_tree_built 1
 source $::env(KVC_SDC)
 source $::env(LAYER_PARASITICS_FILE)
