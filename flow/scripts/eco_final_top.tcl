@@ -1,8 +1,10 @@
 # The top's last ECO round on the routed database that the post-route ECO wrote (5_route.odb):
 # the slice instances take the abstract of the routed slice, the nets that the larger
-# abstract now blocks are routed again, and each hold endpoint still under the target
-# takes one delay cell, and each driver of a pin over the transition limit takes the next size
-# of its own cell.
+# abstract now blocks are routed again, each hold endpoint still under the target takes
+# delay cells, and each driver of a pin over the transition limit less a margin takes a
+# faster threshold voltage where that serves, else the next size of its own cell. The
+# incremental reroute runs only when a cell went in, a cell was resized or a net is blocked:
+# each of the router's passes covers the whole die, whatever the change.
 #
 # Why: a top laid out from the globally routed slice's views (KVC_SLICE_VIEWS_FROM=grt)
 # keeps that slice abstract in its database, while the routed slice's abstract is the one
@@ -15,9 +17,10 @@
 # Three sessions (KVC_ECO_STEP), since insert_buffer after read_spef crashed OpenSTA:
 # 'extract' writes the SPEF of 5_route.odb, 'list' lists the hold endpoints under the
 # target, from the top's own timing and from flat timing's hold list (KVC_FLAT_HOLD_DIR,
-# which flow/flow.mk runs on that SPEF between the two), 'edit' swaps the abstract, puts in
-# the delay cells, reroutes and writes 5_route.odb again. Run a second time, it finds the abstract in place and lists only what is still
-# under the target.
+# which flow/flow.mk runs on that SPEF between the two) and the transition drivers, and tries
+# the threshold-voltage swaps in its own timing, 'edit' swaps the abstract, makes the listed
+# changes, reroutes where needed and writes 5_route.odb again. Run a second time, it finds the
+# abstract in place and lists only what is still under the target.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -33,6 +36,8 @@ set delay_cell HB1xp67_ASAP7_75t_R
 # Transition: pins within this share of the SDC's limit count as over it, since sign-off's
 # extraction read prm_key[105] at 0.150 ns where the flow's read it under 0.15 ns (run 23)
 set slew_margin 0.99
+# Hold slack (ps) that a transition driver's output needs before it takes a faster flavour
+set swap_hold_floor 8.0
 
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_6_eco_final.spef
@@ -47,6 +52,86 @@ proc kvc_final_worst {} {
       [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
   }
   return [join $out ", "]
+}
+
+# Database names of the drivers of the pins over the transition limit as set in the session.
+# An output port is a load of its net, whose driver the database names.
+proc kvc_final_slew_drivers {block} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [sta::find_pin $pin_name]
+    set driver ""
+    if {$pin eq "" || $pin eq "NULL" || [$pin is_top_level_port]} {
+      set bterm [$block findBTerm $pin_name]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        foreach iterm [[$bterm getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [[$iterm getInst] getName]
+          }
+        }
+      }
+    } elseif {[get_property $pin direction] eq "output"} {
+      set driver [[sta::sta_to_db_inst [$pin instance]] getName]
+    } else {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        set out [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        if {$out ne ""} {
+          set driver [[sta::sta_to_db_inst [$out instance]] getName]
+        }
+      }
+    }
+    if {$driver eq ""} {
+      puts "eco_final: slew at $pin_name: no driving cell, left"
+      continue
+    }
+    puts "eco_final: slew at $pin_name: driver $driver"
+    lappend drivers $driver
+  }
+  return [lsort -unique $drivers]
+}
+
+# The timing instance of a cell by its database name, which escapes the brackets that timing
+# names show
+
+# The worst hold slack (ps) at a cell's outputs, by its database name; a pin that no path
+# reaches counts as met
+proc kvc_final_sta_inst {name} {
+  set inst [sta::find_instance $name]
+  if {$inst eq "" || $inst eq "NULL"} {
+    set inst [lindex [get_cells -quiet $name] 0]
+  }
+  if {$inst eq "" || $inst eq "NULL"} {
+    error "eco_final: no timing instance for cell $name"
+  }
+  return $inst
+}
+
+proc kvc_final_output_hold {name} {
+  set inst [kvc_final_sta_inst $name]
+  set worst 1e6
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# The constraints and parasitics again after a swap, with the transition margin
+proc kvc_final_constraints {limit margin spef} {
+  source $::env(KVC_SDC)
+  set_max_transition [expr {$limit * $margin}] [current_design]
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $spef
+  }
 }
 
 if {$::env(KVC_ECO_STEP) eq "extract"} {
@@ -166,8 +251,7 @@ if {$::env(KVC_ECO_STEP) eq "list"} {
   close $fh
 
   # Drivers of the pins over the transition limit less the margin (run 23: prm_key[105] at
-  # 0.150 ns after the round's reroute). An output port is a load of its net, whose driver the
-  # database names. The limit is the SDC's set_max_transition on the design.
+  # 0.150 ns after the round's reroute). The limit is the SDC's set_max_transition on the design.
   set fh [open $::env(KVC_SDC)]
   set sdc_text [read $fh]
   close $fh
@@ -175,49 +259,62 @@ if {$::env(KVC_ECO_STEP) eq "list"} {
     error "eco_final: $::env(KVC_SDC) sets no max_transition on the design"
   }
   set_max_transition [expr {$limit * $slew_margin}] [current_design]
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set drivers {}
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+  set drivers [kvc_final_slew_drivers $block]
+
+  # Each driver first takes a faster threshold voltage (RVT to LVT, LVT to SLVT): the flavours
+  # of a cell have the same pins and outline, so no wire changes and the round needs no
+  # reroute for it. The swap stands where no pin of the driver's net is then over the limit
+  # and the hold slack at the driver's output keeps the target; any other driver takes the
+  # next size of its cell in the edit, which reroutes its nets.
+  set faster {R L L SL}
+  set trials [dict create]
+  foreach driver $drivers {
+    set db_inst [$block findInst $driver]
+    set master [[$db_inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base vt] || [regexp {^(ICG|fakeram)} $master]} {
       continue
     }
-    set pin [sta::find_pin $pin_name]
-    set driver ""
-    if {$pin eq "" || $pin eq "NULL" || [$pin is_top_level_port]} {
-      set bterm [$block findBTerm $pin_name]
-      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-        foreach iterm [[$bterm getNet] getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set driver [[$iterm getInst] getName]
-          }
-        }
-      }
-    } elseif {[get_property $pin direction] eq "output"} {
-      set driver [get_full_name [$pin instance]]
-    } else {
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net ne ""} {
-        set out [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
-        if {$out ne ""} {
-          set driver [get_full_name [$out instance]]
-        }
-      }
-    }
-    if {$driver eq ""} {
-      puts "eco_final: slew at $pin_name: no driving cell, left"
+    set target [[ord::get_db] findMaster ${base}[dict get $faster $vt]]
+    if {$target eq "NULL" || [kvc_final_output_hold $driver] < $swap_hold_floor} {
       continue
     }
-    puts "eco_final: slew at $pin_name: driver $driver"
-    lappend drivers $driver
+    $db_inst swapMaster $target
+    dict set trials $driver [list $master [$target getName]]
+  }
+  if {[dict size $trials] > 0} {
+    # A swapped cell loses the exceptions that the constraints put on its pins, and loads set
+    # by the constraints are timed wrongly until the parasitics are read again
+    kvc_final_constraints $limit $slew_margin $spef
+    set still [kvc_final_slew_drivers $block]
+    set reverted 0
+    dict for {driver masters} $trials {
+      lassign $masters old new
+      set hold [kvc_final_output_hold $driver]
+      if {$driver in $still || $hold < $hold_target} {
+        [$block findInst $driver] swapMaster [[ord::get_db] findMaster $old]
+        dict unset trials $driver
+        incr reverted
+        puts [format "eco_final: transition driver %s: %s does not serve (hold %.1f ps), next size" \
+          $driver $new $hold]
+      } else {
+        puts [format "eco_final: transition driver %s: %s to %s, hold %.1f ps" $driver $old $new $hold]
+      }
+    }
+    if {$reverted > 0} {
+      kvc_final_constraints $limit $slew_margin $spef
+    }
   }
   set fh [open $slew_file w]
-  foreach driver [lsort -unique $drivers] {
-    puts $fh $driver
+  foreach driver $drivers {
+    if {[dict exists $trials $driver]} {
+      puts $fh [list $driver swap [lindex [dict get $trials $driver] 1]]
+    } else {
+      puts $fh [list $driver resize]
+    }
   }
   close $fh
-  puts "eco_final: [llength [lsort -unique $drivers]] transition drivers listed"
+  puts "eco_final: [llength $drivers] transition drivers listed, [dict size $trials] of them by a\
+    threshold-voltage swap: [kvc_final_worst] ps"
   exit 0
 }
 
@@ -377,24 +474,90 @@ foreach net [lrange $moved_nets 0 49] {
   puts "eco_final: blocked net [$net getName]"
 }
 
-# Delay cells
+# The lists
 set fh [open $list_file]
-set entries [split [string trim [read $fh]] "\n"]
+set entries {}
+foreach entry [split [string trim [read $fh]] "\n"] {
+  if {$entry ne ""} {
+    lappend entries $entry
+  }
+}
 close $fh
+set fh [open $slew_file]
+set slew_entries {}
+foreach entry [split [string trim [read $fh]] "\n"] {
+  if {$entry ne ""} {
+    lappend slew_entries $entry
+  }
+}
+close $fh
+
+# Transition drivers that the list step found served by a faster threshold voltage take it
+# here, with no wire change; the others take the next size of the same cell and flavour
+set resizes {}
+set swaps 0
+foreach entry $slew_entries {
+  lassign $entry name action target
+  set db_inst [$block findInst $name]
+  if {$db_inst eq "NULL"} {
+    error "eco_final: no cell $name"
+  }
+  set master [[$db_inst getMaster] getName]
+  if {$action eq "swap"} {
+    set target_master [[ord::get_db] findMaster $target]
+    if {$target_master eq "NULL" || ![$db_inst swapMaster $target_master]} {
+      error "eco_final: $name does not take $target"
+    }
+    puts "eco_final: transition driver $name: $master to $target"
+    incr swaps
+    continue
+  }
+  if {$action ne "resize"} {
+    error "eco_final: unknown transition action in '$entry'"
+  }
+  set larger ""
+  if {[regexp {^(.*)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> function size suffix vt]} {
+    for {set next [expr {$size + 1}]} {$next <= 2 * $size && $larger eq ""} {incr next} {
+      foreach candidate [list ${function}x${next}_ASAP7_75t_$vt ${function}x${next}f_ASAP7_75t_$vt] {
+        if {[[ord::get_db] findMaster $candidate] ne "NULL"} {
+          set larger $candidate
+          break
+        }
+      }
+    }
+  }
+  if {$larger eq ""} {
+    puts "eco_final: transition driver $name ($master): no larger size, left"
+    continue
+  }
+  lappend resizes [list $name $db_inst $master $larger]
+}
+puts "eco_final: $swaps transition drivers swapped to a faster threshold voltage"
+
+# With no delay cell, no resize and no blocked net, nothing needs a wire: the database is
+# written as it stands, its fill included, and the router's passes over the whole die
+# (about 12 minutes each at the top, run 24) are not run.
+if {[llength $entries] == 0 && [llength $resizes] == 0 && [llength $moved_nets] == 0} {
+  puts "eco_final: no delay cell, resize or blocked net: no reroute"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  puts "eco_final: done"
+  exit 0
+}
 
 remove_fillers
 global_route -start_incremental
+# The clock nets' non-default rule would make the reroute lay them again (eco_clock_rules.tcl)
+source [file join [file dirname [info script]] eco_clock_rules.tcl]
+kvc_eco_drop_clock_rules
 set ::clock_tree_built 1
 source $::env(KVC_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
+# Delay cells
 set touched $moved_nets
 set inserted 0
 foreach entry $entries {
-  if {$entry eq ""} {
-    continue
-  }
   set pin_name [lindex $entry 0]
   set pin [sta::find_pin $pin_name]
   if {$pin eq "" || $pin eq "NULL"} {
@@ -420,37 +583,11 @@ foreach entry $entries {
 }
 puts "eco_final: [llength $entries] endpoints, $inserted delay cells"
 
-# Transition drivers: the next size of the same cell and threshold voltage
-set fh [open $slew_file]
-set slew_entries [split [string trim [read $fh]] "\n"]
-close $fh
 set resized {}
-foreach name $slew_entries {
-  if {$name eq ""} {
-    continue
-  }
-  set db_inst [$block findInst $name]
-  if {$db_inst eq "NULL"} {
-    error "eco_final: no cell $name"
-  }
-  set master [[$db_inst getMaster] getName]
-  set larger ""
-  if {[regexp {^(.*)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> function size suffix vt]} {
-    for {set next [expr {$size + 1}]} {$next <= 2 * $size && $larger eq ""} {incr next} {
-      foreach candidate [list ${function}x${next}_ASAP7_75t_$vt ${function}x${next}f_ASAP7_75t_$vt] {
-        if {[[ord::get_db] findMaster $candidate] ne "NULL"} {
-          set larger $candidate
-          break
-        }
-      }
-    }
-  }
-  if {$larger eq ""} {
-    puts "eco_final: transition driver $name ($master): no larger size, left"
-    continue
-  }
+foreach resize $resizes {
+  lassign $resize name db_inst master larger
   puts "eco_final: transition driver $name: $master to $larger"
-  replace_cell [sta::find_instance $name] [lindex [get_lib_cells $larger] 0]
+  replace_cell [kvc_final_sta_inst $name] [lindex [get_lib_cells $larger] 0]
   lappend resized $db_inst
 }
 puts "eco_final: [llength $resized] transition drivers resized"
