@@ -238,7 +238,7 @@ KVC_TOP_ECO_LIST = $(KVC_TOP)/results/asap7/kvc_top/base/5_4_eco_hold.txt
 # renamed apart from their ports (flow/scripts/port_nets_top.tcl).
 KVC_TOP_RESULTS = $(KVC_TOP)/results/asap7/kvc_top/base
 $(KVC_TOP)/eco.stamp: $(KVC_TOP)/route.stamp $(KVC_SLICE_FINAL_VIEWS).content kvc-always
-	$(call kvc_stage,$@,$< $(KVC_SLICE_FINAL_VIEWS).content $(KVC_SCRIPTS)/eco_hold.tcl $(KVC_SCRIPTS)/eco_top.tcl $(KVC_SCRIPTS)/eco_reroute.tcl $(KVC_SCRIPTS)/eco_clock_rules.tcl $(KVC_SCRIPTS)/port_nets_top.tcl $(KVC_FLOW_DIR)/kvc_top/eco.mk, \
+	$(call kvc_stage,$@,$< $(KVC_SLICE_FINAL_VIEWS).content $(KVC_SCRIPTS)/eco_hold.tcl $(KVC_SCRIPTS)/eco_top.tcl $(KVC_SCRIPTS)/eco_reroute.tcl $(KVC_SCRIPTS)/eco_clock_rules.tcl $(KVC_SCRIPTS)/slice_abstract.tcl $(KVC_SCRIPTS)/port_nets_top.tcl $(KVC_FLOW_DIR)/kvc_top/eco.mk, \
 	  for step in extract analyze swap; do \
 	    $(call kvc_orfs,kvc_top) KVC_SLICE_VIEWS=$(KVC_SLICE_FINAL_VIEWS) KVC_ECO_STEP=$$step \
 	      RUN_SCRIPT=$(KVC_SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold_$$step run || exit 1; \
@@ -262,13 +262,14 @@ $(KVC_TOP)/eco.stamp: $(KVC_TOP)/route.stamp $(KVC_SLICE_FINAL_VIEWS).content kv
 	    RUN_SCRIPT=$(KVC_SCRIPTS)/port_nets_top.tcl RUN_LOG_NAME_STEM=5_5_port_nets run)
 
 # The top's last ECO round on the database that the ECO wrote (flow/scripts/eco_final_top.tcl):
-# the slices take the routed slice's abstract, the nets that it blocks are routed again, and
+# the slices take the routed slice's abstract where the ECO's edit did not already swap it,
+# the nets that it blocks are routed again, and
 # each hold endpoint still under 2 ps, in the top's own timing or in flat timing, takes one
 # delay cell. Flat timing (scripts/flat_timing.sh) reads the extracted database and the routed
 # slice; it fails while hold is under zero, so only its hold lists are required of it here.
 KVC_TOP_FLAT_HOLD = $(KVC_TOP)/eco_final_flat
 $(KVC_TOP)/eco_final.stamp: $(KVC_TOP)/eco.stamp $(KVC_SLICE_FINAL_VIEWS).content kvc-always
-	$(call kvc_stage,$@,$< $(KVC_SLICE_FINAL_VIEWS).content $(KVC_SCRIPTS)/eco_final_top.tcl $(KVC_SCRIPTS)/eco_reroute.tcl $(KVC_SCRIPTS)/eco_clock_rules.tcl \
+	$(call kvc_stage,$@,$< $(KVC_SLICE_FINAL_VIEWS).content $(KVC_SCRIPTS)/eco_final_top.tcl $(KVC_SCRIPTS)/eco_reroute.tcl $(KVC_SCRIPTS)/eco_clock_rules.tcl $(KVC_SCRIPTS)/slice_abstract.tcl \
 	  $(KVC_FLOW_DIR)/../scripts/flat_timing.sh $(KVC_FLOW_DIR)/../scripts/flat_timing.tcl, \
 	  for step in extract list edit; do \
 	    if [ $$step = list ]; then \

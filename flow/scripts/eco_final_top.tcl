@@ -6,13 +6,10 @@
 # incremental reroute runs only when a cell went in, a cell was resized or a net is blocked:
 # each of the router's passes covers the whole die, whatever the change.
 #
-# Why: a top laid out from the globally routed slice's views (KVC_SLICE_VIEWS_FROM=grt)
-# keeps that slice abstract in its database, while the routed slice's abstract is the one
-# handed off and the one sign-off compares the layout with. The routed slice's obstructions
-# reach 0.95 um further west, 0.67 um further east and 0.8 um further north (run 23): the
-# top's router had put wires of 30 or so nets there, in the slices' corners by the channel.
-# And the ECO's delay cells are sized from the extraction before their own wires were
-# routed: run 23's top read hold -1.9 ps at SS on three endpoints after it.
+# Why: a top laid out from the globally routed slice's views keeps that slice's abstract
+# unless the ECO's edit swapped it (flow/scripts/slice_abstract.tcl), and the ECO's delay
+# cells are sized from the extraction before their own wires were routed: run 23's top read
+# hold -1.9 ps at SS on three endpoints after it.
 #
 # Three sessions (KVC_ECO_STEP), since insert_buffer after read_spef crashed OpenSTA:
 # 'extract' writes the SPEF of 5_route.odb, 'list' lists the hold endpoints under the
@@ -322,157 +319,9 @@ if {$::env(KVC_ECO_STEP) ne "edit"} {
   error "eco_final: unknown step $::env(KVC_ECO_STEP)"
 }
 
-# The routed slice's abstract. A library is named after its file, and the database already
-# holds one named kvc_slice, so the abstract is read from a copy named apart.
-set views_lef $::env(KVC_SLICE_VIEWS)/kvc_slice.lef
-set library_name kvc_slice_routed
-set library [[ord::get_db] findLib $library_name]
-if {$library eq "NULL"} {
-  set copy $::env(OBJECTS_DIR)/$library_name.lef
-  file copy -force $views_lef $copy
-  read_lef -library $copy
-  set library [[ord::get_db] findLib $library_name]
-  if {$library eq "NULL"} {
-    error "eco_final: $views_lef not read"
-  }
-}
-set new_master [$library findMaster kvc_slice]
-if {$new_master eq "NULL"} {
-  error "eco_final: $views_lef has no MACRO kvc_slice"
-}
-
-# Obstruction boxes of a master by layer, in the instance's placement. getOrigin is where the
-# master's (0, 0) lands: MX mirrors y about it, MY mirrors x.
-proc kvc_final_obstructions {inst master} {
-  lassign [$inst getOrigin] ox oy
-  set orient [$inst getOrient]
-  set boxes [dict create]
-  foreach box [$master getObstructions] {
-    if {[$box isVia]} {
-      continue
-    }
-    set x0 [$box xMin]
-    set y0 [$box yMin]
-    set x1 [$box xMax]
-    set y1 [$box yMax]
-    switch -- $orient {
-      R0 { set rect [list [expr {$ox + $x0}] [expr {$oy + $y0}] [expr {$ox + $x1}] [expr {$oy + $y1}]] }
-      MX { set rect [list [expr {$ox + $x0}] [expr {$oy - $y1}] [expr {$ox + $x1}] [expr {$oy - $y0}]] }
-      MY { set rect [list [expr {$ox - $x1}] [expr {$oy + $y0}] [expr {$ox - $x0}] [expr {$oy + $y1}]] }
-      R180 { set rect [list [expr {$ox - $x1}] [expr {$oy - $y1}] [expr {$ox - $x0}] [expr {$oy - $y0}]] }
-      default { error "eco_final: [$inst getName] has orientation $orient" }
-    }
-    dict lappend boxes [[$box getTechLayer] getName] $rect
-  }
-  return $boxes
-}
-
-proc kvc_final_inside {inner boxes} {
-  lassign $inner x0 y0 x1 y1
-  foreach box $boxes {
-    lassign $box a b c d
-    if {$x0 >= $a && $y0 >= $b && $x1 <= $c && $y1 <= $d} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# For each slice instance: the parts of the new obstructions that the old ones did not cover
-set blocked [dict create]
-set swapped 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] ne "kvc_slice" || $master eq $new_master} {
-    continue
-  }
-  set old [kvc_final_obstructions $inst $master]
-  set new [kvc_final_obstructions $inst $new_master]
-  if {![$inst swapMaster $new_master]} {
-    error "eco_final: [$inst getName] does not take the abstract in $views_lef"
-  }
-  incr swapped
-  dict for {layer boxes} $new {
-    set old_boxes [expr {[dict exists $old $layer] ? [dict get $old $layer] : {}}]
-    foreach box $boxes {
-      dict lappend blocked $layer [list $box $old_boxes]
-    }
-  }
-}
-puts "eco_final: $swapped slice instances take the abstract in $views_lef"
-
-# The old abstract goes once no instance uses it: sign-off finds a master by name, and took
-# the old one while it stood beside the new (run 23).
-foreach lib [[ord::get_db] getLibs] {
-  set master [$lib findMaster kvc_slice]
-  if {$master eq "NULL" || $master eq $new_master} {
-    continue
-  }
-  set users 0
-  foreach inst [$block getInsts] {
-    if {[$inst getMaster] eq $master} {
-      incr users
-    }
-  }
-  if {$users > 0} {
-    error "eco_final: $users instances still use kvc_slice of library [$lib getName]"
-  }
-  odb::dbMaster_destroy $master
-  puts "eco_final: kvc_slice of library [$lib getName] removed"
-}
-if {[[[ord::get_db] findMaster kvc_slice] getLib] ne $library} {
-  error "eco_final: kvc_slice is not found in $library_name"
-}
-
-# Nets with a wire shape where a new obstruction reaches beyond the old ones
-set moved_nets {}
-if {[dict size $blocked] > 0} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set itr [odb::dbWirePathItr]
-    $itr begin $wire
-    set path [odb::dbWirePath]
-    set hit 0
-    while {!$hit && [$itr getNextPath $path]} {
-      set path_shape [odb::dbWirePathShape]
-      while {!$hit && [$itr getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          continue
-        }
-        set layer [[$shape getTechLayer] getName]
-        if {![dict exists $blocked $layer]} {
-          continue
-        }
-        foreach entry [dict get $blocked $layer] {
-          lassign $entry box old_boxes
-          lassign $box a b c d
-          set x0 [expr {max([$shape xMin], $a)}]
-          set y0 [expr {max([$shape yMin], $b)}]
-          set x1 [expr {min([$shape xMax], $c)}]
-          set y1 [expr {min([$shape yMax], $d)}]
-          if {$x0 < $x1 && $y0 < $y1 && ![kvc_final_inside [list $x0 $y0 $x1 $y1] $old_boxes]} {
-            set hit 1
-            break
-          }
-        }
-      }
-    }
-    if {$hit} {
-      lappend moved_nets $net
-    }
-  }
-}
-puts "eco_final: [llength $moved_nets] nets with wires inside the new obstructions"
-foreach net [lrange $moved_nets 0 49] {
-  puts "eco_final: blocked net [$net getName]"
-}
+# The routed slice's abstract (flow/scripts/slice_abstract.tcl)
+source [file join [file dirname [info script]] slice_abstract.tcl]
+set moved_nets [kvc_slice_abstract_swap $::env(KVC_SLICE_VIEWS)/kvc_slice.lef eco_final]
 
 # The lists
 set fh [open $list_file]

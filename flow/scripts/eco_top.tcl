@@ -4,8 +4,9 @@
 # Two sessions (KVC_ECO_STEP), since insert_buffer after read_spef crashed OpenSTA:
 # 'relist' reads the swapped database with the ECO's SPEF, swaps threshold voltages on the
 # paths under the setup target (and writes the swapped database again), and lists what is
-# still under the hold target and the transition drivers; 'edit' puts in delay cells and transition buffers,
-# legalizes the new cells alone and reroutes.
+# still under the hold target and the transition drivers; 'edit' swaps the slices to the
+# routed slice's abstract, puts in delay cells and transition buffers, legalizes the new cells
+# alone and reroutes.
 #
 # Why the top has its own list and edit (run 14): eco_hold.tcl lists what is left after the
 # swaps by each pin's slack_min property, which read -15.1 ps at worst where the paths read
@@ -237,7 +238,15 @@ if {$::env(KVC_ECO_STEP) eq "relist"} {
   exit 0
 }
 
-# Edit: fill out and the incremental route opened before any change
+# Edit: the routed slice's abstract in place of the globally routed slice's, before the
+# incremental route opens, as in the last ECO round, so that this reroute takes the nets
+# that its larger obstruction blocks and the last round has none left (flow/scripts/
+# slice_abstract.tcl; run 26: 28 nets). A top laid out from the routed slice's views keeps
+# its abstract and gets no net back.
+source [file join [file dirname [info script]] slice_abstract.tcl]
+set abstract_nets [kvc_slice_abstract_swap $::env(KVC_SLICE_VIEWS)/kvc_slice.lef eco_top]
+
+# Fill out and the incremental route opened before any change
 remove_fillers
 global_route -start_incremental
 # The clock nets' non-default rule would make the reroute lay them again (eco_clock_rules.tcl)
@@ -382,6 +391,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
+lappend touched {*}$abstract_nets
 source [file join [file dirname [info script]] eco_reroute.tcl]
 kvc_eco_reroute $changed $touched $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 
