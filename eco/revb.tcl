@@ -70,6 +70,16 @@ read_sdc $::env(KVC_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 remove_fillers
 global_route -start_incremental
+# At the top, the clock nets' non-default rule comes off for the reroute, as in the top's ECO
+# (flow/scripts/eco_clock_rules.tcl): read back, the routed clock wires break it in hundreds of
+# places and every pass of the reroute covers the whole die until they are laid again. A
+# revision A top whose ECO edit ran has lost the rules already; this serves one whose ECO
+# changed no wire. The slice's revision B keeps the rules, so that its signed-off layout
+# repeats (run 21's figures).
+if {$::env(DESIGN_NAME) eq "kvc_top"} {
+  source [file join [file dirname [file normalize [info script]]] .. flow scripts eco_clock_rules.tcl]
+  kvc_eco_drop_clock_rules
+}
 
 # Global-route estimates go in first and the SPEF over them. With the SPEF alone the resizer
 # has no estimate to fall back on (EST-0027), and every net that it made or changed was timed

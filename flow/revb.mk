@@ -64,7 +64,7 @@ kvc_revb_eco = $(call kvc_revb_spef_check,$(1),$(3),$(4)) && \
   KVC_REVA_ODB=$(2)/reva/6_final.odb KVC_SPEF_SLOW=$(3) KVC_SPEF_FAST=$(4) \
     $(call kvc_revb_orfs,$(1)) $(5) RUN_SCRIPT=$(KVC_ECO_DIR)/revb.tcl RUN_LOG_NAME_STEM=5_4_revb run
 
-KVC_REVB_SCRIPTS = $(KVC_ECO_DIR)/revb.tcl $(KVC_FLOW_DIR)/revb.mk $(KVC_SCRIPTS)/eco_reroute.tcl
+KVC_REVB_SCRIPTS = $(KVC_ECO_DIR)/revb.tcl $(KVC_FLOW_DIR)/revb.mk $(KVC_SCRIPTS)/eco_reroute.tcl $(KVC_SCRIPTS)/eco_clock_rules.tcl
 
 .PHONY: slice-revb slice-revb-views slice-revb-check top-revb top-revb-check
 slice-revb: $(KVC_SLICE_REVB)/finish.stamp
