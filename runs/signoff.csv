@@ -33,15 +33,15 @@ kvc_slice_revb,wire_length_um,209376
 kvc_top,bench_cycles,7021
 kvc_top,bench_hit_latency_cycles,10
 kvc_top,bench_lookups_mps,900.1
-kvc_top,cell_area_um2,8534.61
+kvc_top,cell_area_um2,8540.93
 kvc_top,core_area_um2,81679.2
 kvc_top,die_area_um2,82920.8
 kvc_top,excepted_endpoints,0
 kvc_top,exceptions,2
-kvc_top,hold_slack_ns,-0.0019
+kvc_top,hold_slack_ns,0.002399
 kvc_top,period_ns,1.111
-kvc_top,power_mw,271.71
-kvc_top,setup_slack_ns,0.007391
-kvc_top,synth_cells,39421
+kvc_top,power_mw,271.337
+kvc_top,setup_slack_ns,0.001762
+kvc_top,synth_cells,39712
 kvc_top,timed_endpoints,51982
-kvc_top,wire_length_um,577465
+kvc_top,wire_length_um,579738
