@@ -7,9 +7,9 @@ pineapple-kvc Integration Notes
 west edge of the band, and responses and promotion reports leave on its east edge. The block is timed as one
 synchronous design on two related clocks, and most of what it needs from the die concerns those clocks, the
 supply from above and the timing at its ports. Each figure below names the routed layout it was read from.
-The block's are from run 23's layout; the block is to be synthesized and laid out again before hand-off, so
-its figures are not yet measured on the layout to be handed off. The block is not signed off yet, and its open
-items are listed in the project's pending list. Ports are listed in the pineapple-kvc Interface
+The block's are from run 26's layout, the one whose sign-off fails only its clock-pin slew check (three pins at
+76.5 ps against 60 ps at TT). The block is not signed off yet, and its open items are listed in the project's
+pending list. Ports are listed in the pineapple-kvc Interface
 Specification and the design is described in the pineapple-kvc Specification.
 
 Clocks and their alignment
@@ -27,7 +27,7 @@ item                                                 figure
 period of both clock ports, mode shift               10 ns
 skew between the two clock ports, either direction   at most 20 ps
 clock insertion delay inside a slice, slow corner     0.363 ns (mean)
-clock insertion delay of the block, slow corner      0.735 ns (mean)
+clock insertion delay of the block, slow corner      0.732 ns (mean)
 ==================================================== ==================
 
 The skew limit holds at the block boundary in every mode, scan shift included, whichever clock is early. The
@@ -36,10 +36,10 @@ modes, so any larger skew is not covered by sign-off. Both figures are the mean 
 flip-flops from the clock pin, measured on the routed layouts with their extracted parasitics
 (``scripts/check_targets.sh``). The slice's is from run 21, the signed-off slice: 0.336 to 0.381 ns at the
 slow corner (44.2 ps of skew with the SRAM clock pins) and 0.217 ns at the mean at the fast corner (0.200 to
-0.234 ns). The block's is from run 23, over the top's own ``core_clk`` flip-flops, which arrive between 0.681
-and 0.788 ns at the slow corner (0.411 to 0.462 ns at the fast corner, mean 0.437 ns); the slices' clock pins
-see ``core_clk`` between 0.312 and 0.367 ns. Its ``axil_aclk`` flip-flops arrive at 0.795 ns on average
-(0.792 to 0.799 ns; 0.445 ns at the fast corner). Note that the port budgets below count from the mean clock arrival at the block's registers, not
+0.234 ns). The block's is from run 26, over the top's own ``core_clk`` flip-flops, which arrive between 0.694
+and 0.777 ns at the slow corner (0.424 to 0.467 ns at the fast corner, mean 0.443 ns); the slices' clock pins
+see ``core_clk`` between 0.339 and 0.367 ns. Its ``axil_aclk`` flip-flops arrive at 0.794 ns on average
+(0.791 to 0.798 ns; 0.446 ns at the fast corner). Note that the port budgets below count from the mean clock arrival at the block's registers, not
 from the clock ports.
 
 Resets
@@ -82,7 +82,7 @@ static IR drop, M7 feed points to slice pins and top cells  2% of the supply
 For the IR analysis we assume a feed point on every M7 strap wherever an M8 strap of the same net crosses it,
 with one M8 strap of each net every 21.6 um, eight times the M7 pitch. The die's M8 straps must not be farther
 apart than that. ``scripts/power_sources.tcl`` writes these points from the routed top for sign-off's IR analysis.
-On run 23's layout, with M7 straps every 2.7 um, sign-off measured 1.54% on VDD and 1.65% on VSS at the top, worst inside
+On run 26's layout, with M7 straps every 2.7 um, sign-off measured 1.54% on VDD and 1.65% on VSS at the top, worst inside
 ``u_slice_ne`` and ``u_slice_nw``.
 Inside a slice, sign-off measured 0.66% (4.61 mV) on the signed-off slice with the workload's 48.6 mW (run 21).
 The two shares make up the

@@ -8,22 +8,16 @@ two `fakeram7_256x32` each) under `kvc_top` (eight `fakeregfile_128x64` for the 
 
 ![kvc_slice after routing](doc/images/kvc_slice_routed.png)
 
-**Status: `kvc_slice` revisions A and B signed off (SIGNOFF PASS, run 21, a clean checkout;
-revision B again in runs 23 and 24, revision A again in run 25 on a replaced machine with run 21's
-figures); `kvc_top` signed off in neither revision.** The sketch rows were
-rotations of one fold; each row now has a hash of its own (pineapple-kvc Specification, Hash),
-so `kvc_top` is synthesized and laid out again. Run 23's layout of the earlier synthesis routes
-to 0 violations and meets setup and hold in sign-off, but fails `rtl` (its synthesis named the
-sketch's register arrays by memory word and bit), `macros` (the globally routed slice's
-abstract left in its database) and `electrical` (one output pin at 0.150 ns against 0.15 ns);
-the README's top figures below are that layout's. The new synthesis (register arrays kept as
-registers) was laid out in run 24: routed to 0 violations, setup -2.4 ps at SS and hold -0.0 ps
-at FF in the flow's extraction before its ECO, +4.8 ps and +4.0 ps after it. The machine was
-replaced before that layout's last ECO round, sign-off and revision B ended, and its build
-folder with it; run 25 builds every stage again from committed files. Flat timing's hold list now feeds the top's last ECO round and
-revision B's top ECO. Every open item, with its figure and cause, is in `signoff/pending`. RTL
-freeze is declared at commit 5fb3a94, with two later changes, the last of them the hash at
-commit a2ddc07 (pineapple-kvc Specification, RTL freeze).
+**Status: `kvc_slice` revisions A and B signed off (SIGNOFF PASS, run 21, a clean checkout; both
+again in run 26 on a replaced machine with run 21's figures); `kvc_top` signed off in neither
+revision.** The sketch rows were rotations of one fold; each row now has a hash of its own
+(pineapple-kvc Specification, Hash). Run 26 laid out the top on that RTL from committed files
+(commit ee879a6; its ECO with commit 6361834's script and its last ECO round with 4eda46d's)
+through finish and views, and ran its whole sign-off: **SIGNOFF FAIL**, 27 checks passed and one failed, `clocks`: three clock pins on one tree net (the `core_clk` reset synchronizer and `u_req_in/req_ready`) read 76.5 ps of slew at TT against 60 ps. `rtl`, `macros` and `electrical`, which run 23's layout failed, pass, as do `slack` (setup +0.0018 ns at SS), `drc`, `lvs` and `ir`. Flat timing and the scan shift pass on the final databases. The top's figures below are
+that layout's unless a row names another run. The top's revision B has not been built on it.
+Every open item, with its figure and cause, is in `signoff/pending`. RTL freeze is declared at
+commit 5fb3a94, with two later changes, the last of them the hash at commit a2ddc07
+(pineapple-kvc Specification, RTL freeze).
 
 ## Targets and results
 
@@ -34,7 +28,7 @@ commit a2ddc07 (pineapple-kvc Specification, RTL freeze).
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels (734 and 272 at the top, 248 and 69 at the slice) | sign-off `coverage`, commit 3a921db |
 | sketch rows | keys that differ in two bits, or only in bits 31:0, never share all four counters | no key difference of one or two bits zeroes any row; bits 31:0 proven (`make formal-hash`, CryptoMiniSat); the testbench's `hash_rows` case reports no key C two bits from a hot key | commit 3a921db, pineapple-kvc Specification (Hash) |
 | mutants (top bench) | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 in control logic; survivors 23 and 25 proven equivalent (`make formal-mutants`, run 12; mutant 25's top task again on a2ddc07) | sign-off `mutants`, commit 3a921db |
-| slice setup WNS, SS | 0 | +0.0438 ns (func), +5.616 ns (shift) | run 21 (clean checkout on a new machine, the slice's stages as at commit 309c6a7), `runs/signoff.csv`, `runs/run21-release.rst`; run 20 gave the same layout and figures |
+| slice setup WNS, SS | 0 | +0.0438 ns (func), +5.616 ns (shift) | run 21 (clean checkout on a new machine, the slice's stages as at commit 309c6a7), `runs/signoff.csv`, `runs/run21-release.rst`; runs 20, 25 and 26 gave the same layout and figures |
 | slice hold WNS, FF | 0 | +0.0063 ns (+0.0264 ns at SS, +0.0151 ns at TT); 54 cells moved to a slower threshold voltage, no delay cell | run 21 |
 | slice DRC, router violations | none | 0 and 0 | run 21 |
 | slice IR drop | at most 1.0% | 0.66% (4.61 mV) | run 21 |
@@ -43,24 +37,24 @@ commit a2ddc07 (pineapple-kvc Specification, RTL freeze).
 | slice die, cell area | die at most 15,300 um2 | 15,227.6 um2, cells 3,746.7 um2 | run 21 |
 | slice power, workload | | 48.55 mW | run 21 |
 | slice cells | about 15,000, corrected from 24,000 | 15,078 synthesized, 21,186 placed and routed | run 21, sign-off `size` and `placement` |
-| top cells (own logic) | about 41,000, corrected from the first plan of 16,000 at first synthesis; sign-off bar 48,000 | 39,421 synthesized, the four slice and eight register-file instances included; 59,077 placed and routed | run 23, sign-off `size` and `placement` |
+| top cells (own logic) | about 41,000, corrected from the first plan of 16,000 at first synthesis; sign-off bar 48,000 | 39,712 synthesized, the four slice and eight register-file instances included; 37,062 counted by sign-off `size` (buffers and ties aside), 58,317 placed and routed | run 26, sign-off `size` and `placement` |
 | slice utilization | 56% | 55.90% scan netlist | run 21, `scripts/check_targets.sh` |
-| hold buffers | at most 10% of cell area | slice 4.30% (2,641 cells, 161.2 um2: 2,639 from hold repair and 2 transition buffers of the ECO), its revision B 5.52% (3,145 cells with every cell its ECO added), run 21; top 7.09% (10,352 cells, 605.3 um2: 10,005 from hold repair, 342 delay cells and 5 transition buffers of the ECOs), 5.31% with the four slices, run 23 | `scripts/check_targets.sh` |
-| SLVT cells | at most 35% | slice 8.80%, its revision B 8.70% (run 21); top 11.02%, 9.71% with the four slices (run 23) | `scripts/check_targets.sh` |
-| channel between slices | at most 10 um | 5.022 um | run 23, `scripts/check_floorplan.sh` on the routed top (25 of 25 items pass, the register-file row among them) |
-| scan chains | at most 400, within 10% | 96 at the top, 355 to 368 flip-flops (1.037), one lock-up latch; 96 of 96 shift in the routed top | run 23, `scripts/check_floorplan.sh`, `scripts/scan_shift.sh` |
-| top global route | no overflow | 0 (679,801 um); setup -12.8 ps and hold +1.8 ps in the stage's estimate after its repairs | run 22, commit dece9b7, `runs/run22-top.rst` |
-| top setup WNS, SS | 0 | +0.0072 ns (func), +4.482 ns (shift) at SS; met at TT and FF | run 23 after its last ECO round (`signoff run --only macros,routing,slack,electrical,lvs`), `runs/run23-top.rst` |
-| top hold WNS | 0 | +0.0010 ns at SS, +0.0032 ns at TT, +0.00019 ns at FF, after the ECO's 221 threshold-voltage swaps (17 for transition, 119 for hold, 85 for setup) and 339 delay cells and the last round's 3 | run 23 after its last ECO round |
-| flat timing, both netlists | 0 | setup +0.005 ns at SS (func), +5.318 ns (shift); hold +0.007 ns at SS and +0.002 ns at FF in func, +0.005 ns at FF in shift; run 23's final databases: hold -0.003 ns at FF in func (open) | run 24 after its ECO (the last ECO round's flat step), `scripts/flat_timing.sh` with the port budgets against the top's own registers |
-| top clock skew | at most 50 ps at SS, slices at their own insertion | 171.0 ps at SS, 76.4 ps at FF (open); sign-off's clock checks pass (port skew 35.7 ps at SS against 55.6) | run 23, `scripts/check_targets.sh` |
-| top detailed route | no violation | router 0 (ECO reroute of 510 nets in seven passes, 99 min; last round 44 nets in five passes); sign-off routing clean | run 23 |
-| slice revision B | setup not negative in every mode, hold with 10 ps uncertainty, transition at most 120 ps, at most 4% area added and 5% of cells moved | SIGNOFF PASS (28 passed): setup +0.0320 ns (func) and +5.617 ns (shift) at SS; hold +0.0215 ns at SS, +0.0022 ns at FF; no pin over 120 ps (worst 0.119 ns); 504 cells added, 12 resized, 8 moved (0.04%), 48.32 um2 (1.29%); DRC 0 | run 21 (clean checkout on a new machine), `runs/run21-release.rst`; runs 20, 23 and 24 gave the same figures |
-| top slew | at most 0.15 ns | `prm_key[105]` at 0.150 ns at SS in func and shift after the last ECO round (open; 0.1499 ns before it), no other pin over | run 23 after its last ECO round, sign-off `electrical` |
-| top revision B | as the slice's | not built on run 23's layout | |
-| top power, workload | | 271.7 mW, each slice at its own run's power | run 23, first sign-off |
-| top IR drop | at most 2.0% | 1.54% on VDD, 1.65% on VSS (M7 straps every 2.7 um) | run 23, first sign-off |
-| top DRC | none | 0 in the judged rules, deck on 174 of the die's 868 windows | run 23, first sign-off |
+| hold buffers | at most 10% of cell area | slice 4.30% (2,641 cells, 161.2 um2: 2,639 from hold repair and 2 transition buffers of the ECO), its revision B 5.52% (3,145 cells with every cell its ECO added), run 21; top 6.48% (9,455 cells, 553.4 um2: 8,886 from hold repair, 559 delay cells and 10 transition buffers of the ECOs), 5.09% with the four slices, run 26 | `scripts/check_targets.sh` |
+| SLVT cells | at most 35% | slice 8.80%, its revision B 8.70% (run 21); top 11.82%, 10.03% with the four slices (run 26) | `scripts/check_targets.sh` |
+| channel between slices | at most 10 um | 5.022 um | run 26, `scripts/check_floorplan.sh` on the routed top (25 of 25 items pass, the register-file row among them) |
+| scan chains | at most 400, within 10% | 96 at the top, 355 to 368 flip-flops (1.037), one lock-up latch; 96 of 96 shift in the routed top | run 26, `scripts/check_floorplan.sh`, `scripts/scan_shift.sh` |
+| top global route | no overflow | 0 (680,920 um); setup -26.2 ps and hold -1.4 ps in the stage's estimate after its repairs | run 26, `runs/run26-release.rst` |
+| top setup WNS, SS | 0 | +0.0018 ns (func), +4.537 ns (shift) at SS; +0.204 ns at TT, +0.305 ns at FF | run 26, whole sign-off, `runs/run26-release.rst` |
+| top hold WNS | 0 | +0.0024 ns at SS, +0.0076 ns at TT, +0.0053 ns at FF, after the ECO's 141 threshold-voltage swaps (31 for transition, 57 for hold, 53 for setup) and 424 delay cells, and the last round's 135 delay cells and 3 swaps | run 26, whole sign-off |
+| flat timing, both netlists | 0 | setup +0.004 ns at SS (func), +5.319 ns (shift); hold +0.006 ns at SS and +0.002 ns at FF in func, +0.009 and +0.004 ns in shift | run 26 on the final databases, `scripts/flat_timing.sh` with the port budgets against the top's own registers |
+| top clock skew | at most 50 ps at SS, slices at their own insertion | 133.9 ps at SS, 68.4 ps at FF (open); sign-off's port skew 33.6 ps at SS against 55.6 ps; clock-pin slew 76.5 ps at TT on three pins against 60 ps (open, sign-off `clocks`) | run 26, `scripts/check_targets.sh`, sign-off `clocks` |
+| top detailed route | no violation | router 0 (8 passes, 7,866 s; ECO reroute of 811 nets in four passes, last round 325 nets in six); sign-off routing clean | run 26 |
+| slice revision B | setup not negative in every mode, hold with 10 ps uncertainty, transition at most 120 ps, at most 4% area added and 5% of cells moved | SIGNOFF PASS (28 passed): setup +0.0320 ns (func) and +5.617 ns (shift) at SS; hold +0.0215 ns at SS, +0.0022 ns at FF; no pin over 120 ps (worst 0.119 ns); 504 cells added, 12 resized, 8 moved (0.04%), 48.32 um2 (1.29%); DRC 0 | run 21 (clean checkout on a new machine), `runs/run21-release.rst`; runs 20, 23, 24 and 26 gave the same figures |
+| top slew | at most 0.15 ns | no pin over, in func and shift at SS, TT and FF (worst 0.1485 ns at SS) | run 26, sign-off `electrical` |
+| top revision B | as the slice's | not built on run 26's layout | |
+| top power, workload | | 271.3 mW, each slice at its own run's power | run 26, whole sign-off |
+| top IR drop | at most 2.0% | 1.54% on VDD, 1.65% on VSS (M7 straps every 2.7 um) | run 26, whole sign-off |
+| top DRC | none | 0 in the judged rules, deck on 174 of the die's 868 windows | run 26, whole sign-off |
 
 Slice clock figures (run 21, final SPEF, `scripts/check_targets.sh`): insertion 0.363 ns at the mean at
 SS (0.217 ns at FF), skew 44.2 ps at SS and 34.1 ps at FF. At the top, the axil_aclk tree's mean is within 5 ps of core_clk's at SS and
@@ -75,7 +69,7 @@ every second request needs at least 7 (pineapple-kvc Specification, Flow control
 | `kvc_slice` | 149.202 x 102.06 um | eight SRAMs in one row of facing pairs along the north edge, pins on the south edge |
 | `kvc_top` | 305.586 x 271.35 um | slices R0 in the north row and MX in the south row, 65 um band with the register files at its west end |
 
-![kvc_top after routing and its ECOs, run 23 (written by scripts/layout_image.py)](doc/images/kvc_top_routed.png)
+![kvc_top after routing and its ECOs, run 26 (written by scripts/layout_image.py)](doc/images/kvc_top_routed.png)
 
 ## Documents
 
@@ -107,8 +101,8 @@ slice, the scan shift simulation of the placed slice and its test on a broken co
 
 The test set runs in three lanes side by side (`make -j3` over one make per lane): the model,
 four-state, hash proof and slice function checks; the top's function run and then the mutants; the layout
-steps in order. In a fresh clone with an empty HOME, `.ci/run` passed in 1,279 s on commit
-71c7926 (run 25), beside the slice's early stages in another clone. The same set run one step
+steps in order. In a fresh clone with an empty HOME, `.ci/run` passed in 950 s on commit
+4eda46d (run 26), beside the top's ECO and the slice's revision B in another clone. The same set run one step
 after another took 2,411 s on commit 4b7717e, beside a single-threaded flow process: the slice's
 function run 363 s, the top's 394 s, the mutants 438 s, and the layout steps about 20 minutes.
 
