@@ -228,8 +228,11 @@ The top's revision B
 revision B. Its ECO (``eco/revb.tcl``, twelve threads) read flat timing's differences at 85
 endpoints, put in 85 delay cells and ended with slow setup +20.0 ps and hold +6.0 ps at both
 corners in its own timing, one pin over the transition limit; 1,103 cells added, 196 resized,
-148 moved, 0.17% of cell area. Its reroute was running at landing; its finish, views and
-sign-off had not run.
+148 moved, 0.17% of cell area, and listed 2,401 nets to reroute. The stage then stopped at the
+end of the incremental global route with GRT-0116 (congestion left), at 03:37; ``eco/revb.tcl``
+asks for no congestion report there, and where the congestion lies was not read. The top's
+ECO (811 nets) and last round (325 nets) passed the same step. No revision B of the top exists,
+and its sign-off did not run.
 
 Changes after the run
 ---------------------
@@ -247,7 +250,8 @@ What is left
   clock-pin limit at SS (the probe's 55 ps singles out exactly these three) and a buffer near
   the three registers is the next change, then the top's ECO, last round, finish and sign-off
   again.
-* The top's revision B and its sign-off; revision B's own checks at the top.
+* The top's revision B: its ECO stops with GRT-0116 in the incremental global route (2,401
+  nets); then its sign-off and revision B's own checks at the top.
 * The top's ``core_clk`` skew (133.9 ps at SS against 50), the slice's skew (44.2 ps against 40)
   and the slice's strip density, as listed in ``signoff/pending``.
 * The hand-off and the last ``make signoff`` over one build folder.

@@ -14,7 +14,7 @@ revision.** The sketch rows were rotations of one fold; each row now has a hash 
 (pineapple-kvc Specification, Hash). Run 26 laid out the top on that RTL from committed files
 (commit ee879a6; its ECO with commit 6361834's script and its last ECO round with 4eda46d's)
 through finish and views, and ran its whole sign-off: **SIGNOFF FAIL**, 27 checks passed and one failed, `clocks`: three clock pins on one tree net (the `core_clk` reset synchronizer and `u_req_in/req_ready`) read 76.5 ps of slew at TT against 60 ps. `rtl`, `macros` and `electrical`, which run 23's layout failed, pass, as do `slack` (setup +0.0018 ns at SS), `drc`, `lvs` and `ir`. Flat timing and the scan shift pass on the final databases. The top's figures below are
-that layout's unless a row names another run. The top's revision B has not been built on it.
+that layout's unless a row names another run. The top's revision B ECO on it stopped in its incremental global route (GRT-0116).
 Every open item, with its figure and cause, is in `signoff/pending`. RTL freeze is declared at
 commit 5fb3a94, with two later changes, the last of them the hash at commit a2ddc07
 (pineapple-kvc Specification, RTL freeze).
@@ -51,7 +51,7 @@ commit 5fb3a94, with two later changes, the last of them the hash at commit a2dd
 | top detailed route | no violation | router 0 (8 passes, 7,866 s; ECO reroute of 811 nets in four passes, last round 325 nets in six); sign-off routing clean | run 26 |
 | slice revision B | setup not negative in every mode, hold with 10 ps uncertainty, transition at most 120 ps, at most 4% area added and 5% of cells moved | SIGNOFF PASS (28 passed): setup +0.0320 ns (func) and +5.617 ns (shift) at SS; hold +0.0215 ns at SS, +0.0022 ns at FF; no pin over 120 ps (worst 0.119 ns); 504 cells added, 12 resized, 8 moved (0.04%), 48.32 um2 (1.29%); DRC 0 | run 21 (clean checkout on a new machine), `runs/run21-release.rst`; runs 20, 23, 24 and 26 gave the same figures |
 | top slew | at most 0.15 ns | no pin over, in func and shift at SS, TT and FF (worst 0.1485 ns at SS) | run 26, sign-off `electrical` |
-| top revision B | as the slice's | not built on run 26's layout | |
+| top revision B | as the slice's | not built: on run 26's top its ECO (1,103 cells added, 196 resized, 148 moved, 0.17% of cell area) stopped with GRT-0116, congestion left in the incremental global route of 2,401 nets | run 26 |
 | top power, workload | | 271.3 mW, each slice at its own run's power | run 26, whole sign-off |
 | top IR drop | at most 2.0% | 1.54% on VDD, 1.65% on VSS (M7 straps every 2.7 um) | run 26, whole sign-off |
 | top DRC | none | 0 in the judged rules, deck on 174 of the die's 868 windows | run 26, whole sign-off |

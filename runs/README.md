@@ -64,6 +64,7 @@
 | 26 | ee879a6 (clean checkout, replaced machine) | kvc_slice | every stage rebuilt from an empty build folder: tree stage 9f6d328fb6, route 10,791 to 0 in seven passes (3,171 s), ECO of 54 hold swaps and 2 buffers (29 nets rerouted in nine passes); whole sign-off SIGNOFF PASS (27 passed), run 21's figures | +0.0438 | 0.000 (sign-off) | +0.0063 (FF) | 0 | 0 | 3,747 | run26-release.rst |
 | 26 | ee879a6 (clean checkout, replaced machine) | kvc_slice_revb | revision B on the rebuilt slice: 504 cells added, 12 resized, 8 moved, 916 nets rerouted to 0 in seven passes; whole sign-off SIGNOFF PASS (28 passed), run 21's figures | +0.0320 | 0.000 (sign-off) | +0.0022 (FF) | 0 | 0 | 3,795 | run26-release.rst |
 | 26 | ee879a6, ECO at 6361834, last round at 4eda46d (clean checkout, replaced machine) | kvc_top | from the globally routed slice's views: global route with no overflow (680,920 um), detailed route to 0 in eight passes (7,866 s), ECO with the clock nets' rules off (141 swaps, 424 delay cells, 811 nets rerouted to 0 in four passes, 1,799 s), last round (routed abstract, 135 delay cells, 325 nets in six passes, 1,696 s), GDS, whole sign-off SIGNOFF FAIL on clocks alone (27 passed; 3 clock pins at 76.5 ps at TT against 60); flat timing and scan shift pass | +0.0018 | 0.000 (sign-off) | +0.0024 (SS), +0.0053 (FF) | 0 | 0 | 8,541 | run26-release.rst |
+| 26 | 4eda46d (run 26's clone) | kvc_top_revb | revision B on run 26's final top: ECO of 1,103 cells added, 196 resized, 148 moved (slow setup +20.0 ps, hold +6.0 ps in its own timing), stopped with GRT-0116 in the incremental global route of 2,401 nets | +0.0200 (ECO's own timing) | | +0.0060 (ECO's own timing) | GRT-0116 | not routed | | run26-release.rst |
 
 Runs 6 to 9 were made in a session whose commits did not land. Its files were committed again as
 d553f30, df8c5c3 and 0342b61, so the commits named for those runs are not in this history.
