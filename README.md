@@ -15,6 +15,8 @@ revision.** The sketch rows were rotations of one fold; each row now has a hash 
 (commit ee879a6; its ECO with commit 6361834's script and its last ECO round with 4eda46d's)
 through finish and views, and ran its whole sign-off: **SIGNOFF FAIL**, 27 checks passed and one failed, `clocks`: three clock pins on one tree net (the `core_clk` reset synchronizer and `u_req_in/req_ready`) read 76.5 ps of slew at TT against 60 ps. `rtl`, `macros` and `electrical`, which run 23's layout failed, pass, as do `slack` (setup +0.0018 ns at SS), `drc`, `lvs` and `ir`. Flat timing and the scan shift pass on the final databases. The top's figures below are
 that layout's unless a row names another run. The top's revision B ECO on it stopped in its incremental global route (GRT-0116).
+Since the run, the ECO's edit also swaps the slices' abstract (commit cff12f5) and revision B drops the
+clock nets' routing rules at the top (b764450); neither has run in a full layout.
 Every open item, with its figure and cause, is in `signoff/pending`. RTL freeze is declared at
 commit 5fb3a94, with two later changes, the last of them the hash at commit a2ddc07
 (pineapple-kvc Specification, RTL freeze).
