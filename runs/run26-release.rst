@@ -230,7 +230,9 @@ endpoints, put in 85 delay cells and ended with slow setup +20.0 ps and hold +6.
 corners in its own timing, one pin over the transition limit; 1,103 cells added, 196 resized,
 148 moved, 0.17% of cell area, and listed 2,401 nets to reroute. The stage then stopped at the
 end of the incremental global route with GRT-0116 (congestion left), at 03:37; ``eco/revb.tcl``
-asks for no congestion report there, and where the congestion lies was not read. The top's
+asks for no congestion report there. A scratch run of the same ECO with a report file given
+to ``global_route -end_incremental`` (03:40 to 03:49, twelve threads) stopped at the same point
+with the same error and wrote no report, so where the congestion lies was not read. The top's
 ECO (811 nets) and last round (325 nets) passed the same step. No revision B of the top exists,
 and its sign-off did not run.
 
