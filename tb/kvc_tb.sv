@@ -594,6 +594,7 @@ module kvc_tb;
   endtask
 
   longint ar_handshake_cycle = -1;
+  longint ar_accept_axil = -1;   // axil_aclk cycle in which the last read address was accepted
   int     axil_timeout = 3000;
 
   task automatic axil_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
@@ -668,6 +669,7 @@ module kvc_tb;
       if (axil_arvalid && axil_arready === 1'b1) begin
         ar_done = 1'b1;
         ar_handshake_cycle = cycle + 1;
+        ar_accept_axil = axil_cycle;
       end
       if (axil_rready) begin
         data = axil_rdata;
@@ -2192,6 +2194,75 @@ module kvc_tb;
       write_register(ADDR_SKETCH_INDEX, {20'h0, index});
       expect_register(ADDR_SKETCH_VALUE, {16'h0, model.counter[index[11:10]][index[9:0]]},
                       $sformatf("SKETCH_VALUE at index %03h", index));
+    end
+
+    // A SKETCH_INDEX write beside a SKETCH_VALUE read, swept across the cycle that decides which index the read
+    // uses. pineapple-kvc Interface Specification, section Where requests meet (AXI4-Lite access during traffic):
+    // the read uses SKETCH_INDEX as it stands in the cycle after the one in which its read address is accepted, so
+    // a write whose B response is valid in that cycle or earlier applies to this read, and a later one does not.
+    // The expected counter follows from the cycles seen at the ports, and the sweep must land on both sides of
+    // that boundary.
+    begin
+      logic [11:0] old_index;
+      logic [11:0] new_index = 12'hFFF;
+      logic [15:0] expected;
+      logic [1:0] write_response;
+      logic [1:0] read_response;
+      bit write_aborted;
+      bit read_aborted;
+      bit monitoring;
+      bit applied;
+      longint b_valid_axil;
+      bit seen_last_applied = 1'b0;
+      bit seen_first_later = 1'b0;
+      string sides = "";
+      foreach (pool[i]) if (new_index == 12'hFFF && model.counter[0][row_index(pool[i], 0)] != 0)
+        new_index = {2'd0, row_index(pool[i], 0)};
+      if (new_index == 12'hFFF) fail("no counted key for the SKETCH_INDEX race");
+      for (int tries = 0; tries < 64; tries++) begin
+        old_index = 12'(pick(4096));
+        if (model.counter[old_index[11:10]][old_index[9:0]] != model.counter[0][new_index[9:0]]) break;
+      end
+      if (model.counter[old_index[11:10]][old_index[9:0]] == model.counter[0][new_index[9:0]])
+        fail("no second counter value for the SKETCH_INDEX race");
+      // lead: axil_aclk cycles by which AW and W come before AR (negative: after)
+      for (int lead = -3; lead <= 4; lead++) begin
+        write_register(ADDR_SKETCH_INDEX, {20'h0, old_index});
+        ar_accept_axil = -1;
+        b_valid_axil = -1;
+        monitoring = 1'b1;
+        fork
+          begin
+            fork
+              axil_write(ADDR_SKETCH_INDEX, {20'h0, new_index}, 4'hF, write_response, write_aborted,
+                         lead < 0 ? -lead : 0, lead < 0 ? -lead : 0);
+              axil_read(ADDR_SKETCH_VALUE, data, read_response, read_aborted, lead > 0 ? lead : 0);
+            join
+            monitoring = 1'b0;
+          end
+          while (monitoring) begin
+            axil_step();
+            if (b_valid_axil < 0 && axil_bvalid === 1'b1) b_valid_axil = axil_cycle;
+          end
+        join
+        if (write_aborted || write_response !== RESP_OKAY || read_aborted || read_response !== RESP_OKAY)
+          fail($sformatf("SKETCH_INDEX write beside a SKETCH_VALUE read, lead %0d: a response was not OKAY", lead));
+        if (ar_accept_axil < 0 || b_valid_axil < 0)
+          fail($sformatf("SKETCH_INDEX write beside a SKETCH_VALUE read, lead %0d: AR or B not seen", lead));
+        applied = b_valid_axil <= ar_accept_axil + 1;
+        sides = {sides, $sformatf(" %0d:%0d:%s", lead, b_valid_axil - ar_accept_axil, applied ? "new" : "old")};
+        if (b_valid_axil == ar_accept_axil + 1) seen_last_applied = 1'b1;
+        if (b_valid_axil == ar_accept_axil + 2) seen_first_later = 1'b1;
+        expected = applied ? model.counter[0][new_index[9:0]] : model.counter[old_index[11:10]][old_index[9:0]];
+        if (data !== {16'h0, expected})
+          fail($sformatf("SKETCH_VALUE beside a SKETCH_INDEX write, lead %0d (AR in axil cycle %0d, B from %0d): %s",
+                         lead, ar_accept_axil, b_valid_axil,
+                         $sformatf("expected %08h (index %03h), seen %08h", {16'h0, expected},
+                                   applied ? new_index : old_index, data)));
+      end
+      if (!seen_last_applied || !seen_first_later)
+        fail("SKETCH_INDEX race: the sweep did not reach both sides of the cycle that decides the index");
+      $display("SKETCH_INDEX write beside SKETCH_VALUE read (lead:B after AR:index used):%s", sides);
     end
 
     // Every lane of one word in each row and bank, read back to back beside counted traffic on other counters.
