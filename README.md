@@ -29,7 +29,7 @@ commit 5fb3a94, with two later changes, the last of them the hash at commit a2dd
 | read-hit latency | at most 13 cycles | 10 cycles | same run |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels (734 and 272 at the top, 248 and 69 at the slice) | sign-off `coverage`, commit 3a921db |
 | sketch rows | keys that differ in two bits, or only in bits 31:0, never share all four counters | no key difference of one or two bits zeroes any row; bits 31:0 proven (`make formal-hash`, CryptoMiniSat); the testbench's `hash_rows` case reports no key C two bits from a hot key | commit 3a921db, pineapple-kvc Specification (Hash) |
-| mutants (top bench) | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 in control logic; survivors 23 and 25 proven equivalent (`make formal-mutants`, run 12; mutant 25's top task again on a2ddc07) | sign-off `mutants`, commit 3a921db |
+| mutants (top bench) | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 in control logic; survivors 23 and 25 proven equivalent (`make formal-mutants`, run 12; mutant 25's top task again on a2ddc07). Outside the draw, a register-block fault that takes the SKETCH_VALUE counter index on every read decode (`\|\|` for `&&` in `kvc_axil`) fails `+test=axil`, which sweeps a SKETCH_INDEX write across a SKETCH_VALUE read; the unchanged RTL passes | sign-off `mutants`, commit 3a921db, and again 28 of 30 and 20 of 20 on commit 8aa523b; the fault on a copy of 8aa523b |
 | slice setup WNS, SS | 0 | +0.0438 ns (func), +5.616 ns (shift) | run 21 (clean checkout on a new machine, the slice's stages as at commit 309c6a7), `runs/signoff.csv`, `runs/run21-release.rst`; runs 20, 25 and 26 gave the same layout and figures |
 | slice hold WNS, FF | 0 | +0.0063 ns (+0.0264 ns at SS, +0.0151 ns at TT); 54 cells moved to a slower threshold voltage, no delay cell | run 21 |
 | slice DRC, router violations | none | 0 and 0 | run 21 |
